@@ -1,0 +1,46 @@
+# Blustery-TCN build
+
+SIGNOFF ?= signoff
+CONFIG := signoff/blustery_tcn.toml
+PYTHON ?= python3
+THREADS ?= 8
+
+.PHONY: all ci check-lock cases check-cases model-test unit bench mutants early check-floorplan signoff clean
+
+all: bench place
+
+# Reference model and test cases
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+check-cases:
+	$(PYTHON) model/gen_cases.py --check
+
+# Unit benches of single modules
+unit:
+	$(MAKE) -f tb/unit/unit.mk
+
+# Sign-off groups on the sources
+check-lock:
+	$(SIGNOFF) run $(CONFIG) --only lock
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+
+# Physical flow
+include flow/flow.mk
+
+early: place-global
+	$(SIGNOFF) run $(CONFIG) --early build/flow/3_3_place_gp.odb
+
+# Continuous integration: sources, then the flow through global placement
+ci: model-test check-cases mutants flow-ci early check-floorplan
+
+clean:
+	rm -rf build/flow build/signoff build/model build/tb

@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed by working concrete cases through it: ordinary operation,
+limits and mode changes, and budgets. Each fault below was shown with a failing
+case, and the specification was changed to remove it. The last column names the
+testbench run (``+test=NAME`` of ``tb/blustery_tcn_tb.sv``) or the flow run that
+covers it. A run named there is listed in :doc:`verification` with its result.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With samples arriving one a cycle, samples of hop n+1 overwrite the
+       window slots of hop n-1 while E0's second group still reads them, so
+       E0 channels 32 to 63 are wrong.
+     - high
+     - ``pcm_in_ready`` takes samples of the next hop only after E0's last
+       read of the older half, and holds the sixteenth until the hop can start.
+     - ``workload`` (``pcm_in_valid`` held high, bit-exact), and an RTL
+       assertion in the sequencer that no sample enters the older half early.
+   * - R2
+     - A core reset after loading cleared the parameter words of S and the
+       descriptor flops, so every later hop was silent.
+     - high
+     - The clear covers C0, C1, C2 and the skip words of S only. The descriptor
+       flops have no reset. Register accesses wait for the clear.
+     - ``core_reset``: a reset mid-traffic, then hops with no reload, bit-exact
+       against the model's reset.
+   * - R3
+     - The kit's macro models OR each write into the old word and start unknown,
+       so a cache slot written twice reads the OR of both values.
+     - high
+     - Plain-write models with the kit's pin names in ``tb/macros/``, named
+       under each macro in ``signoff/blustery_tcn.toml``.
+     - ``workload``, which writes every cache slot many times, and the unit
+       test of the macro models (a word written twice reads the second value).
+   * - R4
+     - A 32-bit write of two scales into a 64-bit S word clears the other two
+       scales, because the macro has no write mask.
+     - medium
+     - Every parameter write is a read-modify-write of the S word through a
+       64-bit staging register.
+     - ``registers``: neighbouring parameter words written in several orders,
+       every one read back.
+   * - R5
+     - The host clears the enable bit in the middle of a full hop and loads new
+       OUT rows at once. OUT then runs on mixed weights.
+     - high
+     - A disable takes effect at the end of the running hop. Configuration
+       accesses are served only while idle, and are dropped and flagged
+       otherwise.
+     - ``reload``: the running hop matches the old weights, the early writes
+       are refused, and the writes after idle take effect.
+   * - R6
+     - ``rst_n`` falls just after an edge with ``pcm_in_valid`` and
+       ``pcm_in_ready`` high, and the ready flop still reads 1 at the next edge.
+       The same holds for ``pcm_out_valid`` and ``reg_ack``.
+     - medium
+     - Every ready, valid, acknowledge and hop output is its flop ANDed with
+       the inverted synchronized reset of its domain.
+     - A bench assertion in every run that no transfer completes at an edge
+       where its domain is in reset, in ``core_reset`` and ``reg_reset``.
+   * - R7
+     - The first synthesis sets LANES to 16, and a full hop then needs 3,072
+       MAC cycles, above the 1,936-cycle bound.
+     - medium
+     - The bound holds for 32 lanes. A change of LANES is stated with the
+       first synthesis, and the bound is then 3,472 cycles.
+     - The first synthesis record in ``runs/``, with the cell count of each
+       LANES value tried.
+   * - R8
+     - Fixing hold at the fast corner on 1,892 SRAM input pins needs about
+       five buffers each, more than the whole buffer budget.
+     - medium
+     - Hold is fixed once at the root of each shared address, write-data and
+       enable net, and the buffers are counted from the first clock-tree run.
+     - The first clock-tree and routing run record in ``runs/``.
+   * - R9
+     - Reset asserted asynchronously reaches the synchronous-reset flops at
+       different times around an edge. A skip write to S word 0xC4 can keep its
+       enable while its address bits clear, and so overwrite scale word 0x04.
+     - high
+     - Both resets pass through plain two-flop synchronizers and are asserted
+       and released on a clock edge. The reset net is timed like any other
+       path, and a reset must be held for four cycles.
+     - ``core_reset`` and ``reg_reset`` (R6 assertion and bit-exact hops after
+       the reset), and the timing of the reset nets in the ``func`` mode.
+   * - R10
+     - A core reset lands while the eighth word of a weight row waits for its
+       acknowledge. The request is served again after the clear, and a reset
+       staging register would write zeros over the row.
+     - high
+     - Every weight and parameter access is a whole-word read-modify-write,
+       so a repeated or resumed access gives the same row.
+     - ``load_reset``: a core reset at several steps of a row load and of a
+       parameter load, then every word read back.
+   * - R11
+     - The host clears the enable bit between hops with five samples of the
+       next hop accepted. Read as "at the next hop boundary", the engine waits
+       for eleven samples that never come and never shows idle.
+     - medium
+     - A disable acts at once when no hop runs. ``pcm_in_ready`` is low while
+       disabled, and accepted samples are kept for the next hop.
+     - ``disable``: idle within a few cycles, no samples taken while
+       disabled, and bit-exact hops after the enable.
+
+Figures confirmed
+-----------------
+
+The cycle and byte totals (1,536 MAC cycles and 49,152 weight bytes in a full
+hop), the buffer sizes, the skip pairing and the weight path budget were
+recomputed and agree with :doc:`plan`. The skip pairing and the standard
+descriptors are also checked by the reference model, which computes the network
+once from its tensors and once through the descriptors and the memory layout,
+and compares the two.

@@ -1,0 +1,187 @@
+Blustery-TCN interface
+======================
+
+Blustery-TCN takes 16-bit PCM samples from the audio front end, sends enhanced
+samples to the playback mixer, and marks each hop to the audio DSP. A host loads
+the weights, descriptors and parameters through a four-phase register port on its
+own clock. This document gives everything that is seen at the ports and in the
+registers. The arithmetic and the schedule are in :doc:`plan`.
+
+Ports
+-----
+
+=================  =====  =====  ========  ==========================================
+Port               Dir    Width  Clock     Function
+=================  =====  =====  ========  ==========================================
+clk                in     1                core clock, 1.0 GHz
+rst_n              in     1      async     core reset, active low
+reg_clk            in     1                register port clock, 200 MHz
+reg_rst_n          in     1      async     register port reset, active low
+pcm_in_valid       in     1      clk       input sample offered
+pcm_in_ready       out    1      clk       input sample accepted when both are high
+pcm_in_data        in     16     clk       input sample, two's complement
+pcm_out_valid      out    1      clk       output sample offered
+pcm_out_ready      in     1      clk       output sample taken when both are high
+pcm_out_data       out    16     clk       output sample, two's complement
+hop_start          out    1      clk       one-cycle pulse when a hop starts
+hop_done           out    1      clk       one-cycle pulse when a hop's frame is ready
+reg_req            in     1      reg_clk   register request, four-phase
+reg_write          in     1      reg_clk   1 for a write, 0 for a read
+reg_addr           in     16     reg_clk   register word address
+reg_wdata          in     32     reg_clk   write data
+reg_ack            out    1      reg_clk   register acknowledge, four-phase
+reg_rdata          out    32     reg_clk   read data, valid while ``reg_ack`` is high
+scan_mode          in     1                1 in scan shift, 0 in functional use
+scan_en            in     1                scan enable, 0 in functional use
+scan_in            in     24               scan chain inputs
+scan_out           out    24               scan chain outputs
+=================  =====  =====  ========  ==========================================
+
+Every data input is registered by the first flop behind it, and every output
+comes from a flop, through only its reset gate. In functional use, tie
+``scan_mode``, ``scan_en`` and ``scan_in`` low.
+
+PCM streams
+-----------
+
+A sample moves at a rising edge of ``clk`` at which valid and ready are both
+high. The front end must hold ``pcm_in_data`` and ``pcm_in_valid`` until the
+sample is taken, and the block holds ``pcm_out_data`` and ``pcm_out_valid`` in
+the same way. Samples may arrive at one a cycle.
+
+``pcm_in_ready`` is high when all of these hold:
+
+- the core is out of reset, and the cache clear after reset has ended
+- ``CTRL.ENABLE`` is 1
+- for the first 15 samples of a hop, the running hop, if any, has passed E0's
+  last read of the older window half (MAC cycle 48 of the hop)
+- for the sixteenth sample, no hop is running and the output buffer is empty
+
+Accepting the sixteenth sample starts the hop. ``hop_start`` is high for the one
+cycle after that edge. The hop's output frame of 16 samples is offered on
+``pcm_out`` in order, each sample as soon as it has been computed, and
+``hop_done`` is high for the one cycle after the last sample of the frame has
+been written into the output buffer. Every hop produces exactly one frame. The
+frame of hop ``n`` belongs to the input of hop ``n-3``, and the frames of hops 0
+to 2 come from silence.
+
+The latency of a hop is the number of cycles from the edge at which its
+sixteenth sample is accepted to the edge at which the first sample of its frame
+is taken, with ``pcm_out_ready`` high. It is at most 1,936 cycles with 32 lanes,
+and so is the time from ``hop_start`` to ``hop_done``. When the mixer holds
+``pcm_out_ready`` low, the frame waits in the output buffer, and the next hop
+cannot start until the buffer is empty, so no sample is ever lost or reordered.
+
+Register port
+-------------
+
+A register access is a four-phase handshake on ``reg_clk``:
+
+1. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises
+   ``reg_req``, and holds all four until ``reg_ack`` rises.
+2. The block performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid from the edge at which ``reg_ack`` rises until it falls.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The host may raise ``reg_req`` again only after
+   it has seen ``reg_ack`` low.
+
+Only one access is in flight, so two accesses never meet in the block. An access
+takes about 12 cycles of ``reg_clk`` from request to acknowledge, because the
+request and the acknowledge each cross two synchronizer flops.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are 32-bit word addresses. Reads of unmapped addresses and reserved
+bits return zero, and writes to them are acknowledged and have no effect.
+
+===============  ===========  ======  ============================================
+Address          Name         Access  Contents
+===============  ===========  ======  ============================================
+0x0000           CTRL         RW      bit 0 ENABLE, 0 after a core reset
+0x0001           STATUS       RO/W1C  bit 0 IDLE, bit 1 REFUSED (write 1 to
+                                      clear), bit 2 CLEARING, bit 3 RUNNING
+0x0002           HOP_COUNT    RO      hops started since the core reset
+0x0003           INFO         RO      bits 7:0 LANES, bits 15:8 descriptor entries
+0x0100..0x013F   DESC         RW      entry ``(addr >> 2) & 15``, word ``addr & 3``
+0x2000..0x217F   PARAM        RW      S word ``(addr - 0x2000) >> 1``, bits 31:0 at
+                                      even addresses and bits 63:32 at odd ones
+0x4000..0x6FFF   WEIGHT       RW      row ``(addr - 0x4000) >> 3``, word ``addr & 7``
+                                      holding row bits ``32w+31:32w``
+===============  ===========  ======  ============================================
+
+``STATUS.IDLE`` is 1 when the engine is stopped (``ENABLE`` is 0 and no hop runs)
+and no cache clear runs. ``RUNNING`` is 1 while a hop runs. ``HOP_COUNT`` is 0
+after a core reset and counts up at each ``hop_start``.
+
+The descriptor fields are given in :doc:`plan`. Descriptor words can be read at
+any time. Parameters are the scale and shift words of S (S words 0 to 191);
+PARAM addresses above 0x217F are unmapped, so the skip words are not visible.
+
+Configuration while running
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writes to DESC, PARAM and WEIGHT, and reads of PARAM and WEIGHT, are served only
+while ``STATUS.IDLE`` is 1. Otherwise the block acknowledges the access, drops a
+write, returns zero for a read, and sets ``STATUS.REFUSED``. A hop therefore
+never sees a half-written layer.
+
+To change the network, clear ``CTRL.ENABLE``, wait for ``STATUS.IDLE``, write
+the new values, and set ``ENABLE`` again. Clearing ``ENABLE`` stops the engine
+at once when no hop runs, and otherwise at the end of the running hop, which
+completes with the old values. Samples that were accepted for the next hop stay
+in the window and belong to the first hop after ``ENABLE`` is set again.
+
+Meeting requests
+~~~~~~~~~~~~~~~~
+
+===============================================  ===============================================
+Case                                             Outcome
+===============================================  ===============================================
+CTRL write and a PCM sample at the same edge     the sample is taken under the old ENABLE; the
+                                                 new value acts from the next cycle
+ENABLE cleared in the cycle a sixteenth sample   the hop starts and runs to its end
+is taken
+STATUS write of REFUSED while an access is       cannot happen, since one access is in flight
+refused
+WEIGHT or PARAM write to a word of the same      each write replaces only its own 32 bits, in
+row or S word as an earlier write                the order of the accesses
+Register access during the cache clear           waits until the clear ends
+pcm_out sample taken in the cycle a new frame    the new frame is never written before the old
+would be written                                 one has been sent
+===============================================  ===============================================
+
+Resets
+------
+
+Each reset must be held low for at least four cycles of its own clock. It acts
+from the second rising edge of its clock after the port is sampled low, and from
+that edge until the third edge after the port is sampled high the domain's ready,
+valid, acknowledge and hop outputs are low. The other domain keeps running.
+
+==================================  ==============================  ==============================
+What                                ``rst_n`` alone                 ``reg_rst_n`` alone
+==================================  ==============================  ==============================
+CTRL, STATUS, HOP_COUNT             cleared                         kept
+Window, overlap and output buffers  cleared (partial frames lost)   kept
+Caches C0, C1, C2, skip words       cleared in 256 cycles           kept
+Weights, parameters, descriptors    kept                            kept
+pcm_in_ready, pcm_out_valid, hops   low during reset and clear      unaffected
+reg_ack                             unaffected                      low
+Access in flight                    served again after the clear    served whole or not at all
+==================================  ==============================  ==============================
+
+After a core reset the network restarts from silence: the next hop is hop 0,
+with the weights, descriptors and parameters that were loaded before. Because
+an access in flight is repeated whole, a row or parameter load that a core
+reset interrupts needs no special handling by the host.
+
+Scan
+----
+
+In scan shift, set ``scan_mode`` and ``scan_en`` to 1 and drive both clock ports
+with the scan clock of at most 100 MHz. Each of the 24 chains runs from
+``scan_in[i]`` to ``scan_out[i]``. The chains start and end in the ``clk``
+domain, and a lockup latch sits where a chain passes into the ``reg_clk``
+domain. The scan flops have only an inverting output, so a chain may invert
+data. The chain order is written by the flow into ``build/flow/scan_chains.txt``.
