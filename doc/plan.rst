@@ -84,7 +84,7 @@ Window
 The window coefficients are ``w[j] = round(32767 * sin(pi * (j + 0.5) / 32))``
 for ``j = 0`` to 31, as unsigned 15-bit values. They are symmetric
 (``w[j] = w[31-j]``), and the first eight are 1608, 4808, 7962, 11039, 14010,
-16846, 19520, 22005. The window of hop ``n`` holds ``x[j]``, the 16 samples of
+16846, 19519, 22005. The window of hop ``n`` holds ``x[j]``, the 16 samples of
 hop ``n-1`` (``j = 0`` to 15) followed by the 16 samples of hop ``n``. Before the
 first hop after a reset, the samples of the previous hop are zero. The window
 activation is

@@ -1,0 +1,90 @@
+# Blustery-TCN implementation flow
+
+include flow/config.mk
+include flow/stages.mk
+
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+RUN_STAGE = FLOW_BUILD=$(FLOW_BUILD) flow/run_stage.sh
+STAGE_ENV = env FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
+OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+STAGE_COMMON = flow/stage_setup.tcl flow/blustery_tcn_func.sdc flow/blustery_tcn_shift.sdc
+
+# Synthesis through ORFS, flat, on the slow corner
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
+    NUM_CORES=$(FLOW_THREADS) "DONT_USE_CELLS=$(SYNTH_DONT_USE)"
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/blustery_tcn
+
+.PHONY: synth synth-units floorplan place flow-ci flow-timing
+
+synth:
+	@$(RUN_STAGE) 1_synth $(FLOW_BUILD)/1_synth.odb \
+	    $(VERILOG_FILES) flow/config.mk flow/blustery_tcn_func.sdc -- \
+	    sh -c '$(ORFS_MAKE) clean_synth && $(ORFS_MAKE) synth \
+	        && cp $(ORFS_RESULTS)/base/1_2_yosys.v $(FLOW_BUILD)/1_synth.v \
+	        && cp $(ORFS_RESULTS)/base/1_synth.odb $(FLOW_BUILD)/1_synth.odb'
+
+# Cells per unit, from a hierarchical synthesis kept apart from the flat one
+synth-units:
+	@$(RUN_STAGE) 1_units $(FLOW_BUILD)/synth_cells.txt \
+	    $(VERILOG_FILES) flow/config.mk flow/unit_cells.tcl -- \
+	    sh -c '$(ORFS_MAKE) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 clean_synth \
+	        && $(ORFS_MAKE) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth \
+	        && $(STAGE_ENV) NETLIST=$(ORFS_RESULTS)/units/1_2_yosys.v $(OPENROAD) flow/unit_cells.tcl'
+	@cat $(FLOW_BUILD)/synth_cells.txt
+
+floorplan: synth
+	@$(RUN_STAGE) 2_1_floorplan $(FLOW_BUILD)/2_1_floorplan.odb \
+	    $(FLOW_BUILD)/1_synth.odb flow/floorplan.tcl $(STAGE_COMMON) -- \
+	    $(STAGE_ENV) CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) \
+	    CORE_MARGIN=$(CORE_MARGIN) $(OPENROAD) flow/floorplan.tcl
+	@$(RUN_STAGE) 2_2_macros $(FLOW_BUILD)/2_2_macros.odb \
+	    $(FLOW_BUILD)/2_1_floorplan.odb flow/macros.tcl $(STAGE_COMMON) -- \
+	    $(STAGE_ENV) MACRO_HALO=$(MACRO_HALO) ROW_MIN_WIDTH=$(ROW_MIN_WIDTH) \
+	    SRAM_CENTRE_GAP=$(SRAM_CENTRE_GAP) $(OPENROAD) flow/macros.tcl
+	@$(RUN_STAGE) 2_3_pins $(FLOW_BUILD)/2_3_pins.odb \
+	    $(FLOW_BUILD)/2_2_macros.odb flow/pins.tcl $(STAGE_COMMON) -- \
+	    $(STAGE_ENV) $(OPENROAD) flow/pins.tcl
+	@$(RUN_STAGE) 2_4_taps $(FLOW_BUILD)/2_4_taps.odb \
+	    $(FLOW_BUILD)/2_3_pins.odb flow/taps.tcl $(STAGE_COMMON) -- \
+	    $(STAGE_ENV) MACRO_HALO=$(MACRO_HALO) ROW_MIN_WIDTH=$(ROW_MIN_WIDTH) $(OPENROAD) flow/taps.tcl
+	@$(RUN_STAGE) 2_5_power_grid $(FLOW_BUILD)/2_5_power_grid.odb \
+	    $(FLOW_BUILD)/2_4_taps.odb flow/power_grid.tcl $(STAGE_COMMON) -- \
+	    $(STAGE_ENV) MACRO_HALO=$(MACRO_HALO) $(OPENROAD) flow/power_grid.tcl
+	@$(RUN_STAGE) 2_6_scan $(FLOW_BUILD)/2_6_scan.odb \
+	    $(FLOW_BUILD)/2_5_power_grid.odb flow/scan_insert.tcl flow/scan_common.tcl $(STAGE_COMMON) -- \
+	    $(STAGE_ENV) $(OPENROAD) flow/scan_insert.tcl
+
+global-place: floorplan
+	@$(RUN_STAGE) 3_1_global_place $(FLOW_BUILD)/3_1_global_place.odb \
+	    $(FLOW_BUILD)/2_6_scan.odb flow/global_place.tcl $(STAGE_COMMON) -- \
+	    $(STAGE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/global_place.tcl
+	@$(RUN_STAGE) 3_2_scan_chains $(FLOW_BUILD)/3_2_scan_chains.odb \
+	    $(FLOW_BUILD)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_common.tcl $(STAGE_COMMON) -- \
+	    $(STAGE_ENV) SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) flow/scan_stitch.tcl
+
+place: global-place
+	@$(RUN_STAGE) 3_3_repair $(FLOW_BUILD)/3_3_repair.odb \
+	    $(FLOW_BUILD)/3_2_scan_chains.odb flow/repair_design.tcl $(STAGE_COMMON) -- \
+	    $(STAGE_ENV) $(OPENROAD) flow/repair_design.tcl
+	@$(RUN_STAGE) 3_4_detail_place $(FLOW_BUILD)/3_4_detail_place.odb \
+	    $(FLOW_BUILD)/3_3_repair.odb flow/detail_place.tcl $(STAGE_COMMON) -- \
+	    $(STAGE_ENV) $(OPENROAD) flow/detail_place.tcl
+	@$(RUN_STAGE) 3_5_timing $(FLOW_BUILD)/reports/3_5_timing.txt \
+	    $(FLOW_BUILD)/3_4_detail_place.odb flow/report_timing.tcl $(STAGE_COMMON) -- \
+	    $(STAGE_ENV) STAGE_DATABASE=$(FLOW_BUILD)/3_4_detail_place.odb $(OPENROAD) flow/report_timing.tcl
+	@cat $(FLOW_BUILD)/reports/3_5_timing.txt
+
+# Checks of the placed block that CI runs on every landing
+flow-ci: global-place
+	@echo "[flow-ci] constraints, macros and supplies"
+	$(STAGE_ENV) STAGE_DATABASE=$(FLOW_BUILD)/3_2_scan_chains.odb $(OPENROAD) flow/ci_checks.tcl
+	@echo "[flow-ci] floorplan and scan targets"
+	$(STAGE_ENV) STAGE_DATABASE=$(FLOW_BUILD)/3_2_scan_chains.odb \
+	    CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) MACRO_HALO=$(MACRO_HALO) \
+	    SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) flow/check_floorplan.tcl

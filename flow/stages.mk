@@ -1,0 +1,17 @@
+# Blustery-TCN stage settings
+
+# Floorplan
+CORE_UTILIZATION = 56
+CORE_ASPECT = 0.8
+CORE_MARGIN = 4.32
+
+# Macros
+MACRO_HALO = 2
+ROW_MIN_WIDTH = 14
+SRAM_CENTRE_GAP = 24
+
+# Scan
+SCAN_CHAINS = 24
+
+# Placement
+PLACE_DENSITY = 0.60

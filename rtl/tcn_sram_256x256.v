@@ -1,0 +1,23 @@
+// Weight SRAM wrapper
+
+module tcn_sram_256x256 (
+    input wire clk,
+    input wire scan_mode,
+    input wire enable,
+    input wire write,
+    input wire [7:0] address,
+    input wire [255:0] write_data,
+    output wire [255:0] read_data
+);
+
+    // Hold the macro idle in scan shift
+    fakeram7_256x256 u_macro (
+        .clk(clk),
+        .ce_in(enable & ~scan_mode),
+        .we_in(write),
+        .addr_in(address),
+        .wd_in(write_data),
+        .rd_out(read_data)
+    );
+
+endmodule
