@@ -292,7 +292,8 @@ module tcn_sequencer #(
     wire start = take & (fill_count == 4'd15);
 
     // Pick the lowest remaining entry
-    wire [15:0] search_mask = start ? run_mask : remaining;
+    // The search reads the run mask whenever no hop runs, so that pcm_in_valid reaches only the load enable.
+    wire [15:0] search_mask = running_q ? remaining : run_mask;
     wire [15:0] search_onehot = search_mask & (~search_mask + 16'd1);
     reg  [3:0]  search_entry;
     reg  [81:0] search_bits;

@@ -45,10 +45,12 @@ module tcn_window (
     reg [4:0] sample_slot;
     reg sample_valid;
 
-    reg signed [23:0] older_low;
-    reg signed [22:0] older_high;
-    reg signed [23:0] newer_low;
-    reg signed [22:0] newer_high;
+    reg signed [20:0] older_low;
+    reg signed [20:0] older_middle;
+    reg signed [20:0] older_high;
+    reg signed [20:0] newer_low;
+    reg signed [20:0] newer_middle;
+    reg signed [20:0] newer_high;
     reg [4:0] product_slot;
     reg product_valid;
 
@@ -104,18 +106,22 @@ module tcn_window (
         sample_slot <= {fill_set, fill_position};
     end
 
-    // Multiply by both coefficients in two halves
+    // Multiply by five-bit slices of both coefficients
     wire signed [15:0] sample_signed;
-    wire signed [8:0] older_low_factor;
-    wire signed [7:0] older_high_factor;
-    wire signed [8:0] newer_low_factor;
-    wire signed [7:0] newer_high_factor;
+    wire signed [5:0] older_low_factor;
+    wire signed [5:0] older_middle_factor;
+    wire signed [5:0] older_high_factor;
+    wire signed [5:0] newer_low_factor;
+    wire signed [5:0] newer_middle_factor;
+    wire signed [5:0] newer_high_factor;
 
     assign sample_signed = sample;
-    assign older_low_factor = {1'b0, older_coefficient[7:0]};
-    assign older_high_factor = {1'b0, older_coefficient[14:8]};
-    assign newer_low_factor = {1'b0, newer_coefficient[7:0]};
-    assign newer_high_factor = {1'b0, newer_coefficient[14:8]};
+    assign older_low_factor = {1'b0, older_coefficient[4:0]};
+    assign older_middle_factor = {1'b0, older_coefficient[9:5]};
+    assign older_high_factor = {1'b0, older_coefficient[14:10]};
+    assign newer_low_factor = {1'b0, newer_coefficient[4:0]};
+    assign newer_middle_factor = {1'b0, newer_coefficient[9:5]};
+    assign newer_high_factor = {1'b0, newer_coefficient[14:10]};
 
     tcn_clock_gate u_product_gate (
         .clk(clk),
@@ -126,18 +132,20 @@ module tcn_window (
 
     always @(posedge product_clock) begin
         older_low <= sample_signed * older_low_factor;
+        older_middle <= sample_signed * older_middle_factor;
         older_high <= sample_signed * older_high_factor;
         newer_low <= sample_signed * newer_low_factor;
+        newer_middle <= sample_signed * newer_middle_factor;
         newer_high <= sample_signed * newer_high_factor;
         product_slot <= sample_slot;
     end
 
-    // Sum the halves and find the rounding direction
+    // Sum the slices and find the rounding direction
     wire [30:0] older_sum;
     wire [30:0] newer_sum;
 
-    assign older_sum = {older_high, 8'd0} + {{7{older_low[23]}}, older_low};
-    assign newer_sum = {newer_high, 8'd0} + {{7{newer_low[23]}}, newer_low};
+    assign older_sum = {older_high, 10'd0} + {{5{older_middle[20]}}, older_middle, 5'd0} + {{10{older_low[20]}}, older_low};
+    assign newer_sum = {newer_high, 10'd0} + {{5{newer_middle[20]}}, newer_middle, 5'd0} + {{10{newer_low[20]}}, newer_low};
 
     tcn_clock_gate u_round_gate (
         .clk(clk),

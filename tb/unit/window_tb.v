@@ -24,14 +24,9 @@ module window_tb;
     integer i;
     integer j;
     integer k;
-    integer cycle = 0;
-    integer take_cycle [0:15];
+    integer value;
 
     always #0.5 clk = ~clk;
-
-    always @(posedge clk) begin
-        cycle <= cycle + 1;
-    end
 
     tcn_window dut (
         .clk(clk),
@@ -120,7 +115,6 @@ module window_tb;
     task fill_hop;
         integer gap;
         integer value;
-        integer position;
         begin
             for (k = 0; k < 16; k = k + 1) begin
                 hop_samples[k] = draw_sample(0);
@@ -139,7 +133,6 @@ module window_tb;
                 pcm_in_data = $urandom;
                 samples[fill_set][k] = hop_samples[k];
             end
-            position = 15;
             repeat (3) @(negedge clk);
             read_tap(fill_set, 31, value);
             if (value !== convert(hop_samples[15], coefficient[31])) begin
@@ -196,8 +189,8 @@ module window_tb;
             take = 1'b0;
             repeat (3) @(negedge clk);
             for (j = 16; j < 32; j = j + 1) begin
-                read_tap(1 - fill_set, j, i);
-                if (i !== convert(samples[1 - fill_set][j-16], coefficient[j])) begin
+                read_tap(1 - fill_set, j, value);
+                if (value !== convert(samples[1 - fill_set][j-16], coefficient[j])) begin
                     errors = errors + 1;
                     $display("FAIL newer half of the running hop changed at sample %0d", k);
                 end

@@ -1,0 +1,39 @@
+# Power grid
+
+source flow/stage_setup.tcl
+open_stage 2_4_taps
+
+# Connect every supply pin
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails, straps and the top mesh, with M9 straps as the supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the stacked cuts as the rule deck wants, because pdngen's default
+# arrays break V6 spacing and the M8 to M9 via arrays break the GDS stream.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join the SRAMs' M4 supply pins to the M5 straps over them
+set halo $::env(MACRO_HALO)
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+    -cells {fakeram7_256x256 fakeram_256x64} -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+save_stage 2_5_power_grid
