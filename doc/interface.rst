@@ -60,8 +60,8 @@ the same way. Samples may arrive at one a cycle.
 Accepting the sixteenth sample starts the hop. ``hop_start`` is high for the one
 cycle after that edge. The hop's output frame of 16 samples is offered on
 ``pcm_out`` in order, each sample as soon as it has been computed, and
-``hop_done`` is high for the one cycle after the last sample of the frame has
-been written into the output buffer. Every hop produces exactly one frame. The
+``hop_done`` is high for one cycle, at most two cycles after the last sample of
+the frame has been written into the output buffer. Every hop produces exactly one frame. The
 frame of hop ``n`` belongs to the input of hop ``n-3``, and the frames of hops 0
 to 2 come from silence.
 
@@ -85,9 +85,12 @@ A register access is a four-phase handshake on ``reg_clk``:
 4. The block lowers ``reg_ack``. The host may raise ``reg_req`` again only after
    it has seen ``reg_ack`` low.
 
-Only one access is in flight, so two accesses never meet in the block. An access
-takes about 12 cycles of ``reg_clk`` from request to acknowledge, because the
-request and the acknowledge each cross two synchronizer flops.
+Only one access is in flight, so two accesses never meet in the block. With
+``reg_clk`` at 200 MHz, ``reg_ack`` rises four to six ``reg_clk`` edges after the
+edge that first samples ``reg_req`` high, because the request and the
+acknowledge each cross two synchronizer flops, and falls one edge after the edge
+that samples ``reg_req`` low. ``reg_clk`` must be at least three times slower
+than ``clk``.
 
 Register map
 ~~~~~~~~~~~~
