@@ -281,14 +281,17 @@ The drain of a group takes 16 cycles and works in frames of four cycles, each
 frame requantizing eight channels. In every frame S serves two scale reads and
 one shift read in three fixed cycles, and the fourth cycle carries the frame's
 buffer write, and its skip write when ``SKIP_OUT`` is set. A tap fetch waits for
-a free cycle. It fetches ahead into a two-word buffer, so a full hop loses no MAC
-cycle to waiting. After E1 at hops ``n mod 4 = 1``, D1's skip read waits for
-E1's drain, which adds up to 20 cycles to those hops only.
+a free cycle. It fetches ahead into a two-word buffer and may run one layer
+ahead of the issue, so a full hop loses no MAC cycle to waiting. A layer's
+output buffer and its skip output must not both be in S, because both writes
+would fall in the same cycle.
 
-A tap fetch from the newest step of a layer's main input also waits until the
-drain of the layer before has written it. This interlock never stalls a full
-hop, because the newest step is read at least 32 MAC cycles after the layer
-begins.
+A tap fetch also waits while the word it reads is still to be written by the
+drain of an earlier layer. The tap gather tracks the words of every drain in
+flight, so only a fetch of such a word waits. A coarser rule that waits for
+the whole drain of the layer before would stall OUT by about 27 cycles at odd
+hops, although OUT reads only words of D1 that were written a group earlier. In
+the measured full hop the interlock costs no MAC cycle.
 
 Register accesses to weights and parameters read the addressed macro word into a
 staging register (256 bits for weights, 64 bits for S), replace the addressed

@@ -20,7 +20,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     NUM_CORES=$(FLOW_THREADS) "DONT_USE_CELLS=$(SYNTH_DONT_USE)"
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/blustery_tcn
 
-.PHONY: synth synth-units floorplan place flow-ci flow-timing
+.PHONY: synth synth-units floorplan place-global place-detail place flow-ci check-floorplan
 
 synth:
 	@$(RUN_STAGE) 1_synth $(FLOW_BUILD)/1_synth.odb \
@@ -34,7 +34,8 @@ synth-units:
 	@$(RUN_STAGE) 1_units $(FLOW_BUILD)/synth_cells.txt \
 	    $(VERILOG_FILES) flow/config.mk flow/unit_cells.tcl -- \
 	    sh -c '$(ORFS_MAKE) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 clean_synth \
-	        && $(ORFS_MAKE) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth \
+	        && $(ORFS_MAKE) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+	            $(CURDIR)/$(ORFS_RESULTS)/units/1_2_yosys.v \
 	        && $(STAGE_ENV) NETLIST=$(ORFS_RESULTS)/units/1_2_yosys.v $(OPENROAD) flow/unit_cells.tcl'
 	@cat $(FLOW_BUILD)/synth_cells.txt
 
@@ -60,31 +61,43 @@ floorplan: synth
 	    $(FLOW_BUILD)/2_5_power_grid.odb flow/scan_insert.tcl flow/scan_common.tcl $(STAGE_COMMON) -- \
 	    $(STAGE_ENV) $(OPENROAD) flow/scan_insert.tcl
 
-global-place: floorplan
+place-global: floorplan
 	@$(RUN_STAGE) 3_1_global_place $(FLOW_BUILD)/3_1_global_place.odb \
 	    $(FLOW_BUILD)/2_6_scan.odb flow/global_place.tcl $(STAGE_COMMON) -- \
 	    $(STAGE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/global_place.tcl
 	@$(RUN_STAGE) 3_2_scan_chains $(FLOW_BUILD)/3_2_scan_chains.odb \
 	    $(FLOW_BUILD)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_common.tcl $(STAGE_COMMON) -- \
 	    $(STAGE_ENV) SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) flow/scan_stitch.tcl
-
-place: global-place
-	@$(RUN_STAGE) 3_3_repair $(FLOW_BUILD)/3_3_repair.odb \
+	@$(RUN_STAGE) 3_3_place_gp $(FLOW_BUILD)/3_3_place_gp.odb \
 	    $(FLOW_BUILD)/3_2_scan_chains.odb flow/repair_design.tcl $(STAGE_COMMON) -- \
 	    $(STAGE_ENV) $(OPENROAD) flow/repair_design.tcl
-	@$(RUN_STAGE) 3_4_detail_place $(FLOW_BUILD)/3_4_detail_place.odb \
-	    $(FLOW_BUILD)/3_3_repair.odb flow/detail_place.tcl $(STAGE_COMMON) -- \
-	    $(STAGE_ENV) $(OPENROAD) flow/detail_place.tcl
-	@$(RUN_STAGE) 3_5_timing $(FLOW_BUILD)/reports/3_5_timing.txt \
-	    $(FLOW_BUILD)/3_4_detail_place.odb flow/report_timing.tcl $(STAGE_COMMON) -- \
-	    $(STAGE_ENV) STAGE_DATABASE=$(FLOW_BUILD)/3_4_detail_place.odb $(OPENROAD) flow/report_timing.tcl
-	@cat $(FLOW_BUILD)/reports/3_5_timing.txt
 
-# Checks of the placed block that CI runs on every landing
-flow-ci: global-place
+place-detail: place-global
+	@$(RUN_STAGE) 3_4_place_dp $(FLOW_BUILD)/3_4_place_dp.odb \
+	    $(FLOW_BUILD)/3_3_place_gp.odb flow/detail_place.tcl $(STAGE_COMMON) -- \
+	    $(STAGE_ENV) $(OPENROAD) flow/detail_place.tcl
+
+place: place-detail
+	@for mode in func shift; do \
+	    $(RUN_STAGE) 3_5_timing_$$mode $(FLOW_BUILD)/reports/3_4_place_dp_$$mode.txt \
+	        $(FLOW_BUILD)/3_4_place_dp.odb flow/report_timing.tcl $(STAGE_COMMON) -- \
+	        $(STAGE_ENV) TIMING_MODE=$$mode STAGE_DATABASE=$(FLOW_BUILD)/3_4_place_dp.odb \
+	        $(OPENROAD) flow/report_timing.tcl || exit 1; \
+	    cat $(FLOW_BUILD)/reports/3_4_place_dp_$$mode.txt; \
+	done
+
+# Checks of the globally placed block that CI runs on every landing
+flow-ci: place-global
 	@echo "[flow-ci] constraints, macros and supplies"
-	$(STAGE_ENV) STAGE_DATABASE=$(FLOW_BUILD)/3_2_scan_chains.odb $(OPENROAD) flow/ci_checks.tcl
-	@echo "[flow-ci] floorplan and scan targets"
-	$(STAGE_ENV) STAGE_DATABASE=$(FLOW_BUILD)/3_2_scan_chains.odb \
+	@for mode in func shift; do \
+	    $(STAGE_ENV) CHECK_MODE=$$mode STAGE_DATABASE=$(FLOW_BUILD)/3_3_place_gp.odb \
+	        $(OPENROAD) flow/ci_checks.tcl > $(FLOW_BUILD)/logs/ci_checks_$$mode.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|flow checks)' $(FLOW_BUILD)/logs/ci_checks_$$mode.log; \
+	    [ $$status -eq 0 ] || { echo "[flow-ci] $$mode failed, see $(FLOW_BUILD)/logs/ci_checks_$$mode.log"; exit 1; }; \
+	done
+
+check-floorplan: place-detail
+	@echo "[check-floorplan] floorplan and scan targets"
+	@$(STAGE_ENV) STAGE_DATABASE=$(FLOW_BUILD)/3_4_place_dp.odb FLOORPLAN_DATABASE=$(FLOW_BUILD)/2_1_floorplan.odb \
 	    CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) MACRO_HALO=$(MACRO_HALO) \
-	    SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) flow/check_floorplan.tcl
+	    SCAN_CHAINS=$(SCAN_CHAINS) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(OPENROAD) flow/check_floorplan.tcl

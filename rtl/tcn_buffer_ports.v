@@ -71,9 +71,8 @@ module tcn_buffer_ports (
     wire [3:0] fetch_hit;
     wire [3:0] param_hit;
     wire [3:0] fetch_served;
-    wire [3:0] param_served;
     wire [3:0] fetch_returns;
-    wire [3:0] param_returns;
+    wire [1:0] s_tag_return;
 
     genvar m;
 
@@ -105,7 +104,6 @@ module tcn_buffer_ports (
             assign fetch_hit[m] = fetch_request & (fetch_memory == m);
             assign param_hit[m] = (m == 3) & (param_read_request | param_write_request);
             assign fetch_served[m] = fetch_hit[m] & ~drain_hit[m] & ~clear_hit[m];
-            assign param_served[m] = param_hit[m] & ~drain_hit[m] & ~clear_hit[m] & ~fetch_hit[m];
 
             // Choose the access: drain, clear, tap fetch, register port
             assign access = drain_hit[m] | clear_hit[m] | fetch_hit[m] | param_hit[m];
@@ -167,7 +165,10 @@ module tcn_buffer_ports (
             assign memory_address[8*m +: 8] = address_q;
             assign memory_write_data[64*m +: 64] = data_q;
             assign fetch_returns[m] = tag_return == TAG_FETCH;
-            assign param_returns[m] = tag_return == TAG_PARAM;
+
+            if (m == 3) begin : g_s_return
+                assign s_tag_return = tag_return;
+            end
 
             // Check that the drain never meets another access on this macro
             always @(posedge clk) begin
@@ -196,7 +197,8 @@ module tcn_buffer_ports (
     wire [63:0] merged_low = {s_read_data[63:32], param_write_data};
     wire [63:0] merged_high = {param_write_data, s_read_data[31:0]};
     wire [63:0] merged = ~param_write ? s_read_data : (param_high ? merged_high : merged_low);
-    wire        param_capture = param_returns[3];
+    wire        param_capture = s_tag_return == TAG_PARAM;
+    wire        param_served = param_hit[3] & ~drain_hit[3] & ~clear_hit[3] & ~fetch_hit[3];
     wire        staging_clock;
 
     always @(posedge clk) begin
@@ -212,7 +214,7 @@ module tcn_buffer_ports (
                     end
                 end
                 PARAM_READ: begin
-                    if (param_served[3]) begin
+                    if (param_served) begin
                         param_state <= PARAM_WAIT;
                     end
                 end
@@ -225,7 +227,7 @@ module tcn_buffer_ports (
                     end
                 end
                 default: begin
-                    if (param_served[3]) begin
+                    if (param_served) begin
                         param_state <= PARAM_IDLE;
                         param_done_q <= 1'b1;
                     end

@@ -139,12 +139,10 @@ module tcn_control #(
     assign param_high = access_address[0];
     assign param_write_data = access_write_data;
 
-    // Weight accesses
-    wire [15:0] weight_offset = access_address - 16'h4000;
-
+    // Weight accesses, row and word below the base of 0x4000
     assign weight_valid = unit_access & select_weight;
     assign weight_write = access_write;
-    assign weight_word = weight_offset[13:0];
+    assign weight_word = access_address[13:0];
     assign weight_write_data = access_write_data;
 
 endmodule

@@ -116,8 +116,8 @@ module tcn_mac_array #(
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_accumulate
             wire [15:0] lane_product = products[16*lane+15:16*lane];
+            wire [31:0] lane_extended = {{16{lane_product[15]}}, lane_product};
             wire [31:0] lane_total;
-            wire [31:0] lane_base;
 
             // Select the running sum of this lane's channel
             if (HALVES == 1) begin : g_full
@@ -126,10 +126,10 @@ module tcn_mac_array #(
                 assign lane_total = product_half ? accumulators[32*(lane+LANES)+31:32*(lane+LANES)] : accumulators[32*lane+31:32*lane];
             end
 
-            // Restart the sum on the first tap of a group
-            assign lane_base = product_first ? 32'd0 : lane_total;
-
-            wire [31:0] lane_sum = lane_base + {{16{lane_product[15]}}, lane_product};
+            // Restart the sum on the first tap of a group. The select sits after the
+            // adder so that the fanout tree of the first flag runs beside the carry chain.
+            wire [31:0] lane_add = lane_total + lane_extended;
+            wire [31:0] lane_sum = product_first ? lane_extended : lane_add;
 
             for (part = 0; part < HALVES; part = part + 1) begin : g_part
                 reg [31:0] total;

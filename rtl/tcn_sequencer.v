@@ -321,7 +321,9 @@ module tcn_sequencer #(
     wire walk_done = ~current_valid_q & ~next_valid_q & ~(|remaining);
 
     // Hop end and next-state values for the ready flop
-    wire hop_end = running_q & walk_done & ~issue_valid & ~drain_busy & (~frame_pending | frame_written);
+    // A hop ends with its frame while the wide group still drains its overlap half, which reads and writes no memory.
+    wire drain_writing = drain_busy & ~group_wide_q;
+    wire hop_end = running_q & walk_done & ~issue_valid & ~drain_writing & (~frame_pending | frame_written);
     wire running_next = start | (running_q & ~hop_end);
     wire e0_read = fire & final_half & current_window & group_is_last & (walk_tap == 9'd15);
     wire released_next = ~start & (released_q | e0_read);

@@ -286,8 +286,8 @@ module tcn_tap_gather (
     wire older_skip_hit = older_skip & (walk_memory == MEMORY_S) & (older_skip_distance < {3'd0, older_count});
     wire newer_hit = (walk_memory == newer_memory) & (newer_distance < {3'd0, newer_count});
     wire newer_skip_hit = newer_skip & (walk_memory == MEMORY_S) & (newer_skip_distance < {3'd0, newer_count});
-    wire older_conflict = (older_entry < walk_entry) & (older_hit | older_skip_hit);
-    wire newer_conflict = (newer_entry < walk_entry) & (newer_hit | newer_skip_hit);
+    wire older_conflict = older_pending & (older_entry < walk_entry) & (older_hit | older_skip_hit);
+    wire newer_conflict = newer_pending & (newer_entry < walk_entry) & (newer_hit | newer_skip_hit);
 
     // Two-word fetch buffer
     reg  [63:0] buffer_word0;

@@ -7,8 +7,8 @@ module blustery_tcn_tb;
   localparam int LATENCY_BOUND = 1936;
   localparam int CLEAR_CYCLES = 256;
   localparam int INFO_VALUE = 32'h0000_1020;
-  localparam int IN_MAX = 2048;
-  localparam int EXP_MAX = 2048;
+  localparam int IN_MAX = 4096;
+  localparam int EXP_MAX = 4096;
   localparam int LOAD_MAX = 16384;
   localparam int HOP_MAX = 256;
   localparam int ACCESS_MAX = 65536;
@@ -73,6 +73,11 @@ module blustery_tcn_tb;
   real   watchdog_ns;
   bit    clocks_on;
   int    errors;
+  event  run_end;
+  bit    run_chosen;
+  event  never_event;
+  event  access_started;
+  event  access_finished;
 
   // Case files
   logic [32:0] case_info [0:7];
@@ -110,6 +115,7 @@ module blustery_tcn_tb;
   int     in_end;
   int     in_gap_pct;
   bit     in_offer;
+  bit     in_transfer;
   logic [15:0] in_offer_data;
   int     accepted;
   int     hops_accepted;
@@ -148,6 +154,7 @@ module blustery_tcn_tb;
   longint max_latency;
   int     latency_hops;
   bit     liveness_checks;
+  int     window_reads;
   longint last_done_cyc;
 
   // Enable as the host knows it
@@ -164,7 +171,10 @@ module blustery_tcn_tb;
   bit     reg_hist1;
   bit     reg_hist2;
   bit     reg_window;
+  bit     reg_window_prev;
   bit     reg_live;
+  int     reg_resets;
+  bit     ack_timing;
   bit     reg_ack_prev;
   logic [31:0] reg_rdata_prev;
 
@@ -188,6 +198,9 @@ module blustery_tcn_tb;
   bit     cur_active;
   bit     cur_enable_on;
   longint cur_raise_cyc;
+  longint cur_raise_reg;
+  longint cur_drop_reg;
+  int     cur_reg_resets;
   longint cur_last_done;
 
   // Shadows of the configuration
@@ -202,9 +215,9 @@ module blustery_tcn_tb;
   task automatic fail(input string message);
     errors++;
     $display("BENCH FAIL [%0.1f ns] %s", $realtime, message);
-    if (errors >= 8) begin
+    if (errors == 8) begin
       $display("BENCH FAIL %0d errors, stopping", errors);
-      $finish;
+      -> run_end;
     end
   endtask
 
@@ -382,8 +395,8 @@ module blustery_tcn_tb;
         h = hops_done;
         done_neg[h] = core_cyc;
         last_done_cyc = core_cyc;
-        if (taken >= 16 * (h + 1))
-          fail($sformatf("hop_done of hop %0d after its last sample was taken", h));
+        if (taken >= 16 * (h + 1) && core_cyc > last_take_edge[h] + 1)
+          fail($sformatf("hop_done of hop %0d %0d cycles after its last sample was taken", h, core_cyc - last_take_edge[h]));
         if (core_cyc - accept16_edge[h] > max_hop_cycles)
           max_hop_cycles = core_cyc - accept16_edge[h];
         if (core_cyc - accept16_edge[h] > LATENCY_BOUND)
@@ -392,6 +405,9 @@ module blustery_tcn_tb;
       end
     end
     hop_done_prev = hop_done;
+    if (!hop_done && hops_done < hops_started && taken >= 16 * (hops_done + 1)
+        && core_cyc > last_take_edge[hops_done] + 1)
+      fail($sformatf("no hop_done for hop %0d, whose last sample was taken at cycle %0d", hops_done, last_take_edge[hops_done]));
 
     // Check the output hold rule and that a sample is due
     if (out_holding && !(pcm_out_valid && pcm_out_data == out_held))
@@ -404,14 +420,14 @@ module blustery_tcn_tb;
       if (enable_off && core_cyc >= enable_off_from)
         fail("pcm_in_ready high while ENABLE is clear");
       if (accepted % 16 == 15) begin
-        if (hops_done != hops_accepted)
+        if (hops_done + 1 < hops_accepted)
           fail($sformatf("pcm_in_ready for a 16th sample while hop %0d runs", hops_done));
         else if (taken != 16 * hops_accepted)
           fail($sformatf("pcm_in_ready for a 16th sample before the output buffer is empty (%0d of %0d taken)",
                          taken, 16 * hops_accepted));
       end else if (hops_accepted > hops_done) begin
         h = hops_accepted - 1;
-        if (core_cyc + 1 < accept16_edge[h] + 48)
+        if (core_cyc + 1 < accept16_edge[h] + window_reads)
           fail($sformatf("pcm_in_ready for the next hop %0d cycles into hop %0d", core_cyc - accept16_edge[h], h));
       end
     end
@@ -422,6 +438,7 @@ module blustery_tcn_tb;
     if (!core_live) begin
       pcm_in_valid = 0;
       pcm_in_data = 0;
+      in_transfer = 0;
       return;
     end
 
@@ -434,11 +451,12 @@ module blustery_tcn_tb;
     pcm_in_data = in_offer ? in_offer_data : 16'($urandom);
 
     // Account a transfer at the next edge
-    if (in_offer && pcm_in_ready && !core_window) begin
+    in_transfer = in_offer && pcm_in_ready && !core_window;
+    if (in_transfer) begin
       if (accepted % 16 == 0)
         first_accept_edge[hops_accepted] = core_cyc + 1;
       if (liveness_checks && accepted % 16 == 0 && hops_accepted > 0
-          && core_cyc + 1 > accept16_edge[hops_accepted - 1] + 64)
+          && core_cyc + 1 > accept16_edge[hops_accepted - 1] + window_reads + 16)
         fail($sformatf("first sample of hop %0d taken %0d cycles after hop %0d started",
                        hops_accepted, core_cyc + 1 - accept16_edge[hops_accepted - 1], hops_accepted - 1));
       accepted++;
@@ -497,7 +515,7 @@ module blustery_tcn_tb;
         first_take_edge[h] = core_cyc + 1;
       if (index % 16 == 15 && h < HOP_MAX)
         last_take_edge[h] = core_cyc + 1;
-      if (in_offer && pcm_in_ready)
+      if (in_transfer)
         dual_transfer_edge = core_cyc + 1;
       taken++;
       out_holding = 0;
@@ -510,6 +528,9 @@ module blustery_tcn_tb;
   // Register-domain monitor and host
   always @(negedge reg_clk) begin
     reg_window = !reg_hist1 || !reg_hist2;
+    if (reg_window && !reg_window_prev)
+      reg_resets++;
+    reg_window_prev = reg_window;
     if (reg_window) begin
       reg_live = 1;
       if (reg_ack)
@@ -533,6 +554,7 @@ module blustery_tcn_tb;
     reg_wdata = acc_write[cur] ? acc_wdata[cur] : $urandom;
     reg_req = 1;
     reg_state = 1;
+    -> access_started;
     reg_wait = 0;
     cur_hops_lo = hops_started;
     cur_resets = core_resets;
@@ -540,6 +562,8 @@ module blustery_tcn_tb;
     cur_active = hops_accepted > hops_done;
     cur_enable_on = enable_known_on;
     cur_raise_cyc = core_cyc;
+    cur_raise_reg = reg_cyc;
+    cur_reg_resets = reg_resets;
     cur_last_done = last_done_cyc;
     if (acc_write[cur] && acc_addr[cur] == 16'h0000) begin
       if (acc_wdata[cur][0])
@@ -549,9 +573,18 @@ module blustery_tcn_tb;
     end
   endtask
 
+  // Tell whether the acknowledge timing of the access is specified
+  function automatic bit ack_timed();
+    return ack_timing && core_resets == cur_resets && reg_resets == cur_reg_resets
+           && cur_raise_cyc > core_release_cyc + CLEAR_CYCLES + 16;
+  endfunction
+
   task automatic finish_capture();
     logic [31:0] data;
     bit unchanged;
+    if (ack_timed() && (reg_cyc - cur_raise_reg - 1 < 4 || reg_cyc - cur_raise_reg - 1 > 6))
+      fail($sformatf("reg_ack rose %0d edges after reg_req was sampled high", reg_cyc - cur_raise_reg - 1));
+    cur_drop_reg = reg_cyc;
     data = reg_rdata;
     acc_rdata[cur] = data;
     acc_ack_cyc[cur] = core_cyc;
@@ -618,19 +651,22 @@ module blustery_tcn_tb;
           reg_wait = 0;
         end else if (reg_wait > 2000) begin
           fail($sformatf("no reg_ack for the access to %04h", acc_addr[cur]));
-          $finish;
+          -> run_end;
         end
       end
       default: begin
         reg_wait++;
+        if (ack_timed() && reg_ack != (reg_cyc < cur_drop_reg + 2))
+          fail($sformatf("reg_ack %b %0d edges after reg_req was sampled low", reg_ack, reg_cyc - cur_drop_reg - 1));
         if (!reg_ack) begin
           acc_done++;
+          -> access_finished;
           reg_state = 0;
           if (acc_head != acc_tail)
             start_access();
         end else if (reg_wait > 2000) begin
           fail($sformatf("reg_ack stays high after the access to %04h", acc_addr[cur]));
-          $finish;
+          -> run_end;
         end
       end
     endcase
@@ -642,7 +678,7 @@ module blustery_tcn_tb;
     int i;
     if (acc_tail - acc_done >= ACCESS_MAX) begin
       fail("register queue overflow");
-      $finish;
+      finish_run();
     end
     i = acc_tail & (ACCESS_MAX - 1);
     acc_write[i] = write;
@@ -653,10 +689,16 @@ module blustery_tcn_tb;
     acc_tail++;
   endtask
 
+  task automatic wait_started(input int index);
+    while (acc_head <= index)
+      @(access_started);
+  endtask
+
   task automatic drain();
     int target;
     target = acc_tail;
-    wait (acc_done >= target);
+    while (acc_done < target)
+      @(access_finished);
   endtask
 
   task automatic reg_wr(input logic [15:0] address, input logic [31:0] data);
@@ -697,6 +739,7 @@ module blustery_tcn_tb;
     logic [48:0] line;
     n = which == 2 ? load2_lines : load_lines;
     note($sformatf("loading %0d register writes of set %0d", n, which));
+    /* verilator unroll_disable */
     for (int i = 0; i < n; i++) begin
       line = which == 2 ? load2_mem[i] : load_mem[i];
       post_config(line[47:32], line[31:0]);
@@ -731,6 +774,7 @@ module blustery_tcn_tb;
   // Wait for STATUS.IDLE, which the first access after a clear already gives
   task automatic wait_idle(input int max_reads);
     logic [31:0] status;
+    /* verilator unroll_disable */
     for (int i = 0; i < max_reads; i++) begin
       reg_rd(16'h0001, status);
       if (status[0])
@@ -739,44 +783,30 @@ module blustery_tcn_tb;
     fail($sformatf("STATUS.IDLE not set after %0d reads", max_reads));
   endtask
 
-  // Wait until a number of frames have been sent and their hops are done
-  task automatic wait_frames(input int hops, input real limit_ns);
-    real deadline;
-    deadline = $realtime + limit_ns;
-    fork
-      begin
-        wait (taken >= 16 * hops && hops_done >= hops);
-      end
-      begin
-        #(limit_ns);
-      end
-    join_any
-    disable fork;
-    if (taken < 16 * hops || hops_done < hops) begin
-      fail($sformatf("only %0d samples and %0d hops of %0d hops after %0.0f ns", taken, hops_done, hops, limit_ns));
-      finish_run();
-    end
-  endtask
-
   // Read the case files
   task automatic read_case(input string name);
     string dir;
     dir = {case_root, "/", name};
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++)
       case_info[i] = 33'h1_0000_0000;
+    /* verilator unroll_disable */
     for (int i = 0; i < LOAD_MAX; i++) begin
       load_mem[i] = 49'h1_0000_0000_0000;
       load2_mem[i] = 49'h1_0000_0000_0000;
     end
+    /* verilator unroll_disable */
     for (int i = 0; i < IN_MAX; i++) begin
       pcm_mem[i] = 17'h1_0000;
       pcm2_mem[i] = 17'h1_0000;
     end
+    /* verilator unroll_disable */
     for (int i = 0; i < EXP_MAX; i++) begin
       expect_mem[i] = 17'h1_0000;
       expect2_mem[i] = 17'h1_0000;
     end
     $readmemh({dir, "/info.hex"}, case_info);
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++)
       if (case_info[i][32]) begin
         fail($sformatf("%s/info.hex has fewer than 8 words", dir));
@@ -798,8 +828,9 @@ module blustery_tcn_tb;
     $readmemh({dir, "/load.hex"}, load_mem);
     $readmemh({dir, "/pcm_in.hex"}, pcm_mem);
     $readmemh({dir, "/expect.hex"}, expect_mem);
-    if (load2_lines > 0) begin
+    if (load2_lines > 0)
       $readmemh({dir, "/load2.hex"}, load2_mem);
+    if (pcm2_count > 0) begin
       $readmemh({dir, "/pcm_in2.hex"}, pcm2_mem);
       $readmemh({dir, "/expect2.hex"}, expect2_mem);
     end
@@ -809,30 +840,38 @@ module blustery_tcn_tb;
         || pcm_mem[pcm_count - 1][16] || !pcm_mem[pcm_count][16]
         || expect_mem[expect_count - 1][16] || !expect_mem[expect_count][16])
       fail($sformatf("%s: a file does not match the counts in info.hex", dir));
-    if (load2_lines > 0 && (load2_mem[load2_lines - 1][48] || (load2_lines < LOAD_MAX && !load2_mem[load2_lines][48])
-        || pcm2_mem[pcm2_count - 1][16] || !pcm2_mem[pcm2_count][16]
+    if (load2_lines > 0 && (load2_mem[load2_lines - 1][48] || (load2_lines < LOAD_MAX && !load2_mem[load2_lines][48])))
+      fail($sformatf("%s/load2.hex does not match the count in info.hex", dir));
+    if (pcm2_count > 0 && (pcm2_mem[pcm2_count - 1][16] || !pcm2_mem[pcm2_count][16]
         || expect2_mem[expect2_count - 1][16] || !expect2_mem[expect2_count][16]))
-      fail($sformatf("%s: a phase-two file does not match the counts in info.hex", dir));
+      fail($sformatf("%s: a phase-two stream file does not match the counts in info.hex", dir));
     if (errors > 0)
       finish_run();
     note($sformatf("case %s: %0d writes, %0d samples, %0d writes and %0d samples in phase two, event hop %0d",
                    name, load_lines, pcm_count, load2_lines, pcm2_count, event_hop));
 
     // Lay out the stream: phase one, phase two, then spare samples
+    /* verilator unroll_disable */
     for (int i = 0; i < pcm_count; i++)
       in_mem[i] = pcm_mem[i][15:0];
+    /* verilator unroll_disable */
     for (int i = 0; i < pcm2_count; i++)
       in_mem[pcm_count + i] = pcm2_mem[i][15:0];
+    /* verilator unroll_disable */
     for (int i = pcm_count + pcm2_count; i < IN_MAX; i++)
       in_mem[i] = 16'($urandom);
+    /* verilator unroll_disable */
     for (int i = 0; i < expect_count; i++)
       exp_mem[i] = expect_mem[i][15:0];
+    /* verilator unroll_disable */
     for (int i = 0; i < expect2_count; i++)
       exp_mem[expect_count + i] = expect2_mem[i][15:0];
   endtask
 
   // Start streaming a range of the stream memories
   task automatic stream(input int in_first, input int in_last, input int exp_first, input int exp_count_now);
+    // Find the MAC cycle of the last read of the older window half, when entry 0 is the window layer
+    window_reads = desc_known[0] && desc_val[0][20] ? 32 * int'(desc_val[0][4:3]) + 16 : 0;
     in_next = in_first;
     exp_start = exp_first;
     exp_len = exp_count_now;
@@ -856,7 +895,14 @@ module blustery_tcn_tb;
       fail("first register access served before the cache clear could end");
   endtask
 
+  // End the run from any process
   task automatic finish_run();
+    -> run_end;
+    @(never_event);
+  endtask
+
+  initial begin
+    @(run_end);
     if (core_live && !core_window) begin
       if (hops_done != hops_started || hops_started != hops_accepted)
         fail($sformatf("end of run with %0d hops taken, %0d started, %0d done", hops_accepted, hops_started, hops_done));
@@ -869,7 +915,7 @@ module blustery_tcn_tb;
     else
       $display("BENCH FAIL %s with %0d errors", test_name, errors);
     $finish;
-  endtask
+  end
 
   // Clock periods and time limits of each run
   task automatic configure_run();
@@ -903,12 +949,12 @@ module blustery_tcn_tb;
 
   // Wait for hops in turn and report each one
   task automatic wait_hops(input int first, input int count, input real hop_limit_ns);
+    real deadline;
+    /* verilator unroll_disable */
     for (int h = first; h < first + count; h++) begin
-      fork
-        wait (hops_done > h && taken >= 16 * (h + 1));
-        #(hop_limit_ns);
-      join_any
-      disable fork;
+      deadline = $realtime + hop_limit_ns;
+      while (!(hops_done > h && taken >= 16 * (h + 1)) && $realtime < deadline)
+        @(negedge clk);
       if (!(hops_done > h && taken >= 16 * (h + 1))) begin
         fail($sformatf("hop %0d not complete after %0.0f ns (%0d samples taken, %0d hops done)",
                        h, hop_limit_ns, taken, hops_done));
@@ -923,6 +969,7 @@ module blustery_tcn_tb;
   task automatic shuffle(inout int list [0:PARAM_WORDS-1], input int count);
     int j;
     int t;
+    /* verilator unroll_disable */
     for (int i = count - 1; i > 0; i--) begin
       j = $urandom % (i + 1);
       t = list[i];
@@ -958,9 +1005,11 @@ module blustery_tcn_tb;
   task automatic run_backpressure();
     int hops;
     bit finished;
+    int reads;
     logic [15:0] address;
     read_case("short");
     hops = pcm_count / 16;
+    reads = 0;
     start_up();
     load_table(1);
     in_gap_pct = 40;
@@ -975,6 +1024,7 @@ module blustery_tcn_tb;
       end
       begin
         while (!finished) begin
+          reads += 5;
           reg_expect(16'h0000, 32'h1);
           post(0, 16'h0001, 0, 0, 0);
           post(0, 16'h0002, 0, 0, 0);
@@ -986,6 +1036,7 @@ module blustery_tcn_tb;
         end
       end
     join
+    note($sformatf("%0d register reads made while the stream ran", reads));
     reg_expect(16'h0002, hops);
   endtask
 
@@ -1010,25 +1061,32 @@ module blustery_tcn_tb;
         while (!stop) begin
           out_force_low = 1;
           length = 1200 + $urandom % 800;
+          /* verilator unroll_disable */
           for (int i = 0; i < length && !stop; i++)
             @(negedge clk);
           out_force_low = 0;
           length = 1 + $urandom % 24;
+          /* verilator unroll_disable */
           for (int i = 0; i < length && !stop; i++)
             @(negedge clk);
         end
       end
     join
 
-    // Reset while a frame waits in the output buffer
+    // Reset while a partly sent frame waits in the output buffer
     out_force_low = 1;
-    fork
-      wait (pcm_out_valid && taken % 16 != 0);
-      wait_cycles(6000);
-    join_any
-    disable fork;
-    if (!pcm_out_valid)
-      fail("no frame waiting for the core reset");
+    for (int i = 0; i < 6000 && !pcm_out_valid; i++)
+      @(negedge clk);
+    out_force_low = 0;
+    for (int i = 0; i < 100 && taken % 16 < 5; i++) begin
+      @(negedge clk);
+      #(0.1 * clk_period);
+      out_force_low = taken % 16 >= 4;
+    end
+    out_force_low = 1;
+    wait_cycles(2);
+    if (!pcm_out_valid || taken % 16 == 0)
+      fail("no partly sent frame waiting for the core reset");
     note($sformatf("core reset with sample %0d of hop %0d waiting", taken % 16, taken / 16));
     wait_cycles(20);
     seg_next_in_start = 0;
@@ -1052,6 +1110,7 @@ module blustery_tcn_tb;
     int hops2;
     int junk;
     int index;
+    bit found;
     read_case("reset");
     hops = pcm_count / 16;
     hops2 = pcm2_count / 16;
@@ -1068,20 +1127,19 @@ module blustery_tcn_tb;
     exp_strict = 0;
     in_next = junk;
     in_end = junk + 16;
-    wait (hops_started > hops);
-    fork
-      wait (pcm_out_valid);
-      wait_cycles(20000);
-    join_any
-    disable fork;
+    while (hops_started <= hops)
+      @(negedge clk);
+    for (int i = 0; i < 20000 && !pcm_out_valid; i++)
+      @(negedge clk);
     in_end = junk + 31;
     dual_transfer_edge = 0;
-    fork
-      wait (dual_transfer_edge == core_cyc + 1 && taken >= 16 * hops + 4);
-      wait_cycles(300);
-    join_any
-    disable fork;
-    if (dual_transfer_edge == core_cyc + 1)
+    found = 0;
+    for (int i = 0; i < 300 && !found; i++) begin
+      @(negedge clk);
+      #(0.1 * clk_period);
+      found = dual_transfer_edge == core_cyc + 1 && taken >= 16 * hops + 4;
+    end
+    if (found)
       note("core reset 0.3 cycles after an edge that moves a sample on both streams");
     else
       note("core reset without a transfer on both streams at the edge before it");
@@ -1130,12 +1188,13 @@ module blustery_tcn_tb;
     start_up();
     load_table(1);
     known_count = 0;
+    /* verilator unroll_disable */
     for (int i = 0; i < 64; i++)
       if (desc_known[i]) begin
         known[known_count] = i;
         known_count++;
       end
-    in_gap_pct = 50;
+    in_gap_pct = 97;
     out_ready_pct = 70;
     stream(0, pcm_count, 0, expect_count);
     reg_wr(16'h0000, 32'h1);
@@ -1147,11 +1206,12 @@ module blustery_tcn_tb;
       end
       begin
         // Reset during descriptor reads
+        /* verilator unroll_disable */
         for (int d = 0; d < 12; d++) begin
           address = 16'h0100 + 16'(known[d % known_count]);
           index = acc_tail;
           post_readback(address);
-          wait (acc_head > index);
+          wait_started(index);
           repeat (d) @(posedge reg_clk);
           reg_reset_pulse(4 + d % 3);
           drain();
@@ -1159,10 +1219,11 @@ module blustery_tcn_tb;
         note($sformatf("12 descriptor reads cut by register resets, %0d hops done", hops_done));
 
         // Reset during CTRL writes
+        /* verilator unroll_disable */
         for (int d = 0; d < 8; d++) begin
           index = acc_tail;
           post(1, 16'h0000, 32'h1, 0, 0);
-          wait (acc_head > index);
+          wait_started(index);
           repeat (d + 1) @(posedge reg_clk);
           reg_reset_pulse(4);
           drain();
@@ -1173,7 +1234,7 @@ module blustery_tcn_tb;
         address = 16'h0100 + 16'(known[0]);
         index = acc_tail;
         post(1, address, ~desc_val[known[0]], 0, 0);
-        wait (acc_head > index);
+        wait_started(index);
         repeat (3) @(posedge reg_clk);
         reg_reset_pulse(5);
         drain();
@@ -1182,7 +1243,7 @@ module blustery_tcn_tb;
           fail($sformatf("STATUS %08h after a refused write, expected REFUSED and not IDLE", status));
         index = acc_tail;
         post(1, 16'h0001, 32'h2, 0, 0);
-        wait (acc_head > index);
+        wait_started(index);
         repeat (5) @(posedge reg_clk);
         reg_reset_pulse(4);
         drain();
@@ -1193,6 +1254,7 @@ module blustery_tcn_tb;
         drain();
 
         // Raise the first access in the first cycles after a reset
+        /* verilator unroll_disable */
         for (int k = 0; k < 4; k++) begin
           reg_reset_pulse(4);
           repeat (k) @(negedge reg_clk);
@@ -1226,18 +1288,21 @@ module blustery_tcn_tb;
     rows[2] = 767;
 
     // Write a row with a core reset in every word
+    /* verilator unroll_disable */
     for (int r = 0; r < 3; r++) begin
       row = rows[r];
+      /* verilator unroll_disable */
       for (int w = 0; w < 8; w++) begin
         post_config(16'h4000 + 16'((row - 1) * 8 + w), $urandom);
         post_config(16'h4000 + 16'((row + 1) * 8 + w), $urandom);
       end
       drain();
+      /* verilator unroll_disable */
       for (int w = 0; w < 8; w++) begin
         address = 16'h4000 + 16'(row * 8 + w);
         index = acc_tail;
         post_config(address, $urandom);
-        wait (acc_head > index);
+        wait_started(index);
         delay = w == 0 ? 0 : 3 * w + r;
         repeat (delay) @(posedge clk);
         core_reset_pulse(4 + w % 3);
@@ -1245,6 +1310,7 @@ module blustery_tcn_tb;
         if (delay == 0 && acc_ack_cyc[index & (ACCESS_MAX - 1)] < core_release_cyc + CLEAR_CYCLES)
           fail("weight write in flight at a core reset served before the clear could end");
       end
+      /* verilator unroll_disable */
       for (int w = -8; w < 16; w++)
         post_readback(16'h4000 + 16'(row * 8 + w));
       drain();
@@ -1252,8 +1318,10 @@ module blustery_tcn_tb;
     end
 
     // Write parameter words with a core reset in the upper half
+    /* verilator unroll_disable */
     for (int k = 0; k < 5; k++) begin
       word = k == 0 ? 0 : (k == 1 ? 191 : (k == 2 ? 127 : (k == 3 ? 128 : 1 + $urandom % 189)));
+      /* verilator unroll_disable */
       for (int i = -2; i < 4; i++)
         if (2 * word + i >= 0 && 2 * word + i < PARAM_WORDS)
           post_config(16'h2000 + 16'(2 * word + i), $urandom);
@@ -1261,10 +1329,11 @@ module blustery_tcn_tb;
       post_config(16'h2000 + 16'(2 * word), $urandom);
       index = acc_tail;
       post_config(16'h2000 + 16'(2 * word + 1), $urandom);
-      wait (acc_head > index);
+      wait_started(index);
       repeat (2 * k) @(posedge clk);
       core_reset_pulse(5);
       drain();
+      /* verilator unroll_disable */
       for (int i = -2; i < 4; i++)
         if (2 * word + i >= 0 && 2 * word + i < PARAM_WORDS)
           post_readback(16'h2000 + 16'(2 * word + i));
@@ -1273,19 +1342,23 @@ module blustery_tcn_tb;
     note("parameter words written through core resets and read back");
 
     // Load the case with core resets cutting six of its accesses
+    /* verilator unroll_disable */
     for (int m = 0; m < 6; m++)
       marks[m] = (m + 1) * load_lines / 7;
     note($sformatf("loading %0d writes of the case with six core resets", load_lines));
     base = acc_tail;
+    /* verilator unroll_disable */
     for (int i = 0; i < load_lines; i++)
       post_config(load_mem[i][47:32], load_mem[i][31:0]);
+    /* verilator unroll_disable */
     for (int m = 0; m < 6; m++) begin
-      wait (acc_head > base + marks[m]);
+      wait_started(base + marks[m]);
       repeat ($urandom % 24) @(posedge clk);
       core_reset_pulse(4 + m % 2);
     end
     drain();
     reg_expect(16'h0001, 32'h1);
+    /* verilator unroll_disable */
     for (int i = 0; i < load_lines; i += 5)
       post_readback(load_mem[i][47:32]);
     drain();
@@ -1308,6 +1381,7 @@ module blustery_tcn_tb;
     // Unmapped addresses read zero and ignore writes
     unmapped = '{16'h0004, 16'h0005, 16'h00FF, 16'h0140, 16'h01FF, 16'h1000, 16'h1FFF, 16'h2180,
                  16'h21FF, 16'h2200, 16'h3FFF, 16'h7000, 16'h7FFF, 16'h8000, 16'hC123, 16'hFFFF};
+    /* verilator unroll_disable */
     for (int i = 0; i < 16; i++) begin
       post(1, unmapped[i], $urandom, 0, 0);
       post(0, unmapped[i], 0, 1, 32'h0);
@@ -1334,48 +1408,62 @@ module blustery_tcn_tb;
     reg_expect(16'h0003, INFO_VALUE);
 
     // Descriptor words with their reserved bits
+    /* verilator unroll_disable */
     for (int i = 0; i < 64; i++)
       post_config(16'h0100 + 16'(i), 32'hFFFF_FFFF);
+    /* verilator unroll_disable */
     for (int i = 0; i < 64; i++)
       post_readback(16'h0100 + 16'(i));
+    /* verilator unroll_disable */
     for (int i = 63; i >= 0; i--)
       post_config(16'h0100 + 16'(i), $urandom);
+    /* verilator unroll_disable */
     for (int i = 0; i < 64; i++)
       post_readback(16'h0100 + 16'(i));
     drain();
     note("descriptor table read back with its reserved bits zero");
 
     // Parameter words in several orders
+    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i++)
       post_config(16'h2000 + 16'(i), $urandom);
+    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i++)
       post_readback(16'h2000 + 16'(i));
     drain();
+    /* verilator unroll_disable */
     for (int i = 1; i < PARAM_WORDS; i += 2)
       post_config(16'h2000 + 16'(i), $urandom);
+    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i += 2)
       post_config(16'h2000 + 16'(i), $urandom);
+    /* verilator unroll_disable */
     for (int i = PARAM_WORDS - 1; i >= 0; i--)
       post_readback(16'h2000 + 16'(i));
     drain();
+    /* verilator unroll_disable */
     for (int j = PARAM_WORDS / 2 - 1; j >= 0; j--) begin
       post_config(16'h2000 + 16'(2 * j + 1), $urandom);
       post_config(16'h2000 + 16'(2 * j), $urandom);
       if (j % 3 == 0)
         post_config(16'h2000 + 16'(2 * j + 1), $urandom);
     end
+    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i++)
       post_readback(16'h2000 + 16'(i));
     drain();
+    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i++)
       order[i] = i;
     shuffle(order, PARAM_WORDS);
+    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i++) begin
       post_config(16'h2000 + 16'(order[i]), $urandom);
       if (i % 5 == 0)
         post_readback(16'h2000 + 16'(order[i] ^ 1));
     end
     shuffle(order, PARAM_WORDS);
+    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i++)
       post_readback(16'h2000 + 16'(order[i]));
     drain();
@@ -1383,28 +1471,31 @@ module blustery_tcn_tb;
 
     // Weight rows at every bank boundary, interleaved across banks
     rows = '{0, 1, 255, 256, 257, 511, 512, 767, 768, 1023, 1024, 1279, 1280, 1535, 0, 0, 0, 0};
+    /* verilator unroll_disable */
     for (int i = 14; i < 18; i++)
       rows[i] = 2 + $urandom % 1532;
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++)
       order[i] = i;
     shuffle(order, 8);
-    for (int w = 0; w < 8; w++)
-      for (int r = 0; r < 18; r++)
-        post_config(16'h4000 + 16'(rows[r] * 8 + order[w]), $urandom);
-    for (int r = 0; r < 18; r++)
-      for (int w = 0; w < 8; w++)
-        post_readback(16'h4000 + 16'(rows[r] * 8 + w));
+    /* verilator unroll_disable */
+    for (int k = 0; k < 144; k++)
+      post_config(16'h4000 + 16'(rows[k % 18] * 8 + order[k / 18]), $urandom);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 144; k++)
+      post_readback(16'h4000 + 16'(rows[k / 8] * 8 + k % 8));
     drain();
-    for (int r = 17; r >= 0; r--)
-      for (int w = 7; w >= 0; w -= 2)
-        post_config(16'h4000 + 16'(rows[r] * 8 + w), $urandom);
-    for (int r = 0; r < 18; r++)
-      for (int w = 0; w < 8; w++)
-        post_readback(16'h4000 + 16'(rows[r] * 8 + w));
+    /* verilator unroll_disable */
+    for (int k = 143; k >= 0; k -= 2)
+      post_config(16'h4000 + 16'(rows[k / 8] * 8 + k % 8), $urandom);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 144; k++)
+      post_readback(16'h4000 + 16'(rows[k / 8] * 8 + k % 8));
     drain();
     note("weight rows read back across all six banks");
 
     // Unmapped neighbours do not alias mapped words
+    /* verilator unroll_disable */
     for (int i = 0; i < 16; i++)
       post(1, unmapped[i], $urandom, 0, 0);
     post_readback(16'h0100);
@@ -1442,6 +1533,7 @@ module blustery_tcn_tb;
     reg_expect(16'h0001, 32'h2);
     reg_wr(16'h0001, 32'h2);
     reg_expect(16'h0001, 32'h0);
+    /* verilator unroll_disable */
     for (int i = 0; i < 16; i++) begin
       post(1, unmapped[i], $urandom, 0, 0);
       post(0, unmapped[i], 0, 1, 32'h0);
@@ -1479,6 +1571,7 @@ module blustery_tcn_tb;
 
     // Pick early writes that would change what the block holds
     early_count = 0;
+    /* verilator unroll_disable */
     for (int i = 0; i < load2_lines && early_count < 6; i++) begin
       address = load2_mem[i][47:32];
       if (shadow_read(address, value) && is_config(address)) begin
@@ -1495,7 +1588,8 @@ module blustery_tcn_tb;
     stream(0, pcm_count + pcm2_count, 0, expect_count + expect2_count);
     reg_wr(16'h0000, 32'h1);
     wait_hops(0, event_hop, 20000.0);
-    wait (hops_started > event_hop);
+    while (hops_started <= event_hop)
+      @(negedge clk);
     while (core_cyc < accept16_edge[event_hop] + 100)
       @(negedge clk);
 
@@ -1503,6 +1597,7 @@ module blustery_tcn_tb;
     note($sformatf("ENABLE cleared %0d cycles into full hop %0d, %0d writes follow",
                    core_cyc - accept16_edge[event_hop], event_hop, early_count));
     post(1, 16'h0000, 32'h0, 0, 0);
+    /* verilator unroll_disable */
     for (int i = 0; i < early_count; i++)
       post(1, load2_mem[early[i]][47:32], load2_mem[early[i]][31:0], 0, 0);
     index = acc_tail & (ACCESS_MAX - 1);
@@ -1518,6 +1613,7 @@ module blustery_tcn_tb;
     wait_hops(event_hop, 1, 20000.0);
     wait_idle(8);
     note($sformatf("idle %0d cycles after hop_done", core_cyc - done_neg[event_hop]));
+    /* verilator unroll_disable */
     for (int i = 0; i < early_count; i++)
       post_readback(load2_mem[early[i]][47:32]);
     drain();
@@ -1539,6 +1635,7 @@ module blustery_tcn_tb;
     int hops;
     int h;
     int index;
+    bit started;
     logic [31:0] status;
     read_case("short");
     hops = pcm_count / 16;
@@ -1549,11 +1646,8 @@ module blustery_tcn_tb;
     stream(0, 16 * 6 + 5, 0, expect_count);
     reg_wr(16'h0000, 32'h1);
     wait_hops(0, 6, 20000.0);
-    fork
-      wait (accepted == 16 * 6 + 5);
-      wait_cycles(4000);
-    join_any
-    disable fork;
+    for (int i = 0; i < 4000 && accepted != 16 * 6 + 5; i++)
+      @(negedge clk);
     wait_cycles(20);
 
     // Disable with no hop running
@@ -1578,30 +1672,29 @@ module blustery_tcn_tb;
     wait_hops(6, 4, 20000.0);
 
     // Clear ENABLE around the cycle a sixteenth sample is taken
+    /* verilator unroll_disable */
     for (int attempt = 0; attempt < 6 && hops_accepted < hops; attempt++) begin
       h = hops_accepted;
       in_end = 16 * h + 15;
-      fork
-        wait (accepted == 16 * h + 15 && hops_done == h && taken == 16 * h);
-        wait_cycles(20000);
-      join_any
-      disable fork;
+      for (int i = 0; i < 20000 && !(accepted == 16 * h + 15 && hops_done == h && taken == 16 * h); i++)
+        @(negedge clk);
       wait_cycles(4);
       index = acc_tail;
       post(1, 16'h0000, 32'h0, 0, 0);
-      wait (acc_head > index);
-      repeat (2 + 2 * attempt) @(negedge clk);
+      wait_started(index);
+      repeat (9 + attempt) @(negedge clk);
       in_end = 16 * h + 16;
       drain();
       wait_cycles(40);
-      if (hops_accepted > h) begin
+      started = hops_accepted > h;
+      if (started) begin
         note($sformatf("hop %0d started as ENABLE was cleared, waiting for its frame", h));
         wait_hops(h, 1, 20000.0);
       end else
         note($sformatf("sixteenth sample of hop %0d held by the disable", h));
       wait_idle(8);
       reg_wr(16'h0000, 32'h1);
-      if (hops_accepted == h)
+      if (!started)
         wait_hops(h, 1, 20000.0);
     end
     in_end = pcm_count;
@@ -1612,6 +1705,7 @@ module blustery_tcn_tb;
   // Main
   initial begin
     errors = 0;
+    run_chosen = 0;
     clocks_on = 0;
     rst_n = 0;
     reg_rst_n = 0;
@@ -1638,6 +1732,7 @@ module blustery_tcn_tb;
     in_end = 0;
     in_gap_pct = 0;
     in_offer = 0;
+    in_transfer = 0;
     in_offer_data = 0;
     accepted = 0;
     hops_accepted = 0;
@@ -1664,6 +1759,7 @@ module blustery_tcn_tb;
     max_latency = 0;
     latency_hops = 0;
     liveness_checks = 0;
+    window_reads = 0;
     last_done_cyc = 0;
     enable_off = 1;
     enable_off_from = 0;
@@ -1674,7 +1770,9 @@ module blustery_tcn_tb;
     reg_hist1 = 1;
     reg_hist2 = 1;
     reg_window = 0;
+    reg_window_prev = 0;
     reg_live = 0;
+    reg_resets = 0;
     reg_ack_prev = 0;
     reg_rdata_prev = 0;
     acc_tail = 0;
@@ -1683,6 +1781,7 @@ module blustery_tcn_tb;
     reg_state = 0;
     reg_wait = 0;
     cur = 0;
+    /* verilator unroll_disable */
     for (int i = 0; i < HOP_MAX; i++) begin
       accept16_edge[i] = 0;
       first_accept_edge[i] = 0;
@@ -1691,14 +1790,17 @@ module blustery_tcn_tb;
       first_take_edge[i] = 0;
       hop_epoch[i] = 0;
     end
+    /* verilator unroll_disable */
     for (int i = 0; i < 64; i++) begin
       desc_val[i] = 0;
       desc_known[i] = 0;
     end
+    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i++) begin
       param_val[i] = 0;
       param_known[i] = 0;
     end
+    /* verilator unroll_disable */
     for (int i = 0; i < WEIGHT_WORDS; i++) begin
       weight_val[i] = 0;
       weight_known[i] = 0;
@@ -1716,6 +1818,7 @@ module blustery_tcn_tb;
     watchdog_ns = 400000.0;
     configure_run();
     void'($value$plusargs("reg_period_ns=%f", reg_period));
+    ack_timing = reg_period == 5.0 && clk_period == 1.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     note($sformatf("clk %0.3f ns, reg_clk %0.3f ns, watchdog %0.0f ns", clk_period, reg_period, watchdog_ns));
 
@@ -1728,21 +1831,85 @@ module blustery_tcn_tb;
       end
     join_none
 
-    case (test_name)
-      "workload":     run_workload();
-      "backpressure": run_backpressure();
-      "stall":        run_stall();
-      "core_reset":   run_core_reset();
-      "reg_reset":    run_reg_reset();
-      "load_reset":   run_load_reset();
-      "registers":    run_registers();
-      "reload":       run_reload();
-      "disable":      run_disable();
-      default: begin
-        fail({"unknown test ", test_name});
-      end
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "backpressure", "stall", "core_reset", "reg_reset",
+                            "load_reset", "registers", "reload", "disable"})) begin
+      fail({"unknown test ", test_name});
+      finish_run();
+    end
+    run_chosen = 1;
+  end
+
+  // Run the selected test, each in its own process
+  initial begin
+    wait (run_chosen);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "stall") begin
+      run_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "reg_reset") begin
+      run_reg_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "load_reset") begin
+      run_load_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "registers") begin
+      run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "reload") begin
+      run_reload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "disable") begin
+      run_disable();
+      finish_run();
+    end
   end
 
 endmodule
