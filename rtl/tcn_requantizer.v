@@ -28,7 +28,7 @@ module tcn_requantizer (
     reg [7:0] skip_1;
 
     reg signed [31:0] high_product_2;
-    reg signed [32:0] low_product_2;
+    reg signed [31:0] low_product_2;
     reg [4:0] shift_2;
     reg [2:0] flags_2;
     reg [7:0] skip_2;
@@ -104,7 +104,7 @@ module tcn_requantizer (
     wire signed [15:0] accumulator_high = accumulator_1[31:16];
     wire signed [16:0] accumulator_low = {1'b0, accumulator_1[15:0]};
     wire signed [31:0] high_product = accumulator_high * scale_1;
-    wire signed [32:0] low_product = accumulator_low * scale_1;
+    wire signed [31:0] low_product = accumulator_low * scale_1;
 
     always @(posedge clk_2) begin
         high_product_2 <= high_product;
@@ -114,27 +114,25 @@ module tcn_requantizer (
         skip_2 <= skip_1;
     end
 
-    // Stage 3: add the partial products
+    // Stage 3: add the partial products and half a step
     wire [47:0] high_term = {high_product_2, 16'd0};
-    wire [47:0] low_term = {{15{low_product_2[32]}}, low_product_2};
+    wire [47:0] low_term = {{16{low_product_2[31]}}, low_product_2};
+    wire [47:0] half_step = (48'd1 << shift_2) >> 1;
 
     always @(posedge clk_3) begin
-        product_3 <= high_term + low_term;
+        product_3 <= high_term + low_term + half_step;
         shift_3 <= shift_2;
         flags_3 <= flags_2;
         skip_3 <= skip_2;
     end
 
     // Stage 4: round half to even
+    // Stage 3 rounded half up, so an exact tie only needs its low bit cleared.
     wire signed [47:0] product_signed = product_3;
     wire [47:0] quotient = product_signed >>> shift_3;
     wire [31:0] fraction_mask = (32'd1 << shift_3) - 32'd1;
-    wire [31:0] sticky_mask = {1'b0, fraction_mask[31:1]};
-    wire [31:0] half_mask = fraction_mask ^ sticky_mask;
-    wire round_bit = |(product_3[31:0] & half_mask);
-    wire sticky_bit = |(product_3[31:0] & sticky_mask);
-    wire round_up = round_bit & (sticky_bit | quotient[0]);
-    wire [47:0] rounded = quotient + {47'd0, round_up};
+    wire tie = (shift_3 != 5'd0) & ~(|(product_3[31:0] & fraction_mask));
+    wire [47:0] rounded = {quotient[47:1], quotient[0] & ~tie};
 
     // Saturate to INT8 or INT16
     wire fits_narrow = (&rounded[47:7]) | ~(|rounded[47:7]);
