@@ -38,7 +38,9 @@ scan_out           out    24               scan chain outputs
 =================  =====  =====  ========  ==========================================
 
 Every data input is registered by the first flop behind it, and every output
-comes from a flop, through only its reset gate. In functional use, tie
+comes from a flop, through only its reset gate. ``pcm_out_data`` holds the last
+sample offered while ``pcm_out_valid`` is low, and is zero after a core reset.
+``reg_rdata`` changes only at the edge at which ``reg_ack`` rises. In functional use, tie
 ``scan_mode``, ``scan_en`` and ``scan_in`` low.
 
 PCM streams
@@ -53,8 +55,10 @@ the same way. Samples may arrive at one a cycle.
 
 - the core is out of reset, and the cache clear after reset has ended
 - ``CTRL.ENABLE`` is 1
-- for the first 15 samples of a hop, the running hop, if any, has passed E0's
-  last read of the older window half (MAC cycle 48 of the hop)
+- for the first 15 samples of a hop, the running hop, if any, has passed the
+  window layer's last read of the older window half, which is its MAC cycle
+  ``32 * GROUPS + 16`` with ``GROUPS`` the number of groups of entry 0 (cycle 48
+  of the standard network)
 - for the sixteenth sample, no hop is running and the output buffer is empty
 
 Accepting the sixteenth sample starts the hop. ``hop_start`` is high for the one
@@ -103,7 +107,7 @@ Address          Name         Access  Contents
 ===============  ===========  ======  ============================================
 0x0000           CTRL         RW      bit 0 ENABLE, 0 after a core reset
 0x0001           STATUS       RO/W1C  bit 0 IDLE, bit 1 REFUSED (write 1 to
-                                      clear), bit 2 CLEARING, bit 3 RUNNING
+                                      clear), bit 3 RUNNING
 0x0002           HOP_COUNT    RO      hops started since the core reset
 0x0003           INFO         RO      bits 7:0 LANES, bits 15:8 descriptor entries
 0x0100..0x013F   DESC         RW      entry ``(addr >> 2) & 15``, word ``addr & 3``
@@ -114,7 +118,8 @@ Address          Name         Access  Contents
 ===============  ===========  ======  ============================================
 
 ``STATUS.IDLE`` is 1 when the engine is stopped (``ENABLE`` is 0 and no hop runs)
-and no cache clear runs. ``RUNNING`` is 1 while a hop runs. ``HOP_COUNT`` is 0
+and no cache clear runs. No access is served during the clear, so a read of
+``STATUS`` always finds the clear over. ``RUNNING`` is 1 while a hop runs. ``HOP_COUNT`` is 0
 after a core reset and counts up at each ``hop_start``.
 
 The descriptor fields are given in :doc:`plan`. Descriptor words can be read at

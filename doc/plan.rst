@@ -105,8 +105,9 @@ has 128 taps, so the sum never overflows.
 Requantization
 ~~~~~~~~~~~~~~
 
-Each output channel ``c`` has a signed 16-bit scale and a 5-bit shift (bits
-4:0 of its shift byte; bits 7:5 are ignored). The result of accumulator ``acc``
+Each output channel ``c`` has a signed 16-bit scale and a 5-bit shift, bits
+4:0 of its shift byte. Bits 7:5 of the byte are stored and read back, and have
+no effect. The result of accumulator ``acc``
 is
 
 1. ``v = rhe(acc * scale, shift)``, exact in 48 bits
@@ -405,7 +406,8 @@ Back-to-back hops
 ~~~~~~~~~~~~~~~~~
 
 The window holds two hops of converted samples. E0 reads the older hop in both
-of its groups, for the last time at its 48th MAC cycle. ``pcm_in_ready`` takes
+of its groups, for the last time at its 48th MAC cycle (``32 * GROUPS + 16`` in
+general). ``pcm_in_ready`` takes
 samples of the next hop only after that read, and holds the sixteenth sample off
 until the engine can start its hop: the running hop has ended, the engine is
 enabled, and the output buffer has sent every sample of the previous frame.

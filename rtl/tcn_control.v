@@ -71,7 +71,7 @@ module tcn_control #(
     wire local_access = access_valid & ~unit_access;
 
     // Read the local registers
-    wire [31:0] status_word = {28'd0, running, clearing, refused_q, idle};
+    wire [31:0] status_word = {28'd0, running, 1'b0, refused_q, idle};
     wire [31:0] info_word = {16'd0, 8'd16, LANES[7:0]};
     wire [31:0] local_read_data = refuse ? 32'd0 :
                                   select_ctrl ? {31'd0, enable_q} :

@@ -355,8 +355,9 @@ module blustery_tcn_tb;
     core_resets++;
   endtask
 
-  // Core-domain monitor and PCM drivers; values seen here hold through the next rising edge
+  // Monitor and drive the core ports at the falling edge, where every value holds until the next rising edge
   always @(negedge clk) begin
+    // A reset acts from the second edge after rst_n is sampled low, and its outputs stay low one edge longer
     core_window = !rst_hist1 || !rst_hist2;
     if (core_window) begin
       if (!core_window_prev)
@@ -415,6 +416,10 @@ module blustery_tcn_tb;
     if (pcm_out_valid && taken >= 16 * hops_started)
       fail($sformatf("pcm_out_valid with no sample due (%0d taken, %0d hops started)", taken, hops_started));
 
+    // Check that a frame leaves in one burst, since the drain outruns the port
+    if (liveness_checks && !pcm_out_valid && taken % 16 != 0)
+      fail($sformatf("gap in the frame of hop %0d after sample %0d", taken / 16, taken % 16 - 1));
+
     // Check when pcm_in_ready may be high
     if (pcm_in_ready) begin
       if (enable_off && core_cyc >= enable_off_from)
@@ -456,7 +461,7 @@ module blustery_tcn_tb;
       if (accepted % 16 == 0)
         first_accept_edge[hops_accepted] = core_cyc + 1;
       if (liveness_checks && accepted % 16 == 0 && hops_accepted > 0
-          && core_cyc + 1 > accept16_edge[hops_accepted - 1] + window_reads + 16)
+          && core_cyc + 1 > accept16_edge[hops_accepted - 1] + window_reads + 4)
         fail($sformatf("first sample of hop %0d taken %0d cycles after hop %0d started",
                        hops_accepted, core_cyc + 1 - accept16_edge[hops_accepted - 1], hops_accepted - 1));
       accepted++;
@@ -469,8 +474,8 @@ module blustery_tcn_tb;
         else begin
           accept16_edge[h] = core_cyc + 1;
           hop_epoch[h] = out_low_epoch;
-          if (liveness_checks && h > 0 && core_cyc + 1 > last_take_edge[h - 1] + 32
-              && core_cyc + 1 > done_neg[h - 1] + 32)
+          if (liveness_checks && h > 0 && core_cyc + 1 > last_take_edge[h - 1] + 3
+              && core_cyc + 1 > done_neg[h - 1] + 16)
             fail($sformatf("16th sample of hop %0d taken %0d cycles after the previous frame was sent",
                            h, core_cyc + 1 - last_take_edge[h - 1]));
         end
@@ -739,7 +744,6 @@ module blustery_tcn_tb;
     logic [48:0] line;
     n = which == 2 ? load2_lines : load_lines;
     note($sformatf("loading %0d register writes of set %0d", n, which));
-    /* verilator unroll_disable */
     for (int i = 0; i < n; i++) begin
       line = which == 2 ? load2_mem[i] : load_mem[i];
       post_config(line[47:32], line[31:0]);
@@ -774,6 +778,7 @@ module blustery_tcn_tb;
   // Wait for STATUS.IDLE, which the first access after a clear already gives
   task automatic wait_idle(input int max_reads);
     logic [31:0] status;
+    // Keep small loops rolled, because unrolled with the inlined tasks inside them they make the bench take minutes to build
     /* verilator unroll_disable */
     for (int i = 0; i < max_reads; i++) begin
       reg_rd(16'h0001, status);
@@ -787,26 +792,23 @@ module blustery_tcn_tb;
   task automatic read_case(input string name);
     string dir;
     dir = {case_root, "/", name};
-    /* verilator unroll_disable */
+
+    // Set the extra top bit of every word, so that a line the file does not fill shows
     for (int i = 0; i < 8; i++)
       case_info[i] = 33'h1_0000_0000;
-    /* verilator unroll_disable */
     for (int i = 0; i < LOAD_MAX; i++) begin
       load_mem[i] = 49'h1_0000_0000_0000;
       load2_mem[i] = 49'h1_0000_0000_0000;
     end
-    /* verilator unroll_disable */
     for (int i = 0; i < IN_MAX; i++) begin
       pcm_mem[i] = 17'h1_0000;
       pcm2_mem[i] = 17'h1_0000;
     end
-    /* verilator unroll_disable */
     for (int i = 0; i < EXP_MAX; i++) begin
       expect_mem[i] = 17'h1_0000;
       expect2_mem[i] = 17'h1_0000;
     end
     $readmemh({dir, "/info.hex"}, case_info);
-    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++)
       if (case_info[i][32]) begin
         fail($sformatf("%s/info.hex has fewer than 8 words", dir));
@@ -851,19 +853,14 @@ module blustery_tcn_tb;
                    name, load_lines, pcm_count, load2_lines, pcm2_count, event_hop));
 
     // Lay out the stream: phase one, phase two, then spare samples
-    /* verilator unroll_disable */
     for (int i = 0; i < pcm_count; i++)
       in_mem[i] = pcm_mem[i][15:0];
-    /* verilator unroll_disable */
     for (int i = 0; i < pcm2_count; i++)
       in_mem[pcm_count + i] = pcm2_mem[i][15:0];
-    /* verilator unroll_disable */
     for (int i = pcm_count + pcm2_count; i < IN_MAX; i++)
       in_mem[i] = 16'($urandom);
-    /* verilator unroll_disable */
     for (int i = 0; i < expect_count; i++)
       exp_mem[i] = expect_mem[i][15:0];
-    /* verilator unroll_disable */
     for (int i = 0; i < expect2_count; i++)
       exp_mem[expect_count + i] = expect2_mem[i][15:0];
   endtask
@@ -938,7 +935,10 @@ module blustery_tcn_tb;
         reg_period = 5.9;
         reg_phase = 0.53;
       end
-      "reload": watchdog_ns = 2500000.0;
+      "reload": begin
+        reg_period = 3.3;
+        watchdog_ns = 2500000.0;
+      end
       "disable": begin
         reg_period = 4.7;
         reg_phase = 2.63;
@@ -1061,12 +1061,10 @@ module blustery_tcn_tb;
         while (!stop) begin
           out_force_low = 1;
           length = 1200 + $urandom % 800;
-          /* verilator unroll_disable */
           for (int i = 0; i < length && !stop; i++)
             @(negedge clk);
           out_force_low = 0;
           length = 1 + $urandom % 24;
-          /* verilator unroll_disable */
           for (int i = 0; i < length && !stop; i++)
             @(negedge clk);
         end
@@ -1188,7 +1186,6 @@ module blustery_tcn_tb;
     start_up();
     load_table(1);
     known_count = 0;
-    /* verilator unroll_disable */
     for (int i = 0; i < 64; i++)
       if (desc_known[i]) begin
         known[known_count] = i;
@@ -1342,12 +1339,10 @@ module blustery_tcn_tb;
     note("parameter words written through core resets and read back");
 
     // Load the case with core resets cutting six of its accesses
-    /* verilator unroll_disable */
     for (int m = 0; m < 6; m++)
       marks[m] = (m + 1) * load_lines / 7;
     note($sformatf("loading %0d writes of the case with six core resets", load_lines));
     base = acc_tail;
-    /* verilator unroll_disable */
     for (int i = 0; i < load_lines; i++)
       post_config(load_mem[i][47:32], load_mem[i][31:0]);
     /* verilator unroll_disable */
@@ -1358,7 +1353,6 @@ module blustery_tcn_tb;
     end
     drain();
     reg_expect(16'h0001, 32'h1);
-    /* verilator unroll_disable */
     for (int i = 0; i < load_lines; i += 5)
       post_readback(load_mem[i][47:32]);
     drain();
@@ -1424,46 +1418,36 @@ module blustery_tcn_tb;
     note("descriptor table read back with its reserved bits zero");
 
     // Parameter words in several orders
-    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i++)
       post_config(16'h2000 + 16'(i), $urandom);
-    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i++)
       post_readback(16'h2000 + 16'(i));
     drain();
-    /* verilator unroll_disable */
     for (int i = 1; i < PARAM_WORDS; i += 2)
       post_config(16'h2000 + 16'(i), $urandom);
-    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i += 2)
       post_config(16'h2000 + 16'(i), $urandom);
-    /* verilator unroll_disable */
     for (int i = PARAM_WORDS - 1; i >= 0; i--)
       post_readback(16'h2000 + 16'(i));
     drain();
-    /* verilator unroll_disable */
     for (int j = PARAM_WORDS / 2 - 1; j >= 0; j--) begin
       post_config(16'h2000 + 16'(2 * j + 1), $urandom);
       post_config(16'h2000 + 16'(2 * j), $urandom);
       if (j % 3 == 0)
         post_config(16'h2000 + 16'(2 * j + 1), $urandom);
     end
-    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i++)
       post_readback(16'h2000 + 16'(i));
     drain();
-    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i++)
       order[i] = i;
     shuffle(order, PARAM_WORDS);
-    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i++) begin
       post_config(16'h2000 + 16'(order[i]), $urandom);
       if (i % 5 == 0)
         post_readback(16'h2000 + 16'(order[i] ^ 1));
     end
     shuffle(order, PARAM_WORDS);
-    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i++)
       post_readback(16'h2000 + 16'(order[i]));
     drain();
@@ -1471,24 +1455,18 @@ module blustery_tcn_tb;
 
     // Weight rows at every bank boundary, interleaved across banks
     rows = '{0, 1, 255, 256, 257, 511, 512, 767, 768, 1023, 1024, 1279, 1280, 1535, 0, 0, 0, 0};
-    /* verilator unroll_disable */
     for (int i = 14; i < 18; i++)
       rows[i] = 2 + $urandom % 1532;
-    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++)
       order[i] = i;
     shuffle(order, 8);
-    /* verilator unroll_disable */
     for (int k = 0; k < 144; k++)
       post_config(16'h4000 + 16'(rows[k % 18] * 8 + order[k / 18]), $urandom);
-    /* verilator unroll_disable */
     for (int k = 0; k < 144; k++)
       post_readback(16'h4000 + 16'(rows[k / 8] * 8 + k % 8));
     drain();
-    /* verilator unroll_disable */
     for (int k = 143; k >= 0; k -= 2)
       post_config(16'h4000 + 16'(rows[k / 8] * 8 + k % 8), $urandom);
-    /* verilator unroll_disable */
     for (int k = 0; k < 144; k++)
       post_readback(16'h4000 + 16'(rows[k / 8] * 8 + k % 8));
     drain();
@@ -1551,7 +1529,7 @@ module blustery_tcn_tb;
     reg_rd(16'h0002, value);
   endtask
 
-  // R5: disable during a full hop and write at once, then reload
+  // Disable during a full hop and write at once, then reload
   task automatic run_reload();
     int hops;
     int hops2;
@@ -1571,7 +1549,6 @@ module blustery_tcn_tb;
 
     // Pick early writes that would change what the block holds
     early_count = 0;
-    /* verilator unroll_disable */
     for (int i = 0; i < load2_lines && early_count < 6; i++) begin
       address = load2_mem[i][47:32];
       if (shadow_read(address, value) && is_config(address)) begin
@@ -1597,7 +1574,6 @@ module blustery_tcn_tb;
     note($sformatf("ENABLE cleared %0d cycles into full hop %0d, %0d writes follow",
                    core_cyc - accept16_edge[event_hop], event_hop, early_count));
     post(1, 16'h0000, 32'h0, 0, 0);
-    /* verilator unroll_disable */
     for (int i = 0; i < early_count; i++)
       post(1, load2_mem[early[i]][47:32], load2_mem[early[i]][31:0], 0, 0);
     index = acc_tail & (ACCESS_MAX - 1);
@@ -1613,7 +1589,6 @@ module blustery_tcn_tb;
     wait_hops(event_hop, 1, 20000.0);
     wait_idle(8);
     note($sformatf("idle %0d cycles after hop_done", core_cyc - done_neg[event_hop]));
-    /* verilator unroll_disable */
     for (int i = 0; i < early_count; i++)
       post_readback(load2_mem[early[i]][47:32]);
     drain();
@@ -1781,7 +1756,6 @@ module blustery_tcn_tb;
     reg_state = 0;
     reg_wait = 0;
     cur = 0;
-    /* verilator unroll_disable */
     for (int i = 0; i < HOP_MAX; i++) begin
       accept16_edge[i] = 0;
       first_accept_edge[i] = 0;
@@ -1790,17 +1764,14 @@ module blustery_tcn_tb;
       first_take_edge[i] = 0;
       hop_epoch[i] = 0;
     end
-    /* verilator unroll_disable */
     for (int i = 0; i < 64; i++) begin
       desc_val[i] = 0;
       desc_known[i] = 0;
     end
-    /* verilator unroll_disable */
     for (int i = 0; i < PARAM_WORDS; i++) begin
       param_val[i] = 0;
       param_known[i] = 0;
     end
-    /* verilator unroll_disable */
     for (int i = 0; i < WEIGHT_WORDS; i++) begin
       weight_val[i] = 0;
       weight_known[i] = 0;

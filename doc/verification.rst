@@ -1,0 +1,234 @@
+Verification
+============
+
+Blustery-TCN is verified at its ports by one self-checking testbench,
+``tb/blustery_tcn_tb.sv``. It was written from :doc:`interface` and :doc:`plan`
+alone, without the RTL, and it compares every output sample with the reference
+model's test cases in ``tests/cases/``. Each run is chosen with ``+test=NAME``.
+A run prints its progress, ends with ``BENCH PASS`` or ``BENCH FAIL``, and has a
+watchdog.
+
+Running the bench
+-----------------
+
+``make bench`` builds the bench with Verilator and runs every entry of
+``design.json`` through the sign-off command. You can also build it by hand from
+the project root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -j 3 --top-module blustery_tcn_tb \
+       tb/blustery_tcn_tb.sv rtl/*.v tb/macros/*.v tb/unit/ICGx1_ASAP7_75t_R.v \
+       -Mdir build/tb/obj
+   build/tb/obj/Vblustery_tcn_tb +test=workload
+
+The clock-gate wrapper instantiates the kit's ``ICGx1_ASAP7_75t_R``, so a hand
+build takes the cell model of the unit tests. The sign-off command supplies its
+own.
+
+=====================  ==============================================================
+Plusarg                Meaning
+=====================  ==============================================================
+``+test=NAME``         the run, from the table below (default ``workload``)
+``+period_ns=P``       the ``clk`` period, 1.0 ns by default
+``+reg_period_ns=P``   the ``reg_clk`` period, which otherwise depends on the run
+``+cases=DIR``         the folder of test cases, ``tests/cases`` by default
+``+watchdog_ns=T``     the time after which a run fails
+=====================  ==============================================================
+
+The runs take about 18 seconds together on the RTL, so that gate-level
+simulation and mutant analysis can repeat them.
+
+Checks in every run
+-------------------
+
+The bench drives its inputs and samples the outputs in the middle of each clock
+cycle. An output is therefore judged by the value that the other side sees at
+the next rising edge. Nothing is judged before the first reset has acted,
+because a netlist may start from any state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port or register
+     - Check
+   * - Reset windows (R6)
+     - ``pcm_in_ready``, ``pcm_out_valid``, ``hop_start`` and ``hop_done`` are
+       low at every edge where ``rst_n`` was sampled low two or three edges
+       before, and ``reg_ack`` likewise for ``reg_rst_n``. So no transfer
+       completes while the logic behind the port is in reset.
+   * - ``hop_start``
+     - High for exactly the one cycle after the edge that takes a hop's
+       sixteenth sample, and at no other time.
+   * - ``hop_done``
+     - One cycle wide, only while a hop runs, once for each hop in order, and
+       no later than one cycle after the last sample of the hop's frame is
+       taken. A hop from ``hop_start`` to ``hop_done`` takes at most 1,936
+       cycles.
+   * - ``pcm_out``
+     - Every sample equals the model's, in order, 16 to a hop. Valid is high
+       only when a sample is due, and a sample that is not taken stays on the
+       port unchanged.
+   * - ``pcm_in_ready``
+     - Low while ``ENABLE`` is clear. For a sixteenth sample, high only when the
+       previous frame has been sent. For the other samples of a hop, high during
+       a running hop only after E0's last read of the older window half (MAC
+       cycle 48 of the standard network, 16 of the short one).
+   * - Latency
+     - At most 1,936 cycles from the sixteenth sample to the first sample of
+       the hop's frame, on every hop with ``pcm_out_ready`` held high.
+   * - Register handshake
+     - ``reg_ack`` rises only while ``reg_req`` is high, and ``reg_rdata``
+       holds while ``reg_ack`` is high. At a ``reg_clk`` of 5.0 ns, ``reg_ack``
+       rises four to six edges after ``reg_req`` is first sampled high and
+       falls one edge after it is sampled low, except around a reset or a
+       cache clear.
+   * - ``STATUS``, ``HOP_COUNT``, ``INFO``
+     - Every read: reserved bits zero, ``CLEARING`` 0, never ``IDLE`` with
+       ``RUNNING``, ``RUNNING`` as seen from the hop pulses, ``IDLE`` 0 while
+       ``ENABLE`` is known to be set, ``HOP_COUNT`` within the hops started
+       during the access, and ``INFO`` equal to 0x1020 (32 lanes, 16 entries).
+   * - Configuration reads
+     - Every descriptor, parameter or weight read returns what the bench last
+       wrote while idle, with the reserved descriptor bits zero.
+
+Runs
+----
+
+All runs but ``workload`` and ``reload`` use the short network. Several runs
+use a ``reg_clk`` period other than 5.0 ns, so that the two clocks meet at
+different phases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 52 12 12
+
+   * - Run
+     - Case
+     - What it does and checks
+     - Covers
+     - ``reg_clk``
+   * - ``workload``
+     - workload
+     - Loads all 12,736 writes as fast as the handshake allows, then streams
+       136 hops with ``pcm_in_valid`` and ``pcm_out_ready`` held high. Every
+       hop is bit-exact. Prints ``FIGURE hop_cycles``, ``FIGURE
+       latency_cycles`` and ``FIGURE load_end_ns``. It also checks that the
+       first sample of the next hop is taken within four cycles of E0's last
+       read, that the sixteenth is taken within three cycles of the previous
+       frame leaving, and that a frame leaves without gaps.
+     - R1, R3
+     - 5.0 ns
+   * - ``backpressure``
+     - short
+     - Random gaps in ``pcm_in_valid`` (40%) and random ``pcm_out_ready``
+       (50%), with reads of ``CTRL``, ``STATUS``, ``HOP_COUNT``, ``INFO`` and
+       descriptors while the stream runs.
+     - none
+     - 4.3 ns
+   * - ``stall``
+     - short
+     - Holds ``pcm_out_ready`` low for 1,200 to 2,000 cycles at a time, so
+       that frames wait and the next hop cannot start. Then asserts ``rst_n``
+       with a partly sent frame waiting, and replays the case from hop 0 with
+       every hop's latency checked, including the first after the reset.
+     - R6
+     - 5.3 ns
+   * - ``core_reset``
+     - reset
+     - Runs phase one, starts one more hop, and asserts ``rst_n`` for five
+       cycles just after an edge that moves a sample on both streams. A
+       ``STATUS`` read is raised inside the reset and must be served after the
+       clear. ``pcm_in_valid`` stays high across the release. After ``ENABLE``
+       is set again, phase two runs from hop 0 with no reload.
+     - R2, R6, R9
+     - 5.0 ns
+   * - ``reg_reset``
+     - short
+     - While the stream runs, asserts ``reg_rst_n`` at twelve points of
+       descriptor reads, eight points of ``CTRL`` writes, a refused write and
+       its ``STATUS`` clear, and raises a request zero to three cycles after a
+       release. Every access is repeated by the held request and gives the
+       right result, and the stream stays bit-exact.
+     - R6, R9
+     - 5.0 ns
+   * - ``load_reset``
+     - short
+     - While idle, writes three weight rows with a core reset at a different
+       step of each word, and five parameter words with a reset in their upper
+       half, then reads all of them and their neighbours back. Then loads the
+       case with six core resets cutting its accesses, and streams it.
+     - R10
+     - 5.9 ns
+   * - ``registers``
+     - none
+     - Unmapped addresses, ``CTRL``, ``STATUS`` (``REFUSED`` write one to
+       clear), the read-only registers, all descriptor words with all ones and
+       random values, all parameter words in four orders with both halves of
+       each S word, and weight rows at every bank boundary. Refusal of
+       configuration accesses while enabled, and no refusal for unmapped ones.
+     - R4
+     - 5.0 ns
+   * - ``reload``
+     - reload
+     - Clears ``ENABLE`` 100 cycles into full hop 7 and at once writes six words
+       of the second set that differ from the first. They are refused, the hop
+       stays bit-exact on the old weights, and the old words read back after
+       idle. Then the second set is loaded and the stream continues with hop 8.
+     - R5
+     - 3.3 ns
+   * - ``disable``
+     - short
+     - Clears ``ENABLE`` between hops with five samples of the next hop taken.
+       ``STATUS.IDLE`` must be set at the first read, and no sample is taken
+       while disabled. Then clears ``ENABLE`` six times around the edge that
+       takes a sixteenth sample, so that the hop either runs to its end or waits
+       for the next enable.
+     - R11
+     - 4.7 ns
+
+Results
+-------
+
+All nine runs pass on the RTL. The workload gives the figures below.
+
+=================  ========  =======
+Figure             Result    Limit
+=================  ========  =======
+hop_cycles         1,555     1,936
+latency_cycles     1,549     1,936
+load_end_ns        509,560
+=================  ========  =======
+
+The bench was seen to fail on bad inputs. A copy of the cases with one bit
+changed in a sample of ``expect.hex`` fails ``workload`` and ``backpressure``
+at that sample. Copies of the RTL with a planted fault fail as follows.
+
+==========================================================  ===================
+Planted fault                                               Failing run
+==========================================================  ===================
+``pcm_in_ready`` or ``pcm_out_valid`` not gated by reset    ``core_reset``
+``reg_ack`` not gated by reset                              ``reg_reset``
+cache clear also covers the parameter words of S            ``core_reset``
+configuration writes accepted while a hop runs              ``reload``
+the kit's OR-write macro models                             ``backpressure``
+==========================================================  ===================
+
+What is not covered
+-------------------
+
+- ``STATUS.CLEARING`` can never be read as 1, because no register access is
+  served while the clear runs. The bench checks only that it reads 0 and that
+  an access raised in the reset waits for the clear.
+- The value of ``pcm_out_data`` while ``pcm_out_valid`` is low and of
+  ``reg_rdata`` while ``reg_ack`` is low is not specified, so it is not checked.
+- ``scan_out`` and the ``shift`` mode are covered by the scan shift simulation,
+  not by this bench.
+- The bench is two-state. Unknown values after reset are covered by the
+  four-state reset simulation.
+- The acknowledge timing is checked only at a ``reg_clk`` of 5.0 ns.
+- The bench expects 32 lanes. A 16-lane build fails the ``INFO`` check.
+- An ``ENABLE`` clear on the very edge that takes a sixteenth sample depends on
+  the phase of the two clocks. The sweep in ``disable`` shows both outcomes
+  but cannot be sure to hit that edge.
