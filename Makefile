@@ -36,6 +36,9 @@ mutants:
 # Physical flow
 include flow/flow.mk
 
+# Own checks of what sign-off does not measure
+include signoff/own.mk
+
 early: place-global
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_3_place_gp.odb
 
@@ -43,4 +46,4 @@ early: place-global
 ci: model-test check-cases mutants flow-ci early check-floorplan
 
 clean:
-	rm -rf build/flow build/signoff build/model build/tb
+	rm -rf build/flow build/signoff build/model build/tb build/own build/views

@@ -57,8 +57,8 @@ the same way. Samples may arrive at one a cycle.
 - ``CTRL.ENABLE`` is 1
 - for the first 15 samples of a hop, the running hop, if any, has passed the
   window layer's last read of the older window half, which is its MAC cycle
-  ``32 * GROUPS + 16`` with ``GROUPS`` the number of groups of entry 0 (cycle 48
-  of the standard network)
+  ``32 * G + 16`` with ``G`` the ``GROUPS`` field of entry 0 (cycle 48 of the
+  standard network with 32 lanes, and twice that with 16 lanes)
 - for the sixteenth sample, no hop is running and the output buffer is empty
 
 Accepting the sixteenth sample starts the hop. ``hop_start`` is high for the one
@@ -189,7 +189,7 @@ Scan
 
 In scan shift, set ``scan_mode`` and ``scan_en`` to 1 and drive both clock ports
 with the scan clock of at most 100 MHz. Each of the 24 chains runs from
-``scan_in[i]`` to ``scan_out[i]``. The chains start and end in the ``clk``
-domain, and a lockup latch sits where a chain passes into the ``reg_clk``
-domain. The scan flops have only an inverting output, so a chain may invert
+``scan_in[i]`` to ``scan_out[i]``. The ``reg_clk`` flops sit at the end of the
+last chain, behind a lockup latch where that chain passes from the ``clk`` tree
+to the ``reg_clk`` tree. The scan flops have only an inverting output, so a chain may invert
 data. The chain order is written by the flow into ``build/flow/scan_chains.txt``.
