@@ -2,8 +2,9 @@ Blustery-TCN specification
 ==========================
 
 Blustery-TCN enhances one 16 kHz voice stream in hops of 16 samples. It runs a
-causal U-shaped temporal convolution network on a 32-lane INT8 multiply-accumulate
-array at 1.0 GHz, and idles for most of each 1 ms hop. This document is the
+causal U-shaped temporal convolution network on an INT8 multiply-accumulate
+array of 16 lanes (``LANES``, 16 or 32) at 1.0 GHz, and idles for most of each
+1 ms hop. This document is the
 specification of the block: the network and its schedule, the exact arithmetic,
 the memories and their access schedule, the registers, the resets, the pipeline
 and the floorplan. What you see at the ports is given in :doc:`interface`.
@@ -17,7 +18,7 @@ table from entry 0 to entry 15, and runs every valid entry whose period matches
 the hop. A layer with period ``P`` runs in hops where ``n mod 2**P = 2**P - 1``.
 
 The standard network uses entries 0 to 13 as below. Entries 14 and 15 are spare
-and have their valid bit clear. Cycle counts are for 32 lanes.
+and have their valid bit clear. Cycle counts are for 32 lanes and double with 16.
 
 ======  =========================================  ========  ======  =====  ======  ======
 Entry   Layer                                      Inputs    Groups  Taps   Period  Cycles
@@ -385,29 +386,38 @@ Latency of a full hop
 Cycles are counted from the edge at which the hop's sixteenth sample is
 accepted, with ``pcm_out_ready`` held high.
 
-==========================================================  ======
-Step                                                        Cycles
-==========================================================  ======
-hop start and first issue                                   2
-1,536 MAC cycles, with no wait in a full hop                1,536
-MAC pipeline from the last issue to the shadow register     5
-requantizer of channels 0 and 1                             4
-overlap-add and output register                             2
-**first output sample of the hop**                          1,549
-==========================================================  ======
+==========================================================  ========  ========
+Step                                                        32 lanes  16 lanes
+==========================================================  ========  ========
+hop start and first issue                                   2         2
+MAC cycles, with no wait in a full hop                      1,536     3,072
+MAC pipeline from the last issue to the shadow register     5         5
+requantizer of channels 0 and 1                             4         4
+overlap-add and output register                             2         2
+**first output sample of the hop**                          1,549     3,085
+==========================================================  ========  ========
 
-The bound is 1,936 cycles, so the margin is about 380 cycles. ``hop_done``
-follows the last output sample into the output buffer, 7 cycles after the first,
-and the hop from ``hop_start`` to ``hop_done`` is about 1,555 cycles. The
-testbench measures both figures. With 16 lanes every MAC count doubles, and the
-bound becomes 3,472 cycles.
+The bound is the hop's MAC cycles plus 400, which is 1,936 cycles with 32 lanes
+and 3,472 with 16. ``hop_done`` follows the last output sample into the output
+buffer, 6 cycles after the first, so the hop from ``hop_start`` to ``hop_done``
+is 1,555 or 3,091 cycles. The testbench measures both figures in its workload
+run.
+
+Lanes
+~~~~~
+
+The first synthesis gave 62,335 cells with 32 lanes and 54,563 with 16, so the
+block is built with ``LANES = 16``, which comes nearer the planned 50,000 cells.
+Each weight row is then applied over two cycles, bytes 0 to 15 in the first and
+16 to 31 in the second, and every MAC cycle count above doubles. A hop of 3,091
+cycles still leaves the block idle for over 80% of each 1 ms hop.
 
 Back-to-back hops
 ~~~~~~~~~~~~~~~~~
 
 The window holds two hops of converted samples. E0 reads the older hop in both
-of its groups, for the last time at its 48th MAC cycle (``32 * GROUPS + 16`` in
-general). ``pcm_in_ready`` takes
+of its groups, for the last time at its 48th MAC cycle with 32 lanes (cycle 96
+with 16). ``pcm_in_ready`` takes
 samples of the next hop only after that read, and holds the sixteenth sample off
 until the engine can start its hop: the running hop has ended, the engine is
 enabled, and the output buffer has sent every sample of the previous frame.
@@ -418,7 +428,7 @@ Main sizes
 =======================================  ====================================
 Item                                     Size
 =======================================  ====================================
-MAC array                                32 lanes, 32 accumulators, 32 shadows
+MAC array                                16 lanes, 32 accumulators, 32 shadows
 Weight pipeline register                 256 bits
 Window                                   two hops of 16 samples, two bytes each
 Overlap and output buffers               16 + 16 samples of 16 bits

@@ -3,7 +3,7 @@
 `default_nettype none
 
 module blustery_tcn #(
-    parameter LANES = 32
+    parameter LANES = 16
 ) (
     input  wire         clk,
     input  wire         rst_n,

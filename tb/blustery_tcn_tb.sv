@@ -4,9 +4,10 @@ module blustery_tcn_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LATENCY_BOUND = 1936;
+  localparam int LANES = 16;
+  localparam int LATENCY_BOUND = 1536 * 32 / LANES + 400;
   localparam int CLEAR_CYCLES = 256;
-  localparam int INFO_VALUE = 32'h0000_1020;
+  localparam int INFO_VALUE = 32'h0000_1000 | LANES;
   localparam int IN_MAX = 4096;
   localparam int EXP_MAX = 4096;
   localparam int LOAD_MAX = 16384;
@@ -868,7 +869,7 @@ module blustery_tcn_tb;
   // Start streaming a range of the stream memories
   task automatic stream(input int in_first, input int in_last, input int exp_first, input int exp_count_now);
     // Find the MAC cycle of the last read of the older window half, when entry 0 is the window layer
-    window_reads = desc_known[0] && desc_val[0][20] ? 32 * int'(desc_val[0][4:3]) + 16 : 0;
+    window_reads = desc_known[0] && desc_val[0][20] ? (32 * int'(desc_val[0][4:3]) + 16) * (32 / LANES) : 0;
     in_next = in_first;
     exp_start = exp_first;
     exp_len = exp_count_now;

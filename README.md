@@ -2,8 +2,8 @@
 
 Blustery-TCN is the streaming speech-enhancement engine of a headset SoC. It
 enhances one 16 kHz voice stream in 1 ms hops of 16 samples with a causal
-U-shaped temporal convolution network, on a 32-lane INT8 multiply-accumulate
-array at 1.0 GHz. It is hardened as one flat ASAP7 block with ten SRAM macros.
+U-shaped temporal convolution network, on an INT8 multiply-accumulate array of
+16 lanes at 1.0 GHz. It is hardened as one flat ASAP7 block with ten SRAM macros.
 
 The layout picture appears here once the block has been placed.
 
