@@ -218,8 +218,14 @@ module tcn_drain (
         .gated_clk   (pack_clock)
     );
 
+    // Store each pair in its own slot, since a variable part-select on the
+    // left side reads back wrongly once Yosys has rewritten it.
     always @(posedge pack_clock) begin
-        pack[16*cycle[1:0] +: 16] <= {odd_result[7:0], even_result[7:0]};
+        case (cycle[1:0])
+            2'd0: pack[15:0] <= {odd_result[7:0], even_result[7:0]};
+            2'd1: pack[31:16] <= {odd_result[7:0], even_result[7:0]};
+            default: pack[47:32] <= {odd_result[7:0], even_result[7:0]};
+        endcase
     end
 
     assign buffer_write = word_ready & ~group_wide;
