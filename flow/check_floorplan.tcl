@@ -128,11 +128,11 @@ dict for {name inst} $macros {
 # Keep every row segment beside the SRAMs wide enough for its taps
 set narrow 0
 foreach row [$block getRows] {
-    if {[microns [[$row getBBox] dx]] < 14.0} {
+    if {[microns [[$row getBBox] dx]] < $::env(ROW_MIN_WIDTH)} {
         incr narrow
     }
 }
-verdict "row width" [expr {!$narrow}] "$narrow rows narrower than 14 um"
+verdict "row width" [expr {!$narrow}] "$narrow rows narrower than $::env(ROW_MIN_WIDTH) um"
 
 # Put functional ports on the south edge and scan ports on the west edge below C0
 set wrong {}

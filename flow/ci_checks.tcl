@@ -15,16 +15,18 @@ proc verdict {name passed detail} {
     }
 }
 
-# Record every object query of the constraints that matches nothing
+# Record every name in the constraints' object queries that matches nothing
 set unmatched {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename ::$command ::unchecked_$command
     proc ::$command {args} [string map [list COMMAND $command] {
-        set found [unchecked_COMMAND {*}$args]
-        if {![llength $found]} {
-            lappend ::unmatched "COMMAND $args"
+        set options [lrange $args 0 end-1]
+        foreach pattern [lindex $args end] {
+            if {![llength [unchecked_COMMAND -quiet {*}$options $pattern]]} {
+                lappend ::unmatched "COMMAND $pattern"
+            }
         }
-        return $found
+        return [unchecked_COMMAND {*}$args]
     }]
 }
 read_constraints $mode

@@ -17,11 +17,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_HOME)/asap7/lef/fakeram7_256x256.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_HOME)/asap7/lib/NLDM/fakeram7_256x256.lib \
                          $(PLATFORM_HOME)/asap7/lib/NLDM/fakeram_256x64.lib
 
-# Libraries
+# Libraries, RVT first so that flops and clock buffers are RVT
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 
-# Synthesis
+# Synthesis, with adders left to ABC because the kit's adder map is slow
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 1000

@@ -4,39 +4,46 @@ include flow/config.mk
 include flow/stages.mk
 
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 8
+
+# Pass the thread count by environment, so that it never reruns a stage
+export FLOW_THREADS ?= 8
+export NUM_CORES = $(FLOW_THREADS)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 RUN_STAGE = FLOW_BUILD=$(FLOW_BUILD) flow/run_stage.sh
 STAGE_ENV = env FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
-OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+OPENROAD = openroad -no_init -no_splash -exit
 STAGE_COMMON = flow/stage_setup.tcl flow/blustery_tcn_func.sdc flow/blustery_tcn_shift.sdc
 
-# Synthesis through ORFS, flat, on the slow corner
+# Synthesis through ORFS on the slow corner. DFFHQx4 is barred so that flops
+# map to DFFHQN, which has a scan twin. The platform overwrites
+# DONT_USE_CELLS, so the list goes on the command line.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
-    NUM_CORES=$(FLOW_THREADS) "DONT_USE_CELLS=$(SYNTH_DONT_USE)"
+    "DONT_USE_CELLS=$(SYNTH_DONT_USE)"
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/blustery_tcn
 
 .PHONY: synth synth-units floorplan place-global place-detail place flow-ci check-floorplan
 
+# Synthesize through ORFS, then read the netlist into a database of our own
 synth:
 	@$(RUN_STAGE) 1_synth $(FLOW_BUILD)/1_synth.odb \
-	    $(VERILOG_FILES) flow/config.mk flow/blustery_tcn_func.sdc -- \
-	    sh -c '$(ORFS_MAKE) clean_synth && $(ORFS_MAKE) synth \
-	        && cp $(ORFS_RESULTS)/base/1_2_yosys.v $(FLOW_BUILD)/1_synth.v \
-	        && cp $(ORFS_RESULTS)/base/1_synth.odb $(FLOW_BUILD)/1_synth.odb'
+	    $(VERILOG_FILES) flow/config.mk flow/blustery_tcn_func.sdc flow/synth_database.tcl flow/stage_setup.tcl -- \
+	    sh -c '$(ORFS_MAKE) clean_synth && $(ORFS_MAKE) $(CURDIR)/$(ORFS_RESULTS)/base/1_2_yosys.v \
+	        && $(STAGE_ENV) NETLIST=$(ORFS_RESULTS)/base/1_2_yosys.v $(OPENROAD) flow/synth_database.tcl'
 
-# Cells per unit, from a hierarchical synthesis kept apart from the flat one
+# Count cells per unit in a hierarchical synthesis kept apart from the flat one
 synth-units:
+	@mkdir -p $(FLOW_BUILD)/units
 	@$(RUN_STAGE) 1_units $(FLOW_BUILD)/synth_cells.txt \
-	    $(VERILOG_FILES) flow/config.mk flow/unit_cells.tcl -- \
+	    $(VERILOG_FILES) flow/config.mk flow/synth_database.tcl flow/stage_setup.tcl -- \
 	    sh -c '$(ORFS_MAKE) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 clean_synth \
 	        && $(ORFS_MAKE) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
 	            $(CURDIR)/$(ORFS_RESULTS)/units/1_2_yosys.v \
-	        && $(STAGE_ENV) NETLIST=$(ORFS_RESULTS)/units/1_2_yosys.v $(OPENROAD) flow/unit_cells.tcl'
+	        && $(STAGE_ENV) FLOW_BUILD=$(FLOW_BUILD)/units CELL_TABLE=$(FLOW_BUILD)/synth_cells.txt \
+	            NETLIST=$(ORFS_RESULTS)/units/1_2_yosys.v $(OPENROAD) flow/synth_database.tcl'
 	@cat $(FLOW_BUILD)/synth_cells.txt
 
 floorplan: synth
@@ -96,8 +103,11 @@ flow-ci: place-global
 	    [ $$status -eq 0 ] || { echo "[flow-ci] $$mode failed, see $(FLOW_BUILD)/logs/ci_checks_$$mode.log"; exit 1; }; \
 	done
 
+CHECK_DATABASE ?= $(FLOW_BUILD)/3_4_place_dp.odb
+
 check-floorplan: place-detail
-	@echo "[check-floorplan] floorplan and scan targets"
-	@$(STAGE_ENV) STAGE_DATABASE=$(FLOW_BUILD)/3_4_place_dp.odb FLOORPLAN_DATABASE=$(FLOW_BUILD)/2_1_floorplan.odb \
+	@echo "[check-floorplan] floorplan and scan targets of $(CHECK_DATABASE)"
+	@$(STAGE_ENV) STAGE_DATABASE=$(CHECK_DATABASE) FLOORPLAN_DATABASE=$(FLOW_BUILD)/2_1_floorplan.odb \
 	    CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) MACRO_HALO=$(MACRO_HALO) \
-	    SCAN_CHAINS=$(SCAN_CHAINS) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(OPENROAD) flow/check_floorplan.tcl
+	    ROW_MIN_WIDTH=$(ROW_MIN_WIDTH) SCAN_CHAINS=$(SCAN_CHAINS) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	    $(OPENROAD) flow/check_floorplan.tcl

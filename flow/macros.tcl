@@ -54,7 +54,7 @@ if {$channel < 20 || $low < 20} {
     error "core of $core_width x $core_height um is too small for the SRAM plan"
 }
 
-# Place each SRAM by the plan, core-relative lower-left corner
+# Place each SRAM by its lower-left corner in the core
 set plan [list \
     W0 0 $top MY \
     W4 [expr {$weight_width + $channel}] $top R0 \
@@ -76,13 +76,13 @@ foreach {name x y orientation} $plan {
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 
-# Keep cells out of a 2 um halo around each SRAM
+# Keep cells out of each SRAM's halo
 set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 dict for {name inst} $macros {
     set box [$inst getBBox]
-    set blockage [odb::dbBlockage_create $block \
+    odb::dbBlockage_create $block \
         [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
-        [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]]
+        [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
     $inst setHalo $halo $halo $halo $halo 0
 }
 

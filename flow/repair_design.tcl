@@ -11,6 +11,9 @@ unset_case_analysis [get_ports {scan_mode scan_en}]
 # Buffer long and heavily loaded nets, the scan enable among them
 estimate_parasitics -placement
 repair_design
+
+# Hold the scan controls again for the functional estimate
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 report_worst_slack -max -digits 1
 report_tns -digits 1
 

@@ -111,13 +111,21 @@ proc free_scan_output {name} {
     }
 }
 
+# List each chain from scan input to scan output. Every flop drives SI of
+# the next from QN, so a chain inverts once per flop; lockup latches do not.
+set listing [open $build/scan_chains.txt w]
+puts $listing "# chain CHAIN INPUT OUTPUT FLOPS"
+puts $listing "# CHAIN POSITION flop|lockup INSTANCE CLOCK"
+proc plain_name {inst} {
+    return [string map {"\\\[" "\[" "\\\]" "\]"} [$inst getName]]
+}
+
 # Stitch each chain from its scan input to its scan output
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
-set listing [open $build/scan_chains.txt w]
-puts $listing "# chain position kind instance clock"
 set lockups 0
 for {set k 0} {$k < $chain_count} {incr k} {
     set net [port_net "scan_in\[$k\]"]
+    puts $listing "chain $k scan_in\[$k\] scan_out\[$k\] [llength [lindex $chains $k]]"
     set previous ""
     set position 0
     foreach flop [lindex $chains $k] {
@@ -131,7 +139,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
             [$latch findITerm D] connect $net
             set net [odb::dbNet_create $block "scan_lockup_$k"]
             [$latch findITerm Q] connect $net
-            puts $listing "$k $position lockup [$latch getName] [dict get $clock_of $previous]"
+            puts $listing "$k $position lockup [plain_name $latch] [dict get $clock_of $previous]"
             incr position
             incr lockups
         }
@@ -141,7 +149,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
             set net [odb::dbNet_create $block "scan_chain_${k}_$position"]
             [$flop findITerm QN] connect $net
         }
-        puts $listing "$k $position flop [$flop getName] $clock"
+        puts $listing "$k $position flop [plain_name $flop] $clock"
         incr position
         set previous $flop
     }

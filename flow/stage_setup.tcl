@@ -2,6 +2,9 @@
 
 set build $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
+if {[info exists ::env(FLOW_THREADS)]} {
+    set_thread_count $::env(FLOW_THREADS)
+}
 
 # Read the slow-corner Liberty of each Vt flavour and of the SRAMs
 proc read_libraries {} {
@@ -16,12 +19,16 @@ proc read_libraries {} {
     read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 }
 
-# Open the previous stage's database
+# Open the previous stage's database, by stage name or path
 proc open_stage {name} {
     global build
+    set path [expr {[string match *.odb $name] ? $name : "$build/$name.odb"}]
     read_libraries
-    read_db $build/$name.odb
-    puts "opened $build/$name.odb"
+    read_db $path
+    puts "opened $path"
+
+    # Bar the cells that synthesis bars, and keep repair off clock gates and scan flops
+    set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
 }
 
 # Read a mode's constraints and the platform's wire parasitics

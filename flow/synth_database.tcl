@@ -1,4 +1,4 @@
-# Cells per unit
+# Synthesized netlist
 
 source flow/stage_setup.tcl
 read_libraries
@@ -13,12 +13,17 @@ read_lef $platform/lef/fakeram_256x64.lef
 set source [open $::env(NETLIST)]
 set text [regsub -all -line {^(\s*(input|output|wire))\s+signed\M} [read $source] {\1}]
 close $source
-set netlist $build/synth_units.v
-set copy [open $netlist w]
-puts -nonewline $copy $text
-close $copy
-read_verilog $netlist
+set netlist [open $build/1_synth.v w]
+puts -nonewline $netlist $text
+close $netlist
+read_verilog $build/1_synth.v
 link_design blustery_tcn
+puts "cells: [llength [get_cells -hierarchical *]]"
+
+write_db $build/1_synth.odb
+if {![info exists ::env(CELL_TABLE)]} {
+    exit
+}
 
 # Count cells and area under each instance of the top level
 set units [dict create]
@@ -32,26 +37,29 @@ foreach inst [get_cells -hierarchical *] {
     }
     dict with units $unit {
         incr cells
-        set area [expr {$area + [get_property $cell area]}]
-        incr srams [get_property $cell is_memory]
+        if {[get_property $cell is_memory]} {
+            incr srams
+        } else {
+            set area [expr {$area + [get_property $cell area]}]
+        }
     }
 }
 
 # Write the table, largest first
-set table [open $build/synth_cells.txt w]
-set total_cells 0
-set total_area 0.0
-puts $table [format "%-28s %8s %10s %6s" unit cells area_um2 srams]
 set rows {}
 dict for {unit entry} $units {
     lappend rows [list $unit [dict get $entry cells] [dict get $entry area] [dict get $entry srams]]
 }
+set table [open $::env(CELL_TABLE) w]
+puts $table [format "%-24s %8s %14s %6s" unit cells cell_area_um2 srams]
+set total_cells 0
+set total_area 0.0
 foreach row [lsort -integer -decreasing -index 1 $rows] {
     lassign $row unit cells area srams
-    puts $table [format "%-28s %8d %10.1f %6d" $unit $cells $area $srams]
+    puts $table [format "%-24s %8d %14.1f %6d" $unit $cells $area $srams]
     incr total_cells $cells
     set total_area [expr {$total_area + $area}]
 }
-puts $table [format "%-28s %8d %10.1f" total $total_cells $total_area]
+puts $table [format "%-24s %8d %14.1f" total $total_cells $total_area]
 close $table
-puts "wrote $build/synth_cells.txt"
+puts "cells per unit: $::env(CELL_TABLE)"

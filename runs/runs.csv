@@ -1,0 +1,6 @@
+run,date,commit,stage reached,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,note
+000,2026-12-20,f12f09e,synthesis,,,,,,,"hierarchical synthesis: 62,335 cells with 32 lanes, 54,563 with 16; LANES set to 16"
+001,2026-12-20,8d51ebd+,detailed placement,-339.5,-82090.5,,,,7048,first full RTL; requantizer multiply and MAC products fail; hold not judged before the tree
+002,2026-12-20,0702967+,detailed placement,-102.1,-20558.6,,,,7013,requantizer split by the RTL; MAC accumulate and tap gather fail; early sign-off passes
+003,2026-12-20,f12f09e+,global route (trial),3.9,0.0,,0,,6955,flat against hierarchical synthesis on one RTL snapshot; flat kept; WNS -44.3 ps from global-route parasitics
+004,2026-12-20,83d3380,detailed placement,-16.3,-169.5,,,,7047,committed RTL; product_half fanout into the MAC accumulators is the worst path; flow-ci and early pass
