@@ -137,7 +137,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
             $latch setPlacementStatus PLACED
             [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
             [$latch findITerm D] connect $net
-            set net [odb::dbNet_create $block "scan_lockup_$k"]
+            set net [odb::dbNet_create $block "scan_lockup_${k}_q"]
             [$latch findITerm Q] connect $net
             puts $listing "$k $position lockup [plain_name $latch] [dict get $clock_of $previous]"
             incr position
