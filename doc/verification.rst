@@ -64,8 +64,8 @@ because a netlist may start from any state.
    * - ``hop_done``
      - One cycle wide, only while a hop runs, once for each hop in order, and
        no later than one cycle after the last sample of the hop's frame is
-       taken. A hop from ``hop_start`` to ``hop_done`` takes at most 1,936
-       cycles.
+       taken. A hop from ``hop_start`` to ``hop_done`` takes at most the
+       bound, 3,472 cycles with 16 lanes.
    * - ``pcm_out``
      - Every sample equals the model's, in order, 16 to a hop. Valid is high
        only when a sample is due, and a sample that is not taken stays on the
@@ -74,10 +74,12 @@ because a netlist may start from any state.
      - Low while ``ENABLE`` is clear. For a sixteenth sample, high only when the
        previous frame has been sent. For the other samples of a hop, high during
        a running hop only after E0's last read of the older window half (MAC
-       cycle 48 of the standard network, 16 of the short one).
+       cycle 48 of the standard network and 16 of the short one with 32 lanes,
+       twice that with 16).
    * - Latency
-     - At most 1,936 cycles from the sixteenth sample to the first sample of
-       the hop's frame, on every hop with ``pcm_out_ready`` held high.
+     - At most 3,472 cycles with 16 lanes (1,936 with 32) from the sixteenth
+       sample to the first sample of the hop's frame, on every hop with
+       ``pcm_out_ready`` held high.
    * - Register handshake
      - ``reg_ack`` rises only while ``reg_req`` is high, and ``reg_rdata``
        holds while ``reg_ack`` is high. At a ``reg_clk`` of 5.0 ns, ``reg_ack``
@@ -88,7 +90,7 @@ because a netlist may start from any state.
      - Every read: reserved bits zero, ``CLEARING`` 0, never ``IDLE`` with
        ``RUNNING``, ``RUNNING`` as seen from the hop pulses, ``IDLE`` 0 while
        ``ENABLE`` is known to be set, ``HOP_COUNT`` within the hops started
-       during the access, and ``INFO`` equal to 0x1020 (32 lanes, 16 entries).
+       during the access, and ``INFO`` equal to 0x1010 (16 lanes, 16 entries).
    * - Configuration reads
      - Every descriptor, parameter or weight read returns what the bench last
        wrote while idle, with the reserved descriptor bits zero.
@@ -191,13 +193,14 @@ different phases.
 Results
 -------
 
-All nine runs pass on the RTL. The workload gives the figures below.
+All nine runs pass on the RTL of commit 83d3380, with 16 lanes. The workload
+gives the figures below.
 
 =================  ========  =======
 Figure             Result    Limit
 =================  ========  =======
-hop_cycles         1,555     1,936
-latency_cycles     1,549     1,936
+hop_cycles         3,091     3,472
+latency_cycles     3,085     3,472
 load_end_ns        509,560
 =================  ========  =======
 
@@ -218,17 +221,17 @@ the kit's OR-write macro models                             ``backpressure``
 What is not covered
 -------------------
 
-- ``STATUS.CLEARING`` can never be read as 1, because no register access is
-  served while the clear runs. The bench checks only that it reads 0 and that
-  an access raised in the reset waits for the clear.
+- No register access is served while the clear runs, so the bench checks
+  only that an access raised in the reset waits for the clear.
 - The value of ``pcm_out_data`` while ``pcm_out_valid`` is low and of
-  ``reg_rdata`` while ``reg_ack`` is low is not specified, so it is not checked.
+  ``reg_rdata`` while ``reg_ack`` is low is not checked.
 - ``scan_out`` and the ``shift`` mode are covered by the scan shift simulation,
   not by this bench.
 - The bench is two-state. Unknown values after reset are covered by the
   four-state reset simulation.
 - The acknowledge timing is checked only at a ``reg_clk`` of 5.0 ns.
-- The bench expects 32 lanes. A 16-lane build fails the ``INFO`` check.
+- The bench's ``LANES`` constant must equal the design's. A build with the
+  other lane count fails the ``INFO`` check.
 - An ``ENABLE`` clear on the very edge that takes a sixteenth sample depends on
   the phase of the two clocks. The sweep in ``disable`` shows both outcomes
   but cannot be sure to hit that edge.
