@@ -10,6 +10,7 @@
     "rtl/tcn_overlap_add.v",
     "rtl/tcn_regport.v",
     "rtl/tcn_weight_store.v",
+    "rtl/tcn_prefix_adder.v",
     "rtl/tcn_mac_array.v",
     "rtl/tcn_requantizer.v",
     "rtl/tcn_tap_gather.v",

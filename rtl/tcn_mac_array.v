@@ -21,14 +21,13 @@ module tcn_mac_array #(
     localparam CHANNELS = 32;
     localparam HALVES = CHANNELS / LANES;
 
-    reg product_valid;
-    reg product_first;
+    reg [HALVES-1:0] half_valid;
     reg product_last;
-    reg product_half;
     reg group_done;
     reg shadow_ready;
 
     wire [16*LANES-1:0] products;
+    wire [LANES-1:0] product_first;
     wire [32*CHANNELS-1:0] accumulators;
     reg [32*CHANNELS-1:0] shadow;
 
@@ -36,15 +35,37 @@ module tcn_mac_array #(
     wire shadow_clk;
     wire [HALVES-1:0] accumulator_clk;
 
-    // Flags of the product and accumulator stages
+    genvar lane;
+    genvar part;
+
+    // Register the accumulator enable of each half
+    generate
+        for (part = 0; part < HALVES; part = part + 1) begin : g_enable
+            wire part_valid;
+
+            if (HALVES == 1) begin : g_full
+                assign part_valid = valid;
+            end else begin : g_split
+                assign part_valid = valid & (half == part);
+            end
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    half_valid[part] <= 1'b0;
+                end else begin
+                    half_valid[part] <= part_valid;
+                end
+            end
+        end
+    endgenerate
+
+    // Flag the finished group
     always @(posedge clk) begin
         if (reset) begin
-            product_valid <= 1'b0;
             group_done <= 1'b0;
             shadow_ready <= 1'b0;
         end else begin
-            product_valid <= valid;
-            group_done <= product_valid & product_last & (product_half | (HALVES == 1));
+            group_done <= half_valid[HALVES-1] & product_last;
             shadow_ready <= group_done;
         end
     end
@@ -60,13 +81,8 @@ module tcn_mac_array #(
     );
 
     always @(posedge product_clk) begin
-        product_first <= first;
         product_last <= last;
-        product_half <= half;
     end
-
-    genvar lane;
-    genvar part;
 
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_product
@@ -84,58 +100,62 @@ module tcn_mac_array #(
             assign lane_product = lane_weight * lane_activation;
 
             reg [15:0] product;
+            reg first_copy;
 
             always @(posedge product_clk) begin
                 product <= lane_product;
             end
 
+            // Keep one first flag per lane. Synthesis would merge the copies into a
+            // single flop that drives every accumulator select of the array.
+            (* keep *)
+            always @(posedge product_clk) begin
+                first_copy <= first;
+            end
+
             assign products[16*lane+15:16*lane] = product;
+            assign product_first[lane] = first_copy;
         end
     endgenerate
 
     // Stage 5: accumulators, one bank per half row
     generate
         for (part = 0; part < HALVES; part = part + 1) begin : g_bank
-            wire bank_enable;
-
-            if (HALVES == 1) begin : g_full
-                assign bank_enable = product_valid;
-            end else begin : g_split
-                assign bank_enable = product_valid & (product_half == part);
-            end
-
             tcn_clock_gate u_accumulator_gate (
                 .clk(clk),
-                .enable(bank_enable),
+                .enable(half_valid[part]),
                 .test_enable(scan_en),
                 .gated_clk(accumulator_clk[part])
             );
         end
     endgenerate
 
+    // Each half adds every product and loads only in its own cycle, so no half
+    // select sits in the loop.
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_accumulate
             wire [15:0] lane_product = products[16*lane+15:16*lane];
             wire [31:0] lane_extended = {{16{lane_product[15]}}, lane_product};
-            wire [31:0] lane_total;
-
-            // Select the running sum of this lane's channel
-            if (HALVES == 1) begin : g_full
-                assign lane_total = accumulators[32*lane+31:32*lane];
-            end else begin : g_split
-                assign lane_total = product_half ? accumulators[32*(lane+LANES)+31:32*(lane+LANES)] : accumulators[32*lane+31:32*lane];
-            end
-
-            // Restart the sum on the first tap of a group. The select sits after the
-            // adder so that the fanout tree of the first flag runs beside the carry chain.
-            wire [31:0] lane_add = lane_total + lane_extended;
-            wire [31:0] lane_sum = product_first ? lane_extended : lane_add;
 
             for (part = 0; part < HALVES; part = part + 1) begin : g_part
                 reg [31:0] total;
+                wire [31:0] total_add;
+                wire [31:0] total_next;
+
+                // Add the product
+                tcn_prefix_adder #(
+                    .WIDTH(32)
+                ) u_adder (
+                    .a(total),
+                    .b(lane_extended),
+                    .sum(total_add)
+                );
+
+                // Restart the sum on the first tap of a group
+                assign total_next = product_first[lane] ? lane_extended : total_add;
 
                 always @(posedge accumulator_clk[part]) begin
-                    total <= lane_sum;
+                    total <= total_next;
                 end
 
                 assign accumulators[32*(lane+LANES*part)+31:32*(lane+LANES*part)] = total;

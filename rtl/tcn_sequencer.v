@@ -182,6 +182,7 @@ module tcn_sequencer #(
     reg  [3:0]  next_entry_q;
     reg  [81:0] next_layer_q;
     reg  [15:0] remaining;
+    reg         search_stale;
     reg         current_valid_q;
     reg  [3:0]  current_entry_q;
     reg  [81:0] current_layer_q;
@@ -194,6 +195,9 @@ module tcn_sequencer #(
     reg  [1:0]  walk_group;
     reg         walk_half;
     reg  [10:0] walk_row;
+    reg         tap_first_q;
+    reg         tap_last_q;
+    reg         group_last_q;
 
     // Issue and delay registers
     reg         issue_valid;
@@ -288,11 +292,11 @@ module tcn_sequencer #(
     end
 
     // Hop start and sample handshake
-    wire take = pcm_in_valid & pcm_in_ready;
+    // Take leaves out the reset gate of the port, because every flop that it reaches is reset at the same edge.
+    wire take = pcm_in_valid & ready_q;
     wire start = take & (fill_count == 4'd15);
 
     // Pick the lowest remaining entry
-    // The search reads the run mask whenever no hop runs, so that pcm_in_valid reaches only the load enable.
     wire [15:0] search_mask = running_q ? remaining : run_mask;
     wire [15:0] search_onehot = search_mask & (~search_mask + 16'd1);
     reg  [3:0]  search_entry;
@@ -310,14 +314,19 @@ module tcn_sequencer #(
     end
 
     // Tap walk decisions
+    // The end flags are registered one tap ahead, so that the layer advance is a few gates from flops.
     wire final_half = (LANES == 32) | walk_half;
-    wire tap_is_last = walk_tap == current_last_tap;
-    wire group_is_last = walk_group == current_groups;
+    wire finish_armed = final_half & tap_last_q & group_last_q;
     wire fire = current_valid_q & tap_ready;
-    wire group_fire = fire & final_half & tap_is_last;
-    wire layer_finish = group_fire & group_is_last;
+    wire group_fire = fire & final_half & tap_last_q;
+    wire layer_finish = fire & finish_armed;
     wire advance = next_valid_q & tracker_ready & (~current_valid_q | layer_finish);
-    wire next_load = start | (running_q & (~next_valid_q | advance));
+    wire next_refill = running_q & (~next_valid_q | advance);
+
+    // Preload the first layer of a hop while idle
+    // The search is loaded once after every hop and descriptor write, so that pcm_in_valid reaches only next_valid_q.
+    wire preload = ~running_q & search_stale;
+    wire next_load = preload | next_refill;
     wire walk_done = ~current_valid_q & ~next_valid_q & ~(|remaining);
 
     // Hop end and next-state values for the ready flop
@@ -325,7 +334,7 @@ module tcn_sequencer #(
     wire drain_writing = drain_busy & ~group_wide_q;
     wire hop_end = running_q & walk_done & ~issue_valid & ~drain_writing & (~frame_pending | frame_written);
     wire running_next = start | (running_q & ~hop_end);
-    wire e0_read = fire & final_half & current_window & group_is_last & (walk_tap == 9'd15);
+    wire e0_read = fire & final_half & current_window & group_last_q & (walk_tap == 9'd15);
     wire released_next = ~start & (released_q | e0_read);
     wire [3:0] fill_next = fill_count + {3'd0, take};
     wire clearing_next = clearing_q & (clear_count != 8'd255);
@@ -383,16 +392,29 @@ module tcn_sequencer #(
         end
     end
 
+    // Mark the preloaded search stale when the run mask may change
+    always @(posedge clk) begin
+        if (reset | desc_write | running_q) begin
+            search_stale <= 1'b1;
+        end else if (preload) begin
+            search_stale <= 1'b0;
+        end
+    end
+
     // Look ahead to the next layer
     always @(posedge clk) begin
         if (reset) begin
             next_valid_q <= 1'b0;
             remaining <= 16'd0;
-        end else if (next_load) begin
-            next_valid_q <= |search_mask;
-            remaining <= search_mask & ~search_onehot;
-        end else if (advance) begin
-            next_valid_q <= 1'b0;
+        end else begin
+            if (next_load) begin
+                remaining <= search_mask & ~search_onehot;
+            end
+            if (start | next_refill) begin
+                next_valid_q <= |search_mask;
+            end else if (advance) begin
+                next_valid_q <= 1'b0;
+            end
         end
     end
 
@@ -438,28 +460,47 @@ module tcn_sequencer #(
         current_skip_base <= next_skip_base_word;
     end
 
+    // Compare the following tap and group with the registered limits
+    wire [8:0] tap_following = walk_tap + 9'd1;
+    wire [1:0] group_following = walk_group + 2'd1;
+    wire       tap_following_last = tap_following == current_last_tap;
+    wire       group_following_last = group_following == current_groups;
+    wire       next_single_group = next_groups == 2'd0;
+
     // Walk the taps, halves and groups of the current layer
+    // A layer has at least 32 taps, so the first tap of a group is never its last.
     always @(posedge clk) begin
         if (reset) begin
             walk_tap <= 9'd0;
             walk_group <= 2'd0;
             walk_half <= 1'b0;
             walk_row <= 11'd0;
+            tap_first_q <= 1'b0;
+            tap_last_q <= 1'b0;
+            group_last_q <= 1'b0;
         end else if (advance) begin
             walk_tap <= 9'd0;
             walk_group <= 2'd0;
             walk_half <= 1'b0;
             walk_row <= {next_row_base, 5'd0};
+            tap_first_q <= 1'b1;
+            tap_last_q <= 1'b0;
+            group_last_q <= next_single_group;
         end else if (fire & ~final_half) begin
             walk_half <= 1'b1;
         end else if (fire) begin
             walk_half <= 1'b0;
             walk_row <= walk_row + 11'd1;
-            if (tap_is_last) begin
+            if (tap_last_q) begin
                 walk_tap <= 9'd0;
-                walk_group <= walk_group + 2'd1;
+                walk_group <= group_following;
+                tap_first_q <= 1'b1;
+                tap_last_q <= 1'b0;
+                group_last_q <= group_following_last;
             end else begin
-                walk_tap <= walk_tap + 9'd1;
+                walk_tap <= tap_following;
+                tap_first_q <= 1'b0;
+                tap_last_q <= tap_following_last;
             end
         end
     end
@@ -474,8 +515,8 @@ module tcn_sequencer #(
             group_end_q <= 1'b0;
         end else begin
             issue_valid <= fire;
-            issue_first <= fire & (walk_tap == 9'd0);
-            issue_last <= fire & tap_is_last;
+            issue_first <= fire & tap_first_q;
+            issue_last <= fire & tap_last_q;
             issue_half <= fire & walk_half;
             group_end_q <= group_fire;
         end
@@ -622,6 +663,23 @@ module tcn_sequencer #(
     always @(posedge clk) begin
         if (!reset) begin
             assert (!(take && running_q && !released_q));
+        end
+    end
+
+    // Check that a hop starts from the preloaded search
+    always @(posedge clk) begin
+        if (!reset && start && !preload) begin
+            assert (remaining == (search_mask & ~search_onehot));
+            assert (!(|search_mask) || (next_entry_q == search_entry && next_layer_q == search_bits));
+        end
+    end
+
+    // Check the registered end flags against the walk position
+    always @(posedge clk) begin
+        if (!reset && current_valid_q) begin
+            assert (tap_first_q == (walk_tap == 9'd0));
+            assert (tap_last_q == (walk_tap == current_last_tap));
+            assert (group_last_q == (walk_group == current_groups));
         end
     end
 

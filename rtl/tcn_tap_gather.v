@@ -54,6 +54,30 @@ module tcn_tap_gather (
 
     localparam MEMORY_S = 2'd3;
 
+    // Bits that toggle when a value counts up by one
+    function [7:0] up_mask;
+        input [7:0] value;
+        integer b;
+        begin
+            up_mask[0] = 1'b1;
+            for (b = 1; b < 8; b = b + 1) begin
+                up_mask[b] = up_mask[b-1] & value[b-1];
+            end
+        end
+    endfunction
+
+    // Bits that toggle when a value counts down by one
+    function [7:0] down_mask;
+        input [7:0] value;
+        integer b;
+        begin
+            down_mask[0] = 1'b1;
+            for (b = 1; b < 8; b = b + 1) begin
+                down_mask[b] = down_mask[b-1] & ~value[b-1];
+            end
+        end
+    endfunction
+
     // Walker state
     reg         walk_any;
     reg  [3:0]  walk_entry;
@@ -226,25 +250,41 @@ module tcn_tap_gather (
     reg  [4:0] newer_count;
     reg        newer_skip;
     reg  [7:0] newer_skip_base;
+    reg        older_empty;
 
-    wire       older_pending = older_count != 5'd0;
+    wire       older_pending = ~older_empty;
     wire       newer_pending = newer_count != 5'd0;
     wire       older_written = drain_write & older_pending;
     wire       newer_written = drain_write & ~older_pending;
-    wire [7:0] newer_base_next = newer_base + {7'd0, newer_written};
-    wire [4:0] newer_count_next = newer_count - {4'd0, newer_written};
-    wire [7:0] newer_skip_next = newer_skip_base + {7'd0, newer_written};
+
+    // Step the bases and counts by toggle masks from the flops
+    // The late drain write only gates the masks, so it stays two gates from the flops.
+    wire [7:0] older_count_mask = down_mask({3'd0, older_count});
+    wire [7:0] newer_count_mask = down_mask({3'd0, newer_count});
+    wire [7:0] older_base_next = older_base ^ (up_mask(older_base) & {8{older_written}});
+    wire [7:0] older_skip_next = older_skip_base ^ (up_mask(older_skip_base) & {8{older_written}});
+    wire [4:0] older_count_next = older_count ^ (older_count_mask[4:0] & {5{older_written}});
+    wire [7:0] newer_base_next = newer_base ^ (up_mask(newer_base) & {8{newer_written}});
+    wire [7:0] newer_skip_next = newer_skip_base ^ (up_mask(newer_skip_base) & {8{newer_written}});
+    wire [4:0] newer_count_next = newer_count ^ (newer_count_mask[4:0] & {5{newer_written}});
+
+    // Flag an empty older count ahead, since it gates the layer advance
+    wire       newer_empty_next = newer_written ? (newer_count == 5'd1) : (newer_count == 5'd0);
+    wire       older_empty_next = older_empty | ((older_count == 5'd1) & drain_write);
 
     always @(posedge clk) begin
         if (reset | walk_reset) begin
             older_count <= 5'd0;
             newer_count <= 5'd0;
+            older_empty <= 1'b1;
         end else if (layer_advance) begin
             older_count <= newer_count_next;
             newer_count <= advance_count;
+            older_empty <= newer_empty_next;
         end else begin
-            older_count <= older_count - {4'd0, older_written};
+            older_count <= older_count_next;
             newer_count <= newer_count_next;
+            older_empty <= older_empty_next;
         end
     end
 
@@ -270,8 +310,8 @@ module tcn_tap_gather (
             newer_skip <= advance_skip;
             newer_skip_base <= advance_skip_base;
         end else begin
-            older_base <= older_base + {7'd0, older_written};
-            older_skip_base <= older_skip_base + {7'd0, older_written};
+            older_base <= older_base_next;
+            older_skip_base <= older_skip_next;
             newer_base <= newer_base_next;
             newer_skip_base <= newer_skip_next;
         end
@@ -367,13 +407,14 @@ module tcn_tap_gather (
 
     assign residual = residual_bytes;
 
-    assign tracker_ready = ~older_pending;
+    assign tracker_ready = older_empty;
 
-    // Check the fetch buffer bookkeeping
+    // Check the fetch buffer bookkeeping and the empty flag
     always @(posedge clk) begin
         if (!reset) begin
             assert (!(pop && buffer_count == 2'd0));
             assert (!(fetch_data_valid && buffer_count == 2'd2));
+            assert (older_empty == (older_count == 5'd0));
         end
     end
 
