@@ -4,9 +4,12 @@ include = "signoff/blustery_tcn.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+database = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$database.odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]
@@ -37,3 +40,26 @@ reason = "scan flops and chains are added by the flow after synthesis"
 [power]
 workload = "test=workload"
 from_ns = "load_end_ns"
+
+# Resets and the register handshake
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset port feeds only its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan shift bypasses the synchronizers, and the tester holds both reset ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request_level", "u_regport.core_ack"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.write_in", "u_regport.address_in", "u_regport.write_data_in", "u_regport.read_data_hold"]
+reason = "held stable while the synchronized request or acknowledge that enables their capture is high"
