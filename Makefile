@@ -47,3 +47,12 @@ ci: model-test check-cases mutants flow-ci early check-floorplan
 
 clean:
 	rm -rf build/flow build/signoff build/model build/tb build/own build/views
+
+# Layout pictures, registers coloured by unit
+PICTURE_UNITS = u_mac_array u_drain u_sequencer u_window u_weight_store u_tap_gather u_overlap_add u_regport
+
+build/pictures/%.png: build/flow/%.odb flow/layout_picture.tcl
+	mkdir -p build/pictures
+	FLOW_BUILD=build/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_DATABASE=$< PICTURE=$@ \
+	    PICTURE_WIDTH=640 PICTURE_UNITS="$(PICTURE_UNITS)" QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash -exit flow/layout_picture.tcl

@@ -65,7 +65,8 @@
       "+test=load_reset",
       "+test=registers",
       "+test=reload",
-      "+test=disable"
+      "+test=disable",
+      "+test=arith"
     ]
   },
   "spec": "doc/plan.rst",

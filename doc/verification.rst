@@ -36,7 +36,7 @@ Plusarg                Meaning
 ``+watchdog_ns=T``     the time after which a run fails
 =====================  ==============================================================
 
-The runs take about 18 seconds together on the RTL, so that gate-level
+The runs take about 25 seconds together on the RTL, so that gate-level
 simulation and mutant analysis can repeat them.
 
 Checks in every run
@@ -98,9 +98,9 @@ because a netlist may start from any state.
 Runs
 ----
 
-All runs but ``workload`` and ``reload`` use the short network. Several runs
-use a ``reg_clk`` period other than 5.0 ns, so that the two clocks meet at
-different phases.
+All runs but ``workload``, ``reload`` and ``arith`` use the short network.
+Several runs use a ``reg_clk`` period other than 5.0 ns, so that the two
+clocks meet at different phases.
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +189,20 @@ different phases.
        for the next enable.
      - R11
      - 4.7 ns
+   * - ``arith``
+     - arith
+     - Loads the arithmetic case and streams its 24 hops back to back, with
+       the same checks as ``workload`` and no figures. Every shift from 0 to
+       31 reaches both requantizers, with saturation, ReLU, residual
+       saturation and exact ties among the results, and the window sees
+       samples near its rounding half point. Every hop is bit-exact.
+     - none
+     - 5.0 ns
 
 Results
 -------
 
-All nine runs pass on the RTL of commit 83d3380, with 16 lanes. The workload
+All ten runs pass on the RTL of commit ad04117, with 16 lanes. The workload
 gives the figures below.
 
 =================  ========  =======
@@ -206,7 +215,8 @@ load_end_ns        509,560
 
 The bench was seen to fail on bad inputs. A copy of the cases with one bit
 changed in a sample of ``expect.hex`` fails ``workload`` and ``backpressure``
-at that sample. Copies of the RTL with a planted fault fail as follows.
+at that sample, and the same change in the ``arith`` case fails ``arith``.
+Copies of the RTL with a planted fault fail as follows.
 
 ==========================================================  ===================
 Planted fault                                               Failing run
@@ -216,7 +226,10 @@ Planted fault                                               Failing run
 cache clear also covers the parameter words of S            ``core_reset``
 configuration writes accepted while a hop runs              ``reload``
 the kit's OR-write macro models                             ``backpressure``
+requantizer ties rounded up, not to even                    ``arith`` only
 ==========================================================  ===================
+
+Every other run passes with ties rounded up.
 
 What is not covered
 -------------------

@@ -3,13 +3,14 @@
 
 import argparse
 import filecmp
+import math
 import os
 import random
 import sys
 import time
 
-from tcn_model import CTRL, TcnModel
-from tcn_network import (NetworkRun, calibrate, layer_statistics, load_writes, short_network,
+from tcn_model import CTRL, WINDOW, TcnModel, rhe, sat
+from tcn_network import (Layer, NetworkRun, calibrate, layer_statistics, load_writes, short_network,
                          speech, standard_network)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -109,7 +110,268 @@ def reset(seed, last_before=7):
                 pcm_in2=samples[split:], expect2=expect2, event=last_before)
 
 
-CASES = (("workload", workload, 1), ("short", short, 2), ("reload", reload, 3), ("reset", reset, 5))
+ARITH_HOPS = 24
+EXTREME_SCALES = (-32768, 32767, 1, -1)
+
+
+# Window layer, a residual layer and the output layer, all run every hop
+def arith_network():
+    return [
+        Layer("E0", dict(groups=1, param_mask=1, window=1,
+                         out_mem=2, out_base=0, out_step_words=1), 32, 64),
+        Layer("RES", dict(row_base=2, param_base=2, relu=1, residual=1,
+                          in_mem=2, in_base=0, out_mem=2, out_base=8), 32, 32),
+        Layer("OUT", dict(row_base=3, param_base=3, wide=1,
+                          in_mem=2, in_base=4, in_step_words=1), 64, 32),
+    ]
+
+
+# Samples whose product with coefficient w lies within 2**12 of a rounding half point
+def near_half(w, reach=1 << 12):
+    samples = []
+    for j in range(-130, 130):
+        centre = (1 << 22) + (j << 23)
+        low = -((reach - centre) // w)
+        high = (centre + reach) // w
+        samples += range(max(low, -32768), min(high, 32767) + 1)
+    return samples
+
+
+def remainder_distance(x, w):
+    return ((x * w) & ((1 << 23) - 1)) - (1 << 22)
+
+
+# Near-half, full-scale and random samples, with whole hops of full scale and silence
+def arith_samples(rng, hops):
+    near = {w: near_half(w) for w in sorted(set(WINDOW))}
+    samples = []
+    for n in range(hops):
+        if n in (5, 17):
+            samples += [32767 if n == 5 else -32768] * 16
+            continue
+        if n == 11:
+            samples += [0] * 16
+            continue
+        for i in range(16):
+            pick = rng.random()
+            if pick < 0.6:
+                w = rng.choice((WINDOW[16 + i], WINDOW[i]))
+                close = [x for x in near[w] if abs(remainder_distance(x, w)) < 1 << 10]
+                samples.append(rng.choice(close if close and rng.random() < 0.5 else near[w]))
+            elif pick < 0.75:
+                samples.append(rng.choice((32767, -32768, -32767)))
+            else:
+                samples.append(rng.randrange(-32768, 32768))
+    return samples
+
+
+# Give each requantizer every fine and every coarse step of the shifter
+def shift_plan(rng, flip):
+    even = [s for s in range(32) if (s + (s >> 3) + flip) & 1 == 0]
+    odd = [s for s in range(32) if (s + (s >> 3) + flip) & 1 == 1]
+    rng.shuffle(even)
+    rng.shuffle(odd)
+    return [odd[l >> 1] if l & 1 else even[l >> 1] for l in range(32)]
+
+
+def trailing_zeros(v):
+    return (v & -v).bit_length() - 1
+
+
+def extended_gcd(a, b):
+    if b == 0:
+        return (a, 1, 0) if a > 0 else (-a, -1, 0)
+    g, p, q = extended_gcd(b, a % b)
+    return g, q, p - (a // b) * q
+
+
+# Integer range of t for which low <= a + b * t <= high
+def step_range(a, b, low, high):
+    if b > 0:
+        return -((a - low) // b), (high - a) // b
+    return -((high - a) // -b), (a - low) // -b
+
+
+# Set two weights of a channel so that one hop's accumulator gives an exact tie that shows
+def place_tie(rng, weights, inputs, scale, shift, limit, positive, residuals=None):
+    k = trailing_zeros(scale)
+    m = shift - 1 - k
+    if m < 0:
+        return None
+    unit = scale >> k
+    targets = [o for o in range(-limit, limit + 1)
+               if o & 1 and abs(o * unit) <= limit and (o * unit > 0 or not positive)]
+    targets.sort(key=abs)
+    hops = list(range(len(inputs)))
+    rng.shuffle(hops)
+    for h in hops:
+        x = inputs[h]
+        taps = [t for t in range(len(x)) if x[t]]
+        if len(taps) < 2:
+            continue
+        for _ in range(8):
+            t1, t2 = rng.sample(taps, 2)
+            g, p, q = extended_gcd(x[t1], x[t2])
+            base = sum(w * a for w, a in zip(weights, x)) - weights[t1] * x[t1] - weights[t2] * x[t2]
+            for o in targets[:8]:
+                if residuals and abs(rhe(o * unit, 1) + residuals[h] + 0.5) > 128:
+                    continue
+                d = (o << m) - base
+                if d % g:
+                    continue
+                w1, w2 = p * (d // g), q * (d // g)
+                b1, b2 = x[t2] // g, -(x[t1] // g)
+                low1, high1 = step_range(w1, b1, -128, 127)
+                low2, high2 = step_range(w2, b2, -128, 127)
+                low, high = max(low1, low2), min(high1, high2)
+                if low <= high:
+                    t = rng.randint(low, high)
+                    weights[t1], weights[t2] = w1 + b1 * t, w2 + b2 * t
+                    return h
+    return None
+
+
+# Draw a scale with a power-of-two part that puts a tie within reach of the accumulator
+def tie_scale(rng, shift, typical, wide):
+    low = max(0, shift - 16)
+    m = max(low, min(shift - 1, round(math.log2(typical)) - rng.randrange(4)))
+    k = shift - 1 - m
+    top = (1 << 15) >> k if wide else min(7, (1 << 15) >> k)
+    unit = rng.randrange(1, top + 1, 2)
+    if unit << k == 1 << 15:
+        return -(1 << 15)
+    return rng.choice((-1, 1)) * (unit << k)
+
+
+# Draw a scale that puts the typical accumulator near 2**e after the shift
+def range_scale(rng, shift, typical, wide):
+    e = rng.uniform(3, 17) if wide else rng.uniform(-2, 9)
+    magnitude = int(2 ** (e + shift) / typical * rng.uniform(0.5, 1.0))
+    return rng.choice((-1, 1)) * max(1, min(32767, magnitude))
+
+
+# Inputs of each layer for every hop
+def arith_inputs(layers, samples, hops):
+    run = NetworkRun(layers, samples)
+    inputs = {layer.name: [] for layer in layers}
+    for n in range(hops):
+        window = run.frame(n)
+        e0 = run.apply("E0", window)
+        res = run.apply("RES", e0[:32], e0[:32])
+        inputs["E0"].append(window)
+        inputs["RES"].append(e0[:32])
+        inputs["OUT"].append(e0[32:] + res)
+    return inputs
+
+
+# Split each group's shifts between the requantizers
+# Give shift 31 of OUT to the odd requantizer. OUT has one group, so only one requantizer can see that shift on a wide result.
+ARITH_FLIPS = {"E0": (0, 1), "RES": (0,), "OUT": (1,)}
+
+
+# Choose shifts, scales and tie weights layer by layer
+def arith_parameters(rng, layers, samples, hops):
+    ties = 0
+    for index, layer in enumerate(layers):
+        wide = layer.fields.get("wide", 0)
+        limit = 32765 if wide else 253
+        plan = sum((shift_plan(rng, flip) for flip in ARITH_FLIPS[layer.name]), [])
+        layer.shift_base = 0
+        layer.offsets = plan
+        extremes = {}
+        for g in range(layer.outputs // 32):
+            for c, scale in zip(rng.sample(range(32), 4), EXTREME_SCALES):
+                extremes[32 * g + c] = scale
+        inputs = arith_inputs(layers, samples, hops)[layer.name]
+        for c in range(layer.outputs):
+            accs = sorted(abs(sum(w * a for w, a in zip(layer.weights[c], x))) for x in inputs)
+            typical = max(1, accs[len(accs) // 2])
+            shift = plan[c]
+            tied = shift > 0 and (shift + c + min(index, 1)) & 1 == 0
+            if c in extremes:
+                layer.scales[c] = extremes[c]
+            elif tied:
+                layer.scales[c] = tie_scale(rng, shift, typical, wide)
+            else:
+                layer.scales[c] = range_scale(rng, shift, typical, wide)
+            residuals = [x[c] for x in inputs] if layer.fields.get("residual") else None
+            if tied and place_tie(rng, layer.weights[c], inputs, layer.scales[c], shift, limit,
+                                  layer.fields.get("relu", 0), residuals) is not None:
+                ties += 1
+    return ties
+
+
+# Saturated, zero and tie fractions of every layer, and the requantizer shifts that saw a tie
+def arith_statistics(layers, samples, hops):
+    inputs = arith_inputs(layers, samples, hops)
+    for layer in layers:
+        wide = layer.fields.get("wide", 0)
+        counts = dict(saturated=0, zero=0, tie=0)
+        tied = set()
+        total = 0
+        for x in inputs[layer.name]:
+            for c in range(layer.outputs):
+                scale, shift = layer.scales[c], layer.shift(c)
+                product = sum(w * a for w, a in zip(layer.weights[c], x)) * scale
+                v = rhe(product, shift)
+                limited = sat(v, 16 if wide else 8)
+                if layer.fields.get("relu"):
+                    limited = max(limited, 0)
+                if layer.fields.get("residual"):
+                    final = sat(limited + x[c], 8)
+                    saturated = final != limited + x[c] or limited != max(v, 0)
+                else:
+                    final = limited
+                    saturated = limited != v and not (layer.fields.get("relu") and v < 0)
+                tie = shift > 0 and product % (1 << shift) == 1 << (shift - 1)
+                counts["saturated"] += saturated
+                counts["zero"] += final == 0
+                counts["tie"] += tie
+                if tie and not saturated:
+                    tied.add((c & 1, shift))
+                total += 1
+        print(f"  {layer.name:4s} outputs {total:5d} saturated {counts['saturated'] / total:6.1%} "
+              f"zero {counts['zero'] / total:6.1%} tie {counts['tie'] / total:6.1%} "
+              f"tied shifts {len([t for t in tied if t[0] == 0]):2d} even "
+              f"{len([t for t in tied if t[0] == 1]):2d} odd")
+
+    # Window samples near a rounding half point
+    near = sum(1 for i, x in enumerate(samples)
+               if min(abs(remainder_distance(x, WINDOW[16 + i % 16])),
+                      abs(remainder_distance(x, WINDOW[i % 16]))) <= 1 << 12)
+    print(f"  window samples within 2**12 of a half point: {near} of {len(samples)}")
+
+
+def arith(seed):
+    rng = random.Random(seed)
+    samples = arith_samples(rng, ARITH_HOPS)
+    layers = arith_network()
+    for layer in layers:
+        layer.randomize(rng)
+    ties = arith_parameters(rng, layers, samples, ARITH_HOPS)
+    print(f"arith: {ties} channels given a tie, statistics over {ARITH_HOPS} hops")
+    arith_statistics(layers, samples, ARITH_HOPS)
+    writes = load_writes(layers, rng)
+    model = TcnModel()
+    apply(model, writes)
+    model.reg_write(CTRL, 1)
+    expect = run(model, samples)
+
+    # Check against the tensor-level computation
+    run_direct = NetworkRun(layers, samples)
+    overlap, frames = [0] * 16, []
+    for n in range(ARITH_HOPS):
+        e0 = run_direct.apply("E0", run_direct.frame(n))
+        o = run_direct.apply("OUT", e0[32:] + run_direct.apply("RES", e0[:32], e0[:32]))
+        frames += [sat(o[i] + overlap[i], 16) for i in range(16)]
+        overlap = o[16:]
+    if frames != expect:
+        raise SystemExit("arith: descriptor model and network computation differ")
+    return dict(load=writes, pcm_in=samples, expect=expect)
+
+
+CASES = (("workload", workload, 1), ("short", short, 2), ("reload", reload, 3), ("reset", reset, 5),
+         ("arith", arith, 7))
 
 
 def write_lines(path, lines):

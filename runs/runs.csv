@@ -4,3 +4,5 @@ run,date,commit,stage reached,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,note
 002,2026-12-20,0702967+,detailed placement,-102.1,-20558.6,,,,7013,requantizer split by the RTL; MAC accumulate and tap gather fail; early sign-off passes
 003,2026-12-20,f12f09e+,global route (trial),3.9,0.0,,0,,6955,flat against hierarchical synthesis on one RTL snapshot; flat kept; WNS -44.3 ps from global-route parasitics
 004,2026-12-20,83d3380,detailed placement,-16.3,-169.5,,,,7047,committed RTL; product_half fanout into the MAC accumulators is the worst path; flow-ci and early pass
+005,2026-12-20,0702967+,global route (trial),-20.9,-313.3,8.1,0,,7717,"SRAM clocks fed by buffer chains: 59 hold buffers at SRAM inputs, none at the roots; 2,359 of 2,871 hold buffers on scan shift paths"
+006,2026-12-20,ad04117,detailed placement,19.0,0.0,,,,,"half select out of the accumulate loop, end flags a cycle ahead; func and shift met at placement"

@@ -944,6 +944,7 @@ module blustery_tcn_tb;
         reg_period = 4.7;
         reg_phase = 2.63;
       end
+      "arith": reg_phase = 1.73;
       default: ;
     endcase
   endtask
@@ -1000,6 +1001,23 @@ module blustery_tcn_tb;
     $display("FIGURE latency_cycles %0d", max_latency);
     if (max_hop_cycles > LATENCY_BOUND || max_latency > LATENCY_BOUND)
       fail($sformatf("hop %0d or latency %0d cycles above %0d", max_hop_cycles, max_latency, LATENCY_BOUND));
+  endtask
+
+  // Arithmetic corner case, back to back
+  task automatic run_arith();
+    int hops;
+    read_case("arith");
+    hops = pcm_count / 16;
+    start_up();
+    load_table(1);
+    note("streaming back to back with pcm_out_ready high");
+    liveness_checks = 1;
+    stream(0, pcm_count, 0, expect_count);
+    reg_wr(16'h0000, 32'h1);
+    wait_hops(0, hops, 20000.0);
+    reg_expect(16'h0002, hops);
+    if (latency_hops != hops)
+      fail($sformatf("latency measured on %0d of %0d hops", latency_hops, hops));
   endtask
 
   // Random gaps on both streams, with register reads alongside
@@ -1804,7 +1822,7 @@ module blustery_tcn_tb;
     join_none
 
     if (!(test_name inside {"workload", "backpressure", "stall", "core_reset", "reg_reset",
-                            "load_reset", "registers", "reload", "disable"})) begin
+                            "load_reset", "registers", "reload", "disable", "arith"})) begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -1880,6 +1898,14 @@ module blustery_tcn_tb;
     wait (run_chosen);
     if (test_name == "disable") begin
       run_disable();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "arith") begin
+      run_arith();
       finish_run();
     end
   end
