@@ -3,46 +3,65 @@
 Blustery-TCN is the streaming speech-enhancement engine of a headset SoC. It
 enhances one 16 kHz voice stream in 1 ms hops of 16 samples with a causal
 U-shaped temporal convolution network, on an INT8 multiply-accumulate array of
-16 lanes at 1.0 GHz. It is hardened as one flat ASAP7 block with ten SRAM macros.
+16 lanes at 1.0 GHz. It is hardened as one flat ASAP7 block with ten SRAM
+macros.
 
-The layout picture appears here once the block has been placed.
+![Placed block, registers coloured by unit](runs/placed.png)
+
+The picture shows the placed block (run 006): the six weight macros along the
+north and the upper sides, C0 and C1 below them, C2 and S in the south centre,
+and the registers coloured by unit (MAC array green, drain and requantizers
+yellow, sequencer cyan, PCM window magenta, weight store red, tap gather dark
+green, overlap-add dark magenta, register port blue).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, WNS >= 0 | not yet measured | | |
-| Scan shift clock | 100 MHz | not yet measured | | |
-| Latency of a full hop | at most 1,936 cycles | not yet measured | | |
-| Hop from start to done | at most 1,936 cycles | not yet measured | | |
-| Size | about 50,000 cells | not yet measured | | |
-| Starting utilization, outline | 56%, width to height 4:5 | not yet measured | | |
-| Vt mix | SLVT at most 32%, RVT at least 35% | not yet measured | | |
+| Core clock, func, slow corner | 1.0 GHz, WNS no worse than -50 ps at placement | WNS +19.0 ps, TNS 0 (placement) | runs/006 | ad04117 |
+| Scan shift clock | 100 MHz | WNS +1,570.3 ps (placement) | runs/006 | ad04117 |
+| Latency of a full hop, 16 lanes | at most 3,472 cycles | 3,085 cycles | `make bench` | ad04117 |
+| Hop from start to done, 16 lanes | at most 3,472 cycles | 3,091 cycles | `make bench` | ad04117 |
+| Size | about 50,000 cells | 50,256 cells and 10 macros after flat synthesis | runs/006 | ad04117 |
+| Starting utilization, outline | 56%, width to height 4:5 | 55.88%, core 193.104 x 241.920 um (0.798) | runs/006 | ad04117 |
+| Bench runs, mutants, coverage | all pass, 26 of 30, 90% | 10 of 10, 27 of 30, 99.7% lines, 97.5% branches | `make mutants` | ad04117 |
+| Vt mix | SLVT at most 32%, RVT at least 35% | not yet measured on a closed database | | |
 | Static IR drop | at most 3% per rail | not yet measured | | |
+
+With 16 lanes the specification's latency bound is 3,072 + 400 = 3,472
+cycles. The locked goals of 1,936 cycles are for 32 lanes, so they stand open
+in `signoff/pending` (see runs/000 for the choice of lanes).
 
 ## What is closed and what is open
 
-Nothing is signed off yet. `signoff/pending` lists every open item with its
-figure.
+Closed: the specification, the reference model and its cases, the RTL at full
+size, the testbench with its mutant and coverage bars, the constraints of both
+modes, and the flow through placement with timing met at the slow corner.
+
+Open: the block is not signed off. The clock tree, routing, GDS and the full
+sign-off run are in progress (runs/005), and `signoff/pending` lists every
+open item with its figure.
 
 ## Building
 
 You need these tools on the PATH: the `signoff` command (the project's
-sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator,
-Icarus Verilog, KLayout and Python 3. The ASAP7 kit is the one installed with
-OpenROAD-flow-scripts.
+sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys,
+Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 kit is the one
+installed with OpenROAD-flow-scripts.
 
 | Command | What it does |
 |---|---|
 | `make model-test` | self-tests of the reference model |
 | `make check-cases` | regenerates `tests/cases/` and compares |
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
-| `make place` | synthesis, floorplan, power grid, scan and placement |
-| `make signoff` | the whole flow to GDS and the full sign-off run |
+| `make mutants` | the bench with coverage and mutants |
+| `make place` | synthesis, floorplan, power grid, scan and placement, with timing reports |
+| `make check-floorplan` | holds the placed block to the floorplan and scan targets |
+| `make own-checks` | scan shift, four-state reset, Vt shares and leakage, clock report |
 | `.ci/run` | what CI runs on every landing |
 
 Build results go to `build/`. Every result is rebuilt from the committed
-files.
+files, and a stage is redone when the content of its inputs changes.
 
 ## Documents
 
