@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/blustery_tcn_func.sdc",
-      "flow/blustery_tcn_shift.sdc"
+      "flow/blustery_tcn_func.sdc"
     ]
   },
   "goal": {

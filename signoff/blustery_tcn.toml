@@ -63,3 +63,9 @@ reason = "request and acknowledge levels of the four-phase register handshake"
 scheme = "qualified"
 from = ["u_regport.write_in", "u_regport.address_in", "u_regport.write_data_in", "u_regport.read_data_hold"]
 reason = "held stable while the synchronized request or acknowledge that enables their capture is high"
+
+# Scan lockup latch between the clk and reg_clk parts of the last chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds scan data for half a cycle where the last chain passes from the clk tree to the reg_clk tree"
