@@ -41,6 +41,15 @@ reason = "scan flops and chains are added by the flow after synthesis"
 workload = "test=workload"
 from_ns = "load_end_ns"
 
+# The last scan chain ends in the register port, so in functional mode its
+# scan output shows a reg_clk register that nothing outside reads
+[[crossing]]
+scheme = "other"
+from = ["u_regport.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "scan_out carries scan data only; in functional use the integrator leaves it unread"
+
 # Resets and the register handshake
 [[crossing]]
 scheme = "reset"
