@@ -32,6 +32,15 @@ With 16 lanes the specification's latency bound is 3,072 + 400 = 3,472
 cycles. The locked goals of 1,936 cycles are for 32 lanes, so they stand open
 in `signoff/pending` (see runs/000 for the choice of lanes).
 
+## RTL freeze
+
+The RTL is frozen at commit d422975. At that RTL the bench, coverage, mutants,
+gate-level simulation from random starts, structure, size and crossings checks
+pass, and placement meets timing in both modes. The 56% starting utilization
+and the 4:5 outline give a core of 193.104 x 241.920 um (46,715.7 um2) and a
+die of 201.744 x 250.560 um (50,549.0 um2), with a 4.32 um margin on every
+side. This outline is fixed and does not grow.
+
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its cases, the RTL at full
