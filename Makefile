@@ -35,6 +35,7 @@ mutants:
 
 # Physical flow
 include flow/flow.mk
+include flow/route.mk
 
 # Own checks of what sign-off does not measure
 include signoff/own.mk

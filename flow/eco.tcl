@@ -1,0 +1,152 @@
+# Timing ECO on the routed block
+
+source flow/route_setup.tcl
+open_corner_stage 6_1_fill
+read_tree_constraints func
+set_repair_dont_use
+free_scan_controls
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+set_route_layers
+
+# Take the sign-off parasitics when a sign-off run extracted them from this
+# layout, and otherwise those that the fill stage extracted
+set spef_files [lsort [glob -nocomplain $::env(SIGNOFF_PARASITICS)/*.spef]]
+set fresh [expr {[llength $spef_files] > 0}]
+foreach file $spef_files {
+    if {[file mtime $file] < [file mtime $build/6_1_fill.odb]} {
+        set fresh 0
+    }
+}
+if {$fresh} {
+    set annotated {}
+    foreach file $spef_files {
+        set name [file rootname [file tail $file]]
+        if {[regexp -nocase {ss|wc|slow} $name]} {
+            read_spef -corner slow $file
+            lappend annotated slow
+        } elseif {[regexp -nocase {ff|bc|fast} $name]} {
+            read_spef -corner fast $file
+            lappend annotated fast
+        }
+    }
+    if {[lsort -unique $annotated] ne {fast slow}} {
+        error "sign-off parasitics $spef_files give no slow and fast corner"
+    }
+    puts "parasitics from sign-off: $spef_files"
+} else {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/6_1_fill.spef
+    }
+    puts "parasitics of the fill stage: $build/6_1_fill.spef"
+}
+
+# Find what is left to repair
+report_corner_slack 6_2_eco_input
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+puts [format "to repair: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $setup $hold $slew $capacitance]
+# Leave a setup miss beyond an ECO's reach to synthesis and placement, since
+# rerouting a large repair costs a full route and undoes the placement.
+if {$setup < -$::env(ECO_SETUP_REACH)} {
+    puts [format "setup WNS %.1f ps is beyond the ECO's reach of %s ps and is left alone" $setup $::env(ECO_SETUP_REACH)]
+    set setup 0
+}
+if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
+    puts "nothing to repair, the routed block is kept as it is"
+    save_stage 6_2_eco
+    exit
+}
+
+# Record every cell and every net's pins before the change
+proc layout_snapshot {} {
+    set cells [dict create]
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
+    }
+    return [list $cells $nets]
+}
+remove_fillers
+lassign [layout_snapshot] cells_before nets_before
+
+# Repair in place, with every unchanged cell locked while the new and
+# resized ones are legalized around them
+global_route -start_incremental
+if {$slew > 0 || $capacitance > 0} {
+    repair_design
+}
+if {$setup < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+if {$hold < 0} {
+    repair_timing -hold -hold_margin 0
+}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+            && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the cells that are new, resized or moved, and the nets on them
+lassign [layout_snapshot] cells_after nets_after
+set changed [dict create]
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+        dict set changed $name 1
+    }
+}
+set touched {}
+dict for {name pins} $nets_after {
+    set hit [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    foreach pin $pins {
+        if {$hit} break
+        set hit [dict exists $changed [lindex [split $pin /] 0]]
+    }
+    if {$hit} {
+        lappend touched $name
+    }
+}
+puts "changed cells: [dict size $changed], touched nets: [llength $touched]"
+
+# Reroute only the touched nets
+foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/6_2_eco_congestion.rpt
+detailed_route -output_drc $reports/6_2_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set markers [$block findMarkerCategory DRC]
+set violations [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+puts "figure 6_2_eco router_violations $violations"
+if {![design_is_routed -verbose] || $violations > 0} {
+    error "the ECO route left $violations violations or open nets"
+}
+
+# Fill the rows again
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage 6_2_eco

@@ -1,0 +1,80 @@
+# Blustery-TCN clock tree, routing and hand-off views
+
+# Repair margins in ps and router settings
+SETUP_MARGIN ?= 10
+HOLD_MARGIN ?= 10
+SRAM_CLOCK_ADVANCE ?= 30
+SRAM_CLOCK_REACH ?= 250
+ECO_SETUP_REACH ?= 50
+ROUTE_REPAIR_MOVES ?= 400
+M2_ADJUSTMENT ?= 0.25
+ROUTE_ITERATIONS ?= 64
+SIGNOFF_PARASITICS ?= build/signoff/blustery_tcn/parasitics
+VIEWS_DIR ?= build/views
+VIEW_CORNERS = slow typical fast
+
+ROUTE_COMMON = $(STAGE_COMMON) flow/route_setup.tcl
+ROUTE_ENV = $(STAGE_ENV) QT_QPA_PLATFORM=offscreen \
+    MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+    SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SRAM_CLOCK_ADVANCE=$(SRAM_CLOCK_ADVANCE) SRAM_CLOCK_REACH=$(SRAM_CLOCK_REACH) ECO_SETUP_REACH=$(ECO_SETUP_REACH) ROUTE_REPAIR_MOVES=$(ROUTE_REPAIR_MOVES) M2_ADJUSTMENT=$(M2_ADJUSTMENT) \
+    ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS)
+
+# Stream settings: the SRAMs have no layout and stay black boxes
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: cts route final views
+
+cts: place-detail
+	@STAGE_TIMEOUT=1800 $(RUN_STAGE) 4_1_cts $(FLOW_BUILD)/4_1_cts.odb \
+	    $(FLOW_BUILD)/3_4_place_dp.odb flow/cts.tcl $(ROUTE_COMMON) -- \
+	    $(ROUTE_ENV) $(OPENROAD) flow/cts.tcl
+	@STAGE_TIMEOUT=3600 $(RUN_STAGE) 4_2_cts_repair $(FLOW_BUILD)/4_2_cts_repair.odb \
+	    $(FLOW_BUILD)/4_1_cts.odb flow/cts_repair.tcl $(ROUTE_COMMON) -- \
+	    $(ROUTE_ENV) $(OPENROAD) flow/cts_repair.tcl
+	@grep -h '^figure' $(FLOW_BUILD)/logs/4_1_cts.log $(FLOW_BUILD)/logs/4_2_cts_repair.log
+
+route: cts
+	@STAGE_TIMEOUT=3600 $(RUN_STAGE) 5_1_global_route $(FLOW_BUILD)/5_1_global_route.odb \
+	    $(FLOW_BUILD)/4_2_cts_repair.odb flow/global_route.tcl $(ROUTE_COMMON) -- \
+	    $(ROUTE_ENV) $(OPENROAD) flow/global_route.tcl
+	@STAGE_TIMEOUT=10800 $(RUN_STAGE) 5_2_detail_route $(FLOW_BUILD)/5_2_detail_route.odb \
+	    $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl $(ROUTE_COMMON) -- \
+	    $(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl
+	@STAGE_TIMEOUT=5400 $(RUN_STAGE) 5_3_antenna $(FLOW_BUILD)/5_3_antenna.odb \
+	    $(FLOW_BUILD)/5_2_detail_route.odb flow/antenna.tcl $(ROUTE_COMMON) -- \
+	    $(ROUTE_ENV) $(OPENROAD) flow/antenna.tcl
+	@grep -h '^figure' $(FLOW_BUILD)/logs/5_*.log
+
+final: route
+	@STAGE_TIMEOUT=1800 $(RUN_STAGE) 6_1_fill $(FLOW_BUILD)/6_1_fill.odb \
+	    $(FLOW_BUILD)/5_3_antenna.odb flow/fill.tcl $(ROUTE_COMMON) -- \
+	    $(ROUTE_ENV) $(OPENROAD) flow/fill.tcl
+	@STAGE_TIMEOUT=7200 $(RUN_STAGE) 6_2_eco $(FLOW_BUILD)/6_2_eco.odb \
+	    $(FLOW_BUILD)/6_1_fill.odb $(wildcard $(SIGNOFF_PARASITICS)/*.spef) flow/eco.tcl $(ROUTE_COMMON) -- \
+	    $(ROUTE_ENV) $(OPENROAD) flow/eco.tcl
+	@STAGE_TIMEOUT=3600 $(RUN_STAGE) 6_final $(FLOW_BUILD)/6_final.odb \
+	    $(FLOW_BUILD)/6_2_eco.odb flow/final.tcl $(ROUTE_COMMON) -- \
+	    $(ROUTE_ENV) $(OPENROAD) flow/final.tcl
+	@STAGE_TIMEOUT=1800 $(RUN_STAGE) 6_gds $(FLOW_BUILD)/6_final.gds \
+	    $(FLOW_BUILD)/6_final.def flow/gds.py -- \
+	    klayout -zz -r flow/gds.py -rd design_name=$(DESIGN_NAME) \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd in_def=$(FLOW_BUILD)/6_final.def \
+	    -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" -rd 'allow_empty=fakeram.*' \
+	    -rd out_file=$(FLOW_BUILD)/6_final.gds
+	@grep -h '^figure' $(FLOW_BUILD)/logs/6_*.log
+
+# Liberty of each corner in a session of its own, then the other views
+views: final
+	@for corner in $(VIEW_CORNERS); do \
+	    STAGE_TIMEOUT=1800 $(RUN_STAGE) views_$$corner $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib \
+	        $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final_$$corner.spef flow/views.tcl $(ROUTE_COMMON) -- \
+	        $(ROUTE_ENV) VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl || exit 1; \
+	    cp $(FLOW_BUILD)/6_final_$$corner.spef $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.spef; \
+	done
+	@cp $(FLOW_BUILD)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	@cp $(FLOW_BUILD)/6_final.v $(VIEWS_DIR)/$(DESIGN_NAME).v
+	@cp $(FLOW_BUILD)/6_final.sdc $(VIEWS_DIR)/$(DESIGN_NAME).sdc
+	@ls -l $(VIEWS_DIR)
