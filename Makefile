@@ -46,6 +46,14 @@ early: place-global
 # Continuous integration: sources, then the flow through global placement
 ci: model-test check-cases mutants flow-ci early check-floorplan
 
+# Whole sign-off: the flow to GDS and views, the command, then the own checks
+signoff:
+	$(MAKE) final views
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/flow build/signoff build/model build/tb build/own build/views
 
