@@ -79,3 +79,27 @@ global route             -37.2     -1,011.0   +9.4        65          7,782
 Setup is the slow corner, hold the worse of the two corners. The failing
 endpoints are the MAC product registers (``u_mac_array.g_product[*].product``),
 behind the fanout of ``product_half`` that run 004 points at.
+
+Detailed routing
+----------------
+
+Detailed routing ran with eight threads and peaked at 22 GB. Its first pass
+took 17.5 minutes and left 16,857 violations, most of them end-of-line
+keep-outs and spacing on M2 and M3, which later passes usually clear::
+
+    [INFO DRT-0199]   Number of violations = 16857.
+    eolKeepOut           0      0   5682      0    559      0    347      0     33      0      0      0      0
+    Recheck             19      0   2484      0   1595      0    374      0     73      0     22      0      2
+
+The second pass had not finished when the run was stopped for a newer
+placement, so whether the router converges on this block is not yet known.
+The antenna check, fill, ECO, final database, GDS and hand-off views did not
+run on the real design.
+
+Open
+----
+
+The setup misses of 37 ps at global route sit in the MAC product registers
+and in the clock gates' enables, whose gates are clocked 200 to 250 ps ahead
+of the registers. Hold repair spends 2,528 of its 3,044 buffers on the scan
+chains. Neither was checked against sign-off, since no final database exists.

@@ -6,3 +6,4 @@ run,date,commit,stage reached,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,note
 004,2026-12-20,83d3380,detailed placement,-16.3,-169.5,,,,7047,committed RTL; product_half fanout into the MAC accumulators is the worst path; flow-ci and early pass
 005,2026-12-20,0702967+,global route (trial),-20.9,-313.3,8.1,0,,7717,"SRAM clocks fed by buffer chains: 59 hold buffers at SRAM inputs, none at the roots; 2,359 of 2,871 hold buffers on scan shift paths"
 006,2026-12-20,ad04117,detailed placement,19.0,0.0,,,,,"half select out of the accumulate loop, end flags a cycle ahead; func and shift met at placement"
+007,2026-12-20,83d3380+,detailed route (stopped in pass 2),-37.2,-1011.0,9.4,0,16857,7782,"no hold buffer at SRAM inputs (+8.3 ps fast); MAC products and clock-gate enables miss setup; first route pass 17.5 min, 16,857 violations"
