@@ -6,6 +6,18 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
+# Rename nets that share an instance's name, such as the SRAM clock chains,
+# because a written netlist cannot declare both
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "renamed $renamed nets that shared an instance's name"
+
 # Write the database and DEF before extraction, which drops the router's patches
 save_stage 6_final
 write_def $build/6_final.def
@@ -58,5 +70,7 @@ report_design_area
 write_sdc $build/6_final.sdc
 
 # Draw the routed layout without the supply nets and the fill
-save_image -width 700 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-    -display_option {{Instances/Physical/*} false} $reports/6_final.png
+if {[catch {save_image -width 700 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+        -display_option {{Instances/Physical/*} false} $reports/6_final.png} message]} {
+    puts "no layout picture: $message"
+}
