@@ -47,7 +47,8 @@ if {$chain_count eq ""} {
     abort "no SCAN_CHAINS in flow/stages.mk"
 }
 
-# Read the chain list: chain, position, kind, instance, clock
+# Read the chain list: chain headers, then chain, position, kind, instance, clock
+set declared [dict create]
 set flops [dict create]
 set lockups [dict create]
 set clocks [dict create]
@@ -56,6 +57,19 @@ set number 0
 while {[gets $handle line] >= 0} {
     incr number
     if {[regexp {^\s*(#|$)} $line]} continue
+
+    # Check each chain header against the elements that follow it
+    if {[lindex $line 0] eq "chain"} {
+        if {[llength $line] != 5} {
+            abort "$chain_list line $number has a chain header of [llength $line] fields, not 5: $line"
+        }
+        lassign $line - chain input output length
+        if {$input ne "scan_in\[$chain\]" || $output ne "scan_out\[$chain\]"} {
+            abort "$chain_list line $number runs chain $chain from $input to $output"
+        }
+        dict set declared $chain $length
+        continue
+    }
     if {[llength $line] != 5} {
         abort "$chain_list line $number has [llength $line] fields, not 5: $line"
     }
@@ -76,6 +90,12 @@ while {[gets $handle line] >= 0} {
     dict lappend clocks $chain $clock
 }
 close $handle
+dict for {chain length} $declared {
+    set found [expr {[dict exists $flops $chain] ? [dict get $flops $chain] : 0}]
+    if {$found != $length} {
+        abort "$chain_list declares $length flops on chain $chain and lists $found"
+    }
+}
 
 # Expect every SDFH to invert and every lockup latch to pass its data
 set info $work/chains.hex
