@@ -76,15 +76,17 @@ Findings
      - medium
      - The bound holds for 32 lanes. A change of LANES is stated with the
        first synthesis, and the bound is then 3,472 cycles.
-     - The first synthesis record in ``runs/``, with the cell count of each
-       LANES value tried.
+     - The first synthesis record in ``runs/`` (000), with the cell count of
+       each LANES value tried. LANES was set to 16.
    * - R8
      - Fixing hold at the fast corner on 1,892 SRAM input pins needs about
        five buffers each, more than the whole buffer budget.
      - medium
      - Hold is fixed once at the root of each shared address, write-data and
        enable net, and the buffers are counted from the first clock-tree run.
-     - The first clock-tree and routing run record in ``runs/``.
+     - The clock-tree and routing records in ``runs/`` (005, 007 and 008).
+       On the frozen RTL no hold buffer stands at an SRAM input, and the
+       fast-corner hold slack there is +11.8 ps after global routing.
    * - R9
      - Reset asserted asynchronously reaches the synchronous-reset flops at
        different times around an edge. A skip write to S word 0xC4 can keep its
