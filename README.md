@@ -18,23 +18,29 @@ green, overlap-add dark magenta, register port blue).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, func, slow corner | 1.0 GHz, WNS no worse than -50 ps at placement | WNS +19.0 ps, TNS 0 (placement) | runs/006 | ad04117 |
-| Scan shift clock | 100 MHz | WNS +1,570.3 ps (placement) | runs/006 | ad04117 |
-| Latency of a full hop, 16 lanes | at most 3,472 cycles | 3,085 cycles | `make bench` | ad04117 |
-| Hop from start to done, 16 lanes | at most 3,472 cycles | 3,091 cycles | `make bench` | ad04117 |
-| Size | about 50,000 cells | 50,256 cells and 10 macros after flat synthesis | runs/006 | ad04117 |
-| Starting utilization, outline | 56%, width to height 4:5 | 55.88%, core 193.104 x 241.920 um (0.798) | runs/006 | ad04117 |
-| Bench runs, mutants, coverage | all pass, 26 of 30, 90% | 10 of 10, 27 of 30, 99.7% lines, 97.5% branches | `make mutants` | ad04117 |
-| Vt mix | SLVT at most 32%, RVT at least 35% | not yet measured on a closed database | | |
+| Core clock, func, slow corner | 1.0 GHz, WNS >= 0 at sign-off | +19.0 ps at placement, +2.4 ps after global route with repair; not routed yet | runs/006, runs/008 | d422975 |
+| Hold, both corners | WNS >= 0 at sign-off | +9.6 ps (fast) after global route | runs/008 | d422975 |
+| Scan shift clock | 100 MHz | +1,570.3 ps at placement | runs/006 | d422975 |
+| Latency of a full hop, 16 lanes | at most 3,472 cycles | 3,085 cycles | `make bench` | d422975 |
+| Hop from start to done, 16 lanes | at most 3,472 cycles | 3,091 cycles | `make bench` | d422975 |
+| Size | about 50,000 cells | 50,256 cells after flat synthesis, 54,375 after global route | runs/006, runs/008 | d422975 |
+| Starting utilization, outline | 56%, width to height 4:5 | 55.88%, core 193.104 x 241.920 um (0.798) | runs/006 | d422975 |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 13.5%, RVT 79.0% (global route) | runs/008 | d422975 |
+| TT standard-cell leakage | reported | 74.0 uW after the tree, 80.1 uW after global route | runs/008 | d422975 |
+| Hold buffers at SRAM inputs (R8) | fixed at shared roots | 0 buffers, +11.8 ps fast-corner hold | runs/008 | d422975 |
+| Bench, mutants, coverage | all runs, 26 of 30, 90% | 10 of 10 runs, 27 of 30, 99.7% lines, 97.5% branches | `make mutants` | d422975 |
+| Gate-level simulation, equivalence | pass | pass on the placed netlist (gatesim) and after the tree (equiv) | runs/008 | d422975 |
 | Static IR drop | at most 3% per rail | not yet measured | | |
 
 With 16 lanes the specification's latency bound is 3,072 + 400 = 3,472
 cycles. The locked goals of 1,936 cycles are for 32 lanes, so they stand open
-in `signoff/pending` (see runs/000 for the choice of lanes).
+in `signoff/pending` (runs/000 gives the choice of lanes). The figures of
+placement, the clock tree and global routing are the flow's own timing at the
+slow and fast corners with estimated parasitics, not sign-off figures.
 
 ## RTL freeze
 
-The RTL is frozen at commit d422975. At that RTL the bench, coverage, mutants,
+The RTL is frozen at the RTL of commit d422975. At that RTL the bench, coverage, mutants,
 gate-level simulation from random starts, structure, size and crossings checks
 pass, and placement meets timing in both modes. The 56% starting utilization
 and the 4:5 outline give a core of 193.104 x 241.920 um (46,715.7 um2) and a
@@ -44,12 +50,17 @@ side. This outline is fixed and does not grow.
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its cases, the RTL at full
-size, the testbench with its mutant and coverage bars, the constraints of both
-modes, and the flow through placement with timing met at the slow corner.
+size (frozen), the testbench with its mutant and coverage bars, the
+constraints of both modes, the flow through placement with timing met at the
+slow corner in both modes, and the clock tree and global routing with setup
+and hold met on estimated parasitics. The project's own scan shift,
+four-state and Vt checks pass on the databases that exist.
 
-Open: the block is not signed off. The clock tree, routing, GDS and the full
-sign-off run are in progress (runs/005), and `signoff/pending` lists every
-open item with its figure.
+Open: the block is not signed off. Detailed routing of the frozen RTL has not
+converged yet (runs/008), so antenna repair, fill, the ECO stage, GDS, the
+hand-off views, IR drop and the full `signoff run` in both modes have not run
+on it. The clock report of `make own-checks` needs the routed database.
+`signoff/pending` lists the open goals with their figures.
 
 ## Building
 
