@@ -71,8 +71,9 @@ to 2 come from silence.
 
 The latency of a hop is the number of cycles from the edge at which its
 sixteenth sample is accepted to the edge at which the first sample of its frame
-is taken, with ``pcm_out_ready`` high. It is at most 1,936 cycles with 32 lanes,
-and so is the time from ``hop_start`` to ``hop_done``. When the mixer holds
+is taken, with ``pcm_out_ready`` high. It is at most 3,472 cycles with the 16
+lanes of this block (1,936 with 32), and so is the time from ``hop_start`` to
+``hop_done``. When the mixer holds
 ``pcm_out_ready`` low, the frame waits in the output buffer, and the next hop
 cannot start until the buffer is empty, so no sample is ever lost or reordered.
 
