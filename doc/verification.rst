@@ -231,6 +231,33 @@ requantizer ties rounded up, not to even                    ``arith`` only
 
 Every other run passes with ties rounded up.
 
+Own checks
+----------
+
+The project's own checks cover what the sign-off command does not measure.
+Each was seen to fail on a bad input.
+
+=============================  ==============================  ===========================================
+Check                          Command                         Bad input that made it fail
+=============================  ==============================  ===========================================
+model self-test                ``make model-test``             ``--corrupt weight`` and ``--corrupt
+                                                               descriptor``
+test cases                     ``make check-cases``            one changed line of ``short/expect.hex``
+floorplan and scan targets     ``make check-floorplan``        W4 turned to MY and one scan input cut
+flow checks in CI              ``make flow-ci``                the ``hop_done`` port removed, and
+                                                               overlapping macros
+scan shift                     ``make scan-shift``             the chain list with chains 0 and 23
+                                                               swapped
+four-state reset               ``make four-state``             ``hop_done`` forced unknown in a netlist
+Vt shares and leakage          ``make vt-leakage``             every RVT cell swapped to SLVT
+clock report                   ``make clock-report``           a database that is not routed
+=============================  ==============================  ===========================================
+
+On the frozen RTL the scan shift shifts all 24 chains of the placed netlist
+(319 and 320 flops, one lockup latch), and the four-state simulation finds no
+unknown control output after reset on the RTL and on the synthesized
+netlist.
+
 What is not covered
 -------------------
 
