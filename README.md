@@ -40,9 +40,9 @@ slow and fast corners with estimated parasitics, not sign-off figures.
 
 ## RTL freeze
 
-The RTL is frozen at the RTL of commit d422975. At that RTL the bench, coverage, mutants,
-gate-level simulation from random starts, structure, size and crossings checks
-pass, and placement meets timing in both modes. The 56% starting utilization
+The RTL is frozen as of commit d422975. At that RTL the bench, coverage,
+mutants, gate-level simulation from random starts, structure, size and
+crossings checks pass, and placement meets timing in both modes. The 56% starting utilization
 and the 4:5 outline give a core of 193.104 x 241.920 um (46,715.7 um2) and a
 die of 201.744 x 250.560 um (50,549.0 um2), with a 4.32 um margin on every
 side. This outline is fixed and does not grow.
@@ -55,6 +55,9 @@ constraints of both modes, the flow through placement with timing met at the
 slow corner in both modes, and the clock tree and global routing with setup
 and hold met on estimated parasitics. The project's own scan shift,
 four-state and Vt checks pass on the databases that exist.
+
+Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
+verdict signs the block off.
 
 Open: the block is not signed off. Detailed routing of the frozen RTL has not
 converged yet (runs/008), so antenna repair, fill, the ECO stage, GDS, the
