@@ -21,6 +21,22 @@ With placement parasitics after the tree::
     figure 4_2_cts_repair sram_hold_buffers 0
     figure 4_2_cts_repair fast sram_hold_ps 9.1
 
+``make clock-report`` on the globally routed database, with parasitics
+estimated from placement, gave the insertion delays at the slow corner below
+(late arrivals, with the 5% derate).
+
+=======  =====  ======  ========  =========  ========  ===========
+Clock    Sinks  Kind    Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
+=======  =====  ======  ========  =========  ========  ===========
+clk       7582  flops      466.8      519.1     579.1        112.3
+            10  macros     410.9      445.4     489.2         78.3
+reg_clk     88  flops      173.6      188.5     192.4         18.8
+=======  =====  ======  ========  =========  ========  ===========
+
+The clock report fails its last item, because the database is not routed
+yet. The SRAMs are clocked about 74 ps ahead of the registers' mean, which
+gives their inputs hold margin.
+
 Repair inserted 80 buffers for setup and 2,006 hold buffers, and no shared
 SRAM address, write-data or enable net needed a root hold buffer (review
 finding R8). The block then held 54,074 standard cells.

@@ -24,18 +24,9 @@ if {![namespace exists ::ord]} {
     exit 0
 }
 
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set platform $flow_home/platforms/asap7
 set database $::env(CLOCK_DATABASE)
 set failures 0
 source signoff/scripts/table.tcl
-
-proc verdict {name passed detail} {
-    puts [format "%-4s %-30s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-    if {!$passed} {
-        incr ::failures
-    }
-}
 
 proc microns {dbu} {
     return [ord::dbu_to_microns $dbu]

@@ -1,4 +1,15 @@
-# Plain-text tables
+# Plain-text tables and verdicts
+
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform $flow_home/platforms/asap7
+
+# Print one checked item and count it if it failed
+proc verdict {name passed detail} {
+    puts [format "%-4s %-30s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+    if {!$passed} {
+        incr ::failures
+    }
+}
 
 # Format rows as a reStructuredText simple table, the first row as header
 proc rst_table {rows} {

@@ -22,18 +22,9 @@ if {![namespace exists ::ord]} {
 set max_slvt_pct 32
 set min_rvt_pct 35
 
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set platform $flow_home/platforms/asap7
 set database $::env(VT_DATABASE)
 set failures 0
 source signoff/scripts/table.tcl
-
-proc verdict {name passed detail} {
-    puts [format "%-4s %-30s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-    if {!$passed} {
-        incr ::failures
-    }
-}
 
 # Read the TT Liberty of every flavour and the database
 source $platform/liberty_suppressions.tcl
