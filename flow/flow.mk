@@ -54,7 +54,7 @@ floorplan: synth
 	@$(RUN_STAGE) 2_2_macros $(FLOW_BUILD)/2_2_macros.odb \
 	    $(FLOW_BUILD)/2_1_floorplan.odb flow/macros.tcl $(STAGE_COMMON) -- \
 	    $(STAGE_ENV) MACRO_HALO=$(MACRO_HALO) ROW_MIN_WIDTH=$(ROW_MIN_WIDTH) \
-	    SRAM_CENTRE_GAP=$(SRAM_CENTRE_GAP) $(OPENROAD) flow/macros.tcl
+	    SRAM_CENTRE_GAP=$(SRAM_CENTRE_GAP) SRAM_STACK_GAP=$(SRAM_STACK_GAP) $(OPENROAD) flow/macros.tcl
 	@$(RUN_STAGE) 2_3_pins $(FLOW_BUILD)/2_3_pins.odb \
 	    $(FLOW_BUILD)/2_2_macros.odb flow/pins.tcl $(STAGE_COMMON) -- \
 	    $(STAGE_ENV) $(OPENROAD) flow/pins.tcl

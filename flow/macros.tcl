@@ -46,7 +46,10 @@ set cache_height [ord::dbu_to_microns [[[dict get $macros C0] getMaster] getHeig
 set channel [expr {($core_width - 4 * $weight_width) / 2}]
 set gap $::env(SRAM_CENTRE_GAP)
 set top [expr {$core_height - $weight_height}]
-set middle [expr {$top - $weight_height}]
+
+# Leave a gap under W0 and W2, whose lowest read-data pins would otherwise sit
+# within M4 spacing of W1 and W3 below them
+set middle [expr {$top - $weight_height - $::env(SRAM_STACK_GAP)}]
 set low [expr {$middle - $cache_height}]
 set east [expr {$core_width - $weight_width}]
 puts [format "channels A and B %.2f um wide, centre gap %.2f um" $channel $gap]

@@ -101,14 +101,7 @@ from all ones, and the scan shift check shifted all 24 chains.
 Detailed routing
 ----------------
 
-Detailed routing was still running when this record was written. Its first
-passes left::
-
-    [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 80% with 10614 violations.
-    [INFO DRT-0195] Start 1st optimization iteration.
-        Completing 40% with 13921 violations.
-
-Each pass takes about 25 minutes at this size. Antenna repair, fill, the ECO
-stage, the final database, GDS, the views and the full sign-off run have not
-run on this design yet.
+Detailed routing converged to two M4 spacing violations at the stacked weight
+macros, and the stage stopped without saving its database (run 009). Antenna
+repair, fill, the ECO stage, the final database, GDS, the views and the full
+sign-off run have not run on this design.

@@ -7,4 +7,6 @@ run,date,commit,stage reached,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,note
 005,2026-12-20,0702967+,global route (trial),-20.9,-313.3,8.1,0,,7717,"SRAM clocks fed by buffer chains: 59 hold buffers at SRAM inputs, none at the roots; 2,359 of 2,871 hold buffers on scan shift paths"
 006,2026-12-20,ad04117,detailed placement,19.0,0.0,,,,,"half select out of the accumulate loop, end flags a cycle ahead; func and shift met at placement"
 007,2026-12-20,83d3380+,detailed route (stopped in pass 2),-37.2,-1011.0,9.4,0,16857,7782,"no hold buffer at SRAM inputs (+8.3 ps fast); MAC products and clock-gate enables miss setup; first route pass 17.5 min, 16,857 violations"
-008,2026-12-20,d422975,detailed route (in progress),2.4,0.0,9.6,0,,,"frozen RTL: after the tree and global route setup +2.4 ps slow, hold +9.6 ps fast, no SRAM hold buffer; 13.5% SLVT, 80.1 uW TT; detailed routing at 13,921 violations in pass 1"
+008,2026-12-20,d422975,global route,2.4,0.0,9.6,0,,7889,"frozen RTL: after the tree and global route setup +2.4 ps slow, hold +9.6 ps fast, no SRAM hold buffer; 13.5% SLVT, 80.1 uW TT"
+009,2026-12-20,d422975,detailed route,,,,0,2,,"converged to 2 M4 spacing violations where W0 sits on W1 and W2 on W3; database not saved; 1.08 um stack gap added"
+010,2026-12-20,d422975,detailed placement,8.9,0.0,,,,,"1.08 um gap under W0 and W2 for the stacked read-data pins; floorplan check passes"

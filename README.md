@@ -59,10 +59,12 @@ four-state and Vt checks pass on the databases that exist.
 Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
 verdict signs the block off.
 
-Open: the block is not signed off. Detailed routing of the frozen RTL has not
-converged yet (runs/008), so antenna repair, fill, the ECO stage, GDS, the
-hand-off views, IR drop and the full `signoff run` in both modes have not run
-on it. The clock report of `make own-checks` needs the routed database.
+Open: the block is not signed off. Detailed routing of the frozen RTL
+converged to two M4 spacing violations where a weight macro sits directly on
+another (runs/009). The floorplan now leaves a 1.08 um gap there and was placed
+again (runs/010), but has not been routed, so antenna repair, fill, the ECO
+stage, GDS, the hand-off views, IR drop and the full `signoff run` in both
+modes have not run on the frozen RTL. The clock report of `make own-checks` needs the routed database.
 `signoff/pending` lists the open goals with their figures.
 
 ## Building
