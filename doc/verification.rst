@@ -261,6 +261,13 @@ netlist.
 What is not covered
 -------------------
 
+- Five drawn mutants survive (``make mutants``): an inverted bit of entry 7's
+  descriptor that the standard network leaves unused, the drain's read tag of
+  S forced off, the requantizer's reset held off, the tap gather's older-write
+  hit forced on, and S's chip enable forced on. None of them changes an
+  output that the bench can see with the standard network, and no run yet
+  tests them.
+
 - No register access is served while the clear runs, so the bench checks
   only that an access raised in the reset waits for the clear.
 - The value of ``pcm_out_data`` while ``pcm_out_valid`` is low and of
