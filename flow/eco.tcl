@@ -136,7 +136,31 @@ foreach name $touched {
     }
 }
 global_route -end_incremental -congestion_report_file $reports/6_2_eco_congestion.rpt
-detailed_route -output_drc $reports/6_2_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# Route, and when the router finds a pin without an access point on a net
+# that kept its wires, destroy that net's wires too and route again. The
+# incremental router computes access points only for the pins of rerouted
+# nets, yet may rip up a neighbour while it repairs.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/6_2_eco_drc.rpt \
+        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+        error "ECO route attempt $attempt: $message"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $slash-1]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 $slash-1]]]
+    }
+    set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+    puts "ECO route attempt $attempt: $pin has no access point, so net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 set markers [$block findMarkerCategory DRC]
 set violations [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 puts "figure 6_2_eco router_violations $violations"

@@ -1,7 +1,7 @@
 # Final database, netlist and parasitics
 
 source flow/route_setup.tcl
-open_corner_stage 6_2_eco {slow typical fast}
+open_corner_stage 6_3_vt_swap {slow typical fast}
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports

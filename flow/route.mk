@@ -55,8 +55,11 @@ final: route
 	@STAGE_TIMEOUT=7200 $(RUN_STAGE) 6_2_eco $(FLOW_BUILD)/6_2_eco.odb \
 	    $(FLOW_BUILD)/6_1_fill.odb $(wildcard $(SIGNOFF_PARASITICS)/*.spef) flow/eco.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/eco.tcl
+	@STAGE_TIMEOUT=3600 $(RUN_STAGE) 6_3_vt_swap $(FLOW_BUILD)/6_3_vt_swap.odb \
+	    $(FLOW_BUILD)/6_2_eco.odb flow/vt_swap.tcl $(ROUTE_COMMON) -- \
+	    $(ROUTE_ENV) $(OPENROAD) flow/vt_swap.tcl
 	@STAGE_TIMEOUT=3600 $(RUN_STAGE) 6_final $(FLOW_BUILD)/6_final.odb \
-	    $(FLOW_BUILD)/6_2_eco.odb flow/final.tcl $(ROUTE_COMMON) -- \
+	    $(FLOW_BUILD)/6_3_vt_swap.odb flow/final.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/final.tcl
 	@STAGE_TIMEOUT=1800 $(RUN_STAGE) 6_gds $(FLOW_BUILD)/6_final.gds \
 	    $(FLOW_BUILD)/6_final.def flow/gds.py -- \

@@ -5,12 +5,13 @@ design = "design.json"
 patience = 4
 
 [vars]
+flow = "build/flow"
 database = "6_final"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/$database.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$database.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -7,7 +7,7 @@ OWN_SCRIPTS := signoff/scripts
 OWN_SCAN_NETLIST ?= $(if $(wildcard $(FLOW_BUILD)/6_final.v),$(FLOW_BUILD)/6_final.v,$(FLOW_BUILD)/3_4_place_dp.odb)
 OWN_SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 OWN_SYNTH_NETLIST ?= $(FLOW_BUILD)/1_synth.v
-OWN_VT_DATABASES ?= $(FLOW_BUILD)/4_2_cts_repair.odb $(FLOW_BUILD)/6_final.odb
+OWN_VT_DATABASES ?= $(FLOW_BUILD)/6_2_eco.odb $(FLOW_BUILD)/6_final.odb
 OWN_CLOCK_DATABASE ?= $(FLOW_BUILD)/6_final.odb
 
 .PHONY: own-checks scan-shift four-state vt-leakage clock-report
