@@ -137,6 +137,17 @@ foreach name $touched {
 }
 global_route -end_incremental -congestion_report_file $reports/6_2_eco_congestion.rpt
 
+# Abandon an ECO that cannot route clean. The fill stage's layout goes on
+# unchanged, with the misses reported above, so that sign-off judges a clean
+# layout rather than one with router violations.
+proc abandon_eco {reason} {
+    global build
+    puts "figure 6_2_eco abandoned 1"
+    puts "ECO abandoned, $reason. The fill stage's database goes on unchanged."
+    file copy -force $build/6_1_fill.odb $build/6_2_eco.odb
+    exit
+}
+
 # Route, and when the router finds a pin without an access point on a net
 # that kept its wires, destroy that net's wires too and route again. The
 # incremental router computes access points only for the pins of rerouted
@@ -148,7 +159,7 @@ for {set attempt 1} {1} {incr attempt} {
     set output [utl::teeStringEnd]
     if {!$failed} break
     if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-        error "ECO route attempt $attempt: $message"
+        abandon_eco "route attempt $attempt stopped: $message"
     }
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 $slash-1]]
@@ -165,7 +176,7 @@ set markers [$block findMarkerCategory DRC]
 set violations [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 puts "figure 6_2_eco router_violations $violations"
 if {![design_is_routed -verbose] || $violations > 0} {
-    error "the ECO route left $violations violations or open nets"
+    abandon_eco "the route left $violations violations or open nets, see $reports/6_2_eco_drc.rpt"
 }
 
 # Fill the rows again

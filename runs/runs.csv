@@ -10,3 +10,5 @@ run,date,commit,stage reached,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,note
 008,2026-12-20,d422975,global route,2.4,0.0,9.6,0,,7889,"frozen RTL: after the tree and global route setup +2.4 ps slow, hold +9.6 ps fast, no SRAM hold buffer; 13.5% SLVT, 80.1 uW TT"
 009,2026-12-20,d422975,detailed route,,,,0,2,,"converged to 2 M4 spacing violations where W0 sits on W1 and W2 on W3; database not saved; 1.08 um stack gap added"
 010,2026-12-20,d422975,detailed placement,8.9,0.0,,,,,"1.08 um gap under W0 and W2 for the stacked read-data pins; floorplan check passes"
+011,2026-12-21,8f4ece4,detailed route and fill; ECO route not clean,-38.6,-92.1,-17.4,0,0,,"stack gap routed clean in 76 min (25.4 GB); 63 SRAM hold buffers; ECO route left 990 clock-to-rail spacing violations on M1 and M2 and was abandoned"
+012,2026-12-21,cf70a97,full sign-off without the ECO,-12.5,-12.5,-232.8,0,0,7784.6,"SIGNOFF FAIL: rtl (tap_last_q), slack (func setup and hold, shift hold from the early reg_clk tree), electrical (one slew, 13 port buffers), record; drc, lvs, routing, ir (1.09%) pass; SLVT 5.9%"

@@ -6,37 +6,41 @@ U-shaped temporal convolution network, on an INT8 multiply-accumulate array of
 16 lanes at 1.0 GHz. It is hardened as one flat ASAP7 block with ten SRAM
 macros.
 
-![Placed block, registers coloured by unit](runs/placed.png)
+![Routed block without the supply nets and fill](runs/routed.png)
 
-The picture shows the placed block (run 006): the six weight macros along the
-north and the upper sides, C0 and C1 below them, C2 and S in the south centre,
-and the registers coloured by unit (MAC array green, drain and requantizers
-yellow, sequencer cyan, PCM window magenta, weight store red, tap gather dark
-green, overlap-add dark magenta, register port blue).
+The picture shows the routed block of run 012: the six weight macros W0 to W5
+along the north and the upper sides, C0 and C1 below them, C2 and S in the
+south centre, and the standard cells in the channel between them. The placed
+block, with its registers coloured by unit, is in `runs/placed.png`.
 
 ## Targets and results
 
+Figures marked "sign-off" come from a full `signoff run` (run 012: the routed
+block of commit cf70a97 without the ECO, since the ECO's route did not come
+out clean). The others are the flow's own timing.
+
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, func, slow corner | 1.0 GHz, WNS >= 0 at sign-off | +19.0 ps at placement, +2.4 ps after global route with repair; not routed yet | runs/006, runs/008 | d422975 |
-| Hold, both corners | WNS >= 0 at sign-off | +9.6 ps (fast) after global route | runs/008 | d422975 |
-| Scan shift clock | 100 MHz | +1,570.3 ps at placement | runs/006 | d422975 |
-| Latency of a full hop, 16 lanes | at most 3,472 cycles | 3,085 cycles | `make bench` | d422975 |
-| Hop from start to done, 16 lanes | at most 3,472 cycles | 3,091 cycles | `make bench` | d422975 |
-| Size | about 50,000 cells | 50,256 cells after flat synthesis, 54,375 after global route | runs/006, runs/008 | d422975 |
-| Starting utilization, outline | 56%, width to height 4:5 | 55.88%, core 193.104 x 241.920 um (0.798) | runs/006 | d422975 |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 13.5%, RVT 79.0% (global route) | runs/008 | d422975 |
-| TT standard-cell leakage | reported | 74.0 uW after the tree, 80.1 uW after global route | runs/008 | d422975 |
-| Hold buffers at SRAM inputs (R8) | fixed at shared roots | 0 buffers, +11.8 ps fast-corner hold | runs/008 | d422975 |
-| Bench, mutants, coverage | all runs, 26 of 30, 90% | 10 of 10 runs, 27 of 30, 99.7% lines, 97.5% branches | `make mutants` | d422975 |
-| Gate-level simulation, equivalence | pass | pass on the placed netlist (gatesim) and after the tree (equiv) | runs/008 | d422975 |
-| Static IR drop | at most 3% per rail | not yet measured | | |
+| Core clock, func, slow corner | 1.0 GHz, WNS >= 0 at sign-off | -12.5 ps at one endpoint (sign-off) | runs/012 | cf70a97 |
+| Hold, func, all corners | WNS >= 0 at sign-off | -20.2 ps SS, -2.9 ps TT, -3.6 ps FF on 3, 2 and 12 endpoints (sign-off) | runs/012 | cf70a97 |
+| Scan shift clock | 100 MHz, setup and hold met | setup met; hold -232.8 ps on up to 63 endpoints and output hold -126.3 ps on 34 outputs, all from the early `reg_clk` tree (sign-off) | runs/012 | cf70a97 |
+| Latency of a full hop, 16 lanes | at most 3,472 cycles | 3,085 cycles | runs/012 | cf70a97 |
+| Hop from start to done, 16 lanes | at most 3,472 cycles | 3,091 cycles | runs/012 | cf70a97 |
+| Size | about 50,000 cells | 50,256 cells after synthesis, 54,766 placed after routing | runs/012 | cf70a97 |
+| Starting utilization, outline | 56%, width to height 4:5 | 55.88%, core 193.104 x 241.920 um (0.798); 58.8% after routing | runs/006, runs/012 | d422975, cf70a97 |
+| Vt mix, final database | SLVT at most 32%, RVT at least 35% | SLVT 5.9%, LVT 3.1%, RVT 90.9% | runs/012 | cf70a97 |
+| TT standard-cell leakage | reported for the first closed and the final database | 74.9 uW on the first routed database (SLVT 12.4%), 40.3 uW on the final one after the Vt swap (`make vt-leakage`) | runs/012 | cf70a97 |
+| Hold buffers at SRAM inputs (R8) | fixed at shared roots | 63 buffers; -1.2 ps at two C1 inputs, FF (sign-off) | runs/011, runs/012 | cf70a97 |
+| Static IR drop | at most 3% per rail | VDD 0.997%, VSS 1.095% (sign-off) | runs/012 | cf70a97 |
+| Power, workload | reported | 104.6 mW at TT, 94.4 mW of it in the SRAMs (sign-off) | runs/012 | cf70a97 |
+| DRC, LVS, routing | clean | clean: 258 rules, no marker; no open or short (sign-off) | runs/012 | cf70a97 |
+| Bench, mutants, coverage | all runs, 26 of 30, 90% | 10 of 10 runs, 27 of 30 and 18 of 20, 99.7% lines and 98.6% branches (sign-off) | runs/012 | cf70a97 |
+| Gate-level simulation, equivalence | pass | pass on both netlists from four starts; final netlist proved equal to the synthesized one (sign-off) | runs/012 | cf70a97 |
+| Netlist against RTL | pass | fails at one register, `u_sequencer.tap_last_q` (sign-off) | runs/012 | cf70a97 |
 
 With 16 lanes the specification's latency bound is 3,072 + 400 = 3,472
 cycles. The locked goals of 1,936 cycles are for 32 lanes, so they stand open
-in `signoff/pending` (runs/000 gives the choice of lanes). The figures of
-placement, the clock tree and global routing are the flow's own timing at the
-slow and fast corners with estimated parasitics, not sign-off figures.
+in `signoff/pending` (runs/000 gives the choice of lanes).
 
 ## RTL freeze
 
@@ -51,21 +55,33 @@ side. This outline is fixed and does not grow.
 
 Closed: the specification, the reference model and its cases, the RTL at full
 size (frozen), the testbench with its mutant and coverage bars, the
-constraints of both modes, the flow through placement with timing met at the
-slow corner in both modes, and the clock tree and global routing with setup
-and hold met on estimated parasitics. The project's own scan shift,
-four-state and Vt checks pass on the databases that exist.
+constraints of both modes, and the flow from synthesis to GDS: placement, the
+clock tree, global and detailed routing (clean, run 011), antenna check, fill,
+the Vt swap and the final database. On that layout sign-off passes DRC, LVS,
+routing, the power grid, IR drop, power, crossings, equivalence with the
+synthesized netlist, gate-level simulation, clocks and constraints.
 
 Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
 verdict signs the block off.
 
-Open: the block is not signed off. Detailed routing of the frozen RTL
-converged to two M4 spacing violations where a weight macro sits directly on
-another (runs/009). The floorplan now leaves a 1.08 um gap there and was placed
-again (runs/010), but has not been routed, so antenna repair, fill, the ECO
-stage, GDS, the hand-off views, IR drop and the full `signoff run` in both
-modes have not run on the frozen RTL. The clock report of `make own-checks` needs the routed database.
-`signoff/pending` lists the open goals with their figures.
+Open: the block is not signed off. Run 012 ended in SIGNOFF FAIL, and every
+failing item stands in `signoff/pending` with its figure:
+
+- The ECO stage's incremental route ends with 990 spacing violations between
+  gated clock roots and the supply rails on M1 and M2, wires that the first
+  route and sign-off accept (runs/011). The stage then abandons the ECO, so
+  its setup, hold and slew repair is not in the layout.
+- In shift mode the `reg_clk` tree reaches its registers about 310 ps before
+  the `clk` tree, which breaks hold from the register port into the core and
+  at `reg_rdata`. Its root is to be balanced to the `clk` tree.
+- 13 ports meet logic with no buffer between.
+- The proof finds `u_sequencer.tap_last_q` different from the RTL, while the
+  final netlist equals the synthesized one and the bench passes on both.
+- The locked latency and hop goals are for 32 lanes.
+
+The hand-off views of the routed block (`make views`) were written in run 012's
+build folder only, and `make signoff` from a clean checkout has not run in one
+piece: its ECO stage alone takes about 50 minutes before it is abandoned.
 
 ## Building
 
@@ -81,6 +97,9 @@ installed with OpenROAD-flow-scripts.
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make mutants` | the bench with coverage and mutants |
 | `make place` | synthesis, floorplan, power grid, scan and placement, with timing reports |
+| `make final` | clock tree, routing, antennas, fill, ECO, Vt swap, final database and GDS |
+| `make views` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC in `build/views` |
+| `make signoff` | `make final views`, the full `signoff run`, then the own checks |
 | `make check-floorplan` | holds the placed block to the floorplan and scan targets |
 | `make own-checks` | scan shift, four-state reset, Vt shares and leakage, clock report |
 | `.ci/run` | what CI runs on every landing |
