@@ -63,7 +63,16 @@ budgets follow the tree.
 ``rtl``. One of 7,688 registers, ``u_sequencer.tap_last_q``, has a next
 state that the proof finds different from the RTL's. The final netlist is
 proved equal to the synthesized one (``equiv``), and the bench passes on
-both, so the difference lies between the RTL and synthesis.
+both, so the difference lies between the RTL and synthesis. The register
+``current_last_tap`` is loaded with ``next_taps - 1`` and has no reset. The
+low five bits of ``next_taps`` are always 0 (a SAT proof on the sequencer
+with every register free), so bits 3:0 always load 1, and synthesis merges
+them and ties them to 1. The netlist has no partner for the RTL's bits 3:0,
+the proof leaves them free, and ``tap_last_q`` compares with them. Setting
+those RTL bits to 1 makes the same comparison pass, so the netlist is right
+on every reachable state. The RTL change is to hold only bits 8:4 in a
+register and append ``5'b11111``, which keeps the behaviour and removes the
+five registers, and needs a new synthesis and layout.
 
 ``record``: ``runs/signoff.csv`` had no row yet.
 
@@ -111,3 +120,18 @@ Hand-off views
 (one session each) and the LEF of this layout into ``build/views_noeco``.
 ``make views`` itself has not run, because ``make final`` first repeats the
 ECO stage.
+
+Recorded run
+------------
+
+The same layout went through a second full run with the failing items in
+``signoff/pending`` and ``--record``, which wrote ``runs/signoff.csv``::
+
+    signoff run signoff/blustery_tcn.toml -D flow=build/flow_noeco --record --out build/signoff_final
+
+    SIGNOFF OPEN blustery_tcn (not signed off): 24 passed; open: rtl, slack,
+    electrical, goals; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+Its figures equal the first run's (setup -12.536 ps, hold -232.769 ps, power
+104.602 mW, wire length 516,291 um).

@@ -17,7 +17,8 @@ block, with its registers coloured by unit, is in `runs/placed.png`.
 
 Figures marked "sign-off" come from a full `signoff run` (run 012: the routed
 block of commit cf70a97 without the ECO, since the ECO's route did not come
-out clean). The others are the flow's own timing.
+out clean; its recorded figures are in `runs/signoff.csv`). The others are the
+flow's own timing or the project's own checks.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -64,8 +65,9 @@ synthesized netlist, gate-level simulation, clocks and constraints.
 Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
 verdict signs the block off.
 
-Open: the block is not signed off. Run 012 ended in SIGNOFF FAIL, and every
-failing item stands in `signoff/pending` with its figure:
+Open: the block is not signed off. The recorded run of run 012 ends in
+SIGNOFF OPEN, with rtl, slack, electrical and goals open, and every failing
+item stands in `signoff/pending` with its figure:
 
 - The ECO stage's incremental route ends with 990 spacing violations between
   gated clock roots and the supply rails on M1 and M2, wires that the first
@@ -75,8 +77,10 @@ failing item stands in `signoff/pending` with its figure:
   the `clk` tree, which breaks hold from the register port into the core and
   at `reg_rdata`. Its root is to be balanced to the `clk` tree.
 - 13 ports meet logic with no buffer between.
-- The proof finds `u_sequencer.tap_last_q` different from the RTL, while the
-  final netlist equals the synthesized one and the bench passes on both.
+- The proof finds `u_sequencer.tap_last_q` different from the RTL, because
+  synthesis ties the low four bits of `current_last_tap`, which always load
+  1, to a constant. The RTL change that removes them needs a new synthesis
+  and layout.
 - The locked latency and hop goals are for 32 lanes.
 
 The hand-off views of the routed block (`make views`) were written in run 012's
