@@ -72,7 +72,24 @@ remove: 981 metal spacing violations on M1 (400) and M2 (584) between the
 roots of gated clock nets (``clknet_0_*`` and clock-gate outputs) and the
 VDD and VSS rails, 5 cut spacing violations and 4 shorts
 (``build/flow/reports/6_2_eco_drc.rpt``). The same wires had passed the first
-route and pass sign-off's routing check, so the incremental route judges
-them by another rule, and the cause is still open. The ECO stage now
-abandons a route that is not clean and hands on the fill stage's database
-unchanged, so that ``make final`` reaches GDS with the misses above.
+route and pass sign-off's routing check. The ECO stage now abandons a route
+that is not clean and hands on the fill stage's database unchanged, so that
+``make final`` reaches GDS with the misses above.
+
+Cause of the ECO's violations
+-----------------------------
+
+The clock tree put a non-default rule with double spacing (36 nm on M1 to
+M3) on 328 of the 1,450 clock nets. The first route wrote the stubs at their
+pins with the default rule, and a later ``detailed_route`` on the saved
+database judges them by the net's rule again. The pin vias that the cells fix
+then sit 27 nm from the M2 rail, closer than 36 nm, and the router cannot
+move them. A probe on a copy of the fill stage's database, with no ECO edit
+at all, cleared the rule on half of these nets: after one pass 493 spacing
+violations remained, every one on a net that kept its rule, none on a
+cleared net. All 295 nets in the ECO's rail markers carry the rule.
+
+The next ECO run clears the non-default rule of the clock nets before its
+route, so that the kept wires are judged by the technology rules, as
+sign-off judges them. ``flow/antenna.tcl`` routes the saved database again
+whenever it repairs, and needs the same step. This has not run yet.

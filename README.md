@@ -72,7 +72,10 @@ item stands in `signoff/pending` with its figure:
 - The ECO stage's incremental route ends with 990 spacing violations between
   gated clock roots and the supply rails on M1 and M2, wires that the first
   route and sign-off accept (runs/011). The stage then abandons the ECO, so
-  its setup, hold and slew repair is not in the layout.
+  its setup, hold and slew repair is not in the layout. The cause is the
+  clock tree's double-spacing rule, which a second route applies to the pin
+  stubs that the first route wrote without it. Clearing that rule before the
+  ECO route is the next step, and has not run yet.
 - In shift mode the `reg_clk` tree reaches its registers about 310 ps before
   the `clk` tree, which breaks hold from the register port into the core and
   at `reg_rdata`. Its root is to be balanced to the `clk` tree.
