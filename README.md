@@ -52,6 +52,13 @@ and the 4:5 outline give a core of 193.104 x 241.920 um (46,715.7 um2) and a
 die of 201.744 x 250.560 um (50,549.0 um2), with a 4.32 um margin on every
 side. This outline is fixed and does not grow.
 
+The full sign-off run on the layout (run 012) calls for one more RTL change,
+from its line "fail registers: 1 of 7688 registers' next states differ from
+the RTL: u_sequencer.tap_last_q": `current_last_tap` is to hold only bits 8:4
+in a register, with bits 3:0 constant 1. It keeps the behaviour and has not
+been made yet, so the freeze stays at d422975 until that change lands with a
+new synthesis and layout.
+
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its cases, the RTL at full
