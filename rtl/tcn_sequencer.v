@@ -186,7 +186,10 @@ module tcn_sequencer #(
     reg         current_valid_q;
     reg  [3:0]  current_entry_q;
     reg  [81:0] current_layer_q;
-    reg  [8:0]  current_last_tap;
+    // A layer's taps come in whole blocks of 32, so its last tap always ends in
+    // 5'b11111 and only the block of the last tap is held
+    reg  [3:0]  current_last_block;
+    wire [8:0]  current_last_tap = {current_last_block, 5'b11111};
     reg  [7:0]  current_out_base;
     reg  [7:0]  current_skip_base;
 
@@ -455,7 +458,7 @@ module tcn_sequencer #(
     always @(posedge current_clock) begin
         current_entry_q <= next_entry_q;
         current_layer_q <= next_layer_q;
-        current_last_tap <= next_taps - 9'd1;
+        current_last_block <= next_taps[8:5] - 4'd1;
         current_out_base <= next_out_base;
         current_skip_base <= next_skip_base_word;
     end
