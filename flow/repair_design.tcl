@@ -8,6 +8,27 @@ read_constraints func
 # and the scan enable reaches every scan flop and clock gate.
 unset_case_analysis [get_ports {scan_mode scan_en}]
 
+# Put a buffer at every port but the clock ports, whose trees start with a
+# buffer, and keep each port net out of later repair, which would otherwise
+# remove a port buffer or hang logic on a port net. The buffers themselves
+# stay free to be sized, since repair may split the nets behind them.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in {clk reg_clk}} continue
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![string match BUF* [$master getName]]} {
+            error "port [$bterm getName] meets [[$iterm getInst] getName] ([$master getName]) after buffering"
+        }
+        incr port_buffers
+    }
+    set_dont_touch [get_nets [$net getName]]
+}
+puts "figure 3_3_place_gp port_buffers $port_buffers"
+
 # Buffer long and heavily loaded nets, the scan enable among them
 estimate_parasitics -placement
 repair_design
