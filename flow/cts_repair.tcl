@@ -19,6 +19,12 @@ sram_root_hold $::env(HOLD_MARGIN) 8
 # Repair the remaining hold, shift paths along the chains among them
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 
+# A single call can stop short with endpoints left, the worst of them
+# scan inputs behind gated branches, and a second call takes them
+if {[sta::worst_slack -min] < $::env(HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+}
+
 # Legalize the new cells
 detailed_placement
 optimize_mirroring

@@ -1,7 +1,7 @@
 # Global routing
 
 source flow/route_setup.tcl
-open_corner_stage 4_2_cts_repair
+open_corner_stage 4_3_shift_hold
 read_tree_constraints func
 set_repair_dont_use
 free_scan_controls

@@ -6,6 +6,7 @@ HOLD_MARGIN ?= 10
 SRAM_CLOCK_ADVANCE ?= 30
 SRAM_CLOCK_REACH ?= 250
 ECO_SETUP_REACH ?= 50
+ECO_MARGIN ?= 5
 ROUTE_REPAIR_MOVES ?= 400
 M2_ADJUSTMENT ?= 0.25
 ROUTE_ITERATIONS ?= 64
@@ -16,7 +17,7 @@ VIEW_CORNERS = slow typical fast
 ROUTE_COMMON = $(STAGE_COMMON) flow/route_setup.tcl
 ROUTE_ENV = $(STAGE_ENV) QT_QPA_PLATFORM=offscreen \
     MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
-    SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SRAM_CLOCK_ADVANCE=$(SRAM_CLOCK_ADVANCE) SRAM_CLOCK_REACH=$(SRAM_CLOCK_REACH) ECO_SETUP_REACH=$(ECO_SETUP_REACH) ROUTE_REPAIR_MOVES=$(ROUTE_REPAIR_MOVES) M2_ADJUSTMENT=$(M2_ADJUSTMENT) \
+    SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SRAM_CLOCK_ADVANCE=$(SRAM_CLOCK_ADVANCE) SRAM_CLOCK_REACH=$(SRAM_CLOCK_REACH) ECO_SETUP_REACH=$(ECO_SETUP_REACH) ECO_MARGIN=$(ECO_MARGIN) ROUTE_REPAIR_MOVES=$(ROUTE_REPAIR_MOVES) M2_ADJUSTMENT=$(M2_ADJUSTMENT) \
     ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS)
 
 # Stream settings: the SRAMs have no layout and stay black boxes
@@ -34,11 +35,14 @@ cts: place-detail
 	@STAGE_TIMEOUT=3600 $(RUN_STAGE) 4_2_cts_repair $(FLOW_BUILD)/4_2_cts_repair.odb \
 	    $(FLOW_BUILD)/4_1_cts.odb flow/cts_repair.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/cts_repair.tcl
-	@grep -h '^figure' $(FLOW_BUILD)/logs/4_1_cts.log $(FLOW_BUILD)/logs/4_2_cts_repair.log
+	@STAGE_TIMEOUT=1800 $(RUN_STAGE) 4_3_shift_hold $(FLOW_BUILD)/4_3_shift_hold.odb \
+	    $(FLOW_BUILD)/4_2_cts_repair.odb flow/shift_hold.tcl $(ROUTE_COMMON) -- \
+	    $(ROUTE_ENV) $(OPENROAD) flow/shift_hold.tcl
+	@grep -h '^figure' $(FLOW_BUILD)/logs/4_1_cts.log $(FLOW_BUILD)/logs/4_2_cts_repair.log $(FLOW_BUILD)/logs/4_3_shift_hold.log
 
 route: cts
 	@STAGE_TIMEOUT=3600 $(RUN_STAGE) 5_1_global_route $(FLOW_BUILD)/5_1_global_route.odb \
-	    $(FLOW_BUILD)/4_2_cts_repair.odb flow/global_route.tcl $(ROUTE_COMMON) -- \
+	    $(FLOW_BUILD)/4_3_shift_hold.odb flow/global_route.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/global_route.tcl
 	@STAGE_TIMEOUT=10800 $(RUN_STAGE) 5_2_detail_route $(FLOW_BUILD)/5_2_detail_route.odb \
 	    $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl $(ROUTE_COMMON) -- \
