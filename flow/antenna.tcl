@@ -24,6 +24,7 @@ for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
         error "$violations antenna violations and no diode cell in the platform"
     }
     repair_antennas $diode -iterations 3 -ratio_margin 10
+    clear_clock_rules
     detailed_route -output_drc $reports/5_3_antenna_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
     set violations [check_antennas -report_file $reports/5_3_antenna.txt]
     puts "antenna violations after repair round $round: $violations"

@@ -80,17 +80,18 @@ proc layout_snapshot {} {
 remove_fillers
 lassign [layout_snapshot] cells_before nets_before
 
-# Repair in place, with every unchanged cell locked while the new and
-# resized ones are legalized around them
+# Repair in place, with a margin against the sign-off extraction's small
+# differences, and with every unchanged cell locked while the new and resized
+# ones are legalized around them
 global_route -start_incremental
 if {$slew > 0 || $capacitance > 0} {
     repair_design
 }
 if {$setup < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -setup -setup_margin $::env(ECO_MARGIN) -repair_tns 100
 }
 if {$hold < 0} {
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $::env(ECO_MARGIN)
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -136,6 +137,7 @@ foreach name $touched {
     }
 }
 global_route -end_incremental -congestion_report_file $reports/6_2_eco_congestion.rpt
+clear_clock_rules
 
 # Abandon an ECO that cannot route clean. The fill stage's layout goes on
 # unchanged, with the misses reported above, so that sign-off judges a clean

@@ -186,3 +186,18 @@ proc report_sram_hold {stage} {
         puts [format "figure %s %s sram_hold_ps %.1f" $stage $corner [sta::time_sta_ui [$path slack]]]
     }
 }
+
+# Drop the clock tree's non-default rules before a repair route. The first
+# route writes the pin stubs of clock nets with the default rule, and a later
+# route would judge those stubs by the wider spacing and find violations
+# against the rails that it cannot repair.
+proc clear_clock_rules {} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts "non-default rules cleared on $cleared nets"
+}
