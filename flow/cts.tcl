@@ -1,6 +1,7 @@
 # Clock tree synthesis
 
 source flow/route_setup.tcl
+source flow/clock_tree.tcl
 open_stage 3_4_place_dp
 read_constraints func
 set_wire_rc -clock -layer M5
@@ -161,85 +162,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         dict set sram_feeds $iterm [list $tries [expr {$offset + $arrival - $estimate}]]
         puts [format "pass %d: %s fed from %s over %d buffers, clock arrival %.1f ps, target %.1f ps" \
             $pass $name [$feed_net getName] $stages $arrival $target]
-    }
-}
-
-# Registers of the other clock that exchange paths with registers of the clock
-proc clock_partners {clock other} {
-    set names {}
-    foreach {from to side} [list $clock $other endpoint $other $clock startpoint] {
-        foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
-                -group_path_count 100000 -endpoint_path_count 1 -path_delay max] {
-            lappend names [get_full_name [get_cells -of_objects [get_property $path_end $side]]]
-        }
-    }
-    return [lsort -unique $names]
-}
-
-# The mean clock arrival at a list of registers
-proc mean_register_arrival {names} {
-    set arrivals {}
-    foreach name $names {
-        foreach pin [get_pins -of_objects [get_cells $name] -filter "is_clock==1"] {
-            lappend arrivals [get_property $pin arrival_max_rise]
-        }
-    }
-    if {![llength $arrivals]} {
-        error "no clock pins on $names"
-    }
-    set sum 0.0
-    foreach arrival $arrivals {
-        set sum [expr {$sum + $arrival}]
-    }
-    return [expr {$sum / [llength $arrivals]}]
-}
-
-# Delay a clock port's tree at its root by a chain of clock buffers between
-# the port and its loads, placed along the way from the port to the first load
-proc build_root_delay {port stages} {
-    global block
-    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-    set bterm [$block findBTerm $port]
-    set net [$bterm getNet]
-    set loads [$net getITerms]
-    lassign [$bterm getFirstPinLocation] found x0 y0
-    lassign [[lindex $loads 0] getAvgXY] found x1 y1
-    foreach iterm $loads {
-        $iterm disconnect
-    }
-    for {set k 1} {$k <= $stages} {incr k} {
-        set buffer [odb::dbInst_create $block $master ${port}_root_delay_$k]
-        $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $k / ($stages + 1))}] \
-            [expr {round($y0 + ($y1 - $y0) * $k / ($stages + 1))}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block ${port}_root_delay_$k]
-        $net setSigType CLOCK
-        [$buffer findITerm Y] connect $net
-    }
-    foreach iterm $loads {
-        $iterm connect $net
-    }
-}
-proc remove_root_delay {port} {
-    global block
-    set net [[$block findBTerm $port] getNet]
-    set last [$block findNet ${port}_root_delay_1]
-    if {$last eq "NULL"} return
-    for {set k 1} {[set next [$block findNet ${port}_root_delay_[expr {$k + 1}]]] ne "NULL"} {incr k} {
-        set last $next
-    }
-    set loads [$last getITerms]
-    set loads [lmap iterm $loads {expr {[[$iterm getInst] getName] eq "${port}_root_delay_$k" ? [continue] : $iterm}}]
-    foreach iterm $loads {
-        $iterm disconnect
-    }
-    for {set k 1} {[set buffer [$block findInst ${port}_root_delay_$k]] ne "NULL"} {incr k} {
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy [$block findNet ${port}_root_delay_$k]
-    }
-    foreach iterm $loads {
-        $iterm connect $net
     }
 }
 

@@ -1,6 +1,7 @@
 # Timing ECO on the routed block
 
 source flow/route_setup.tcl
+source flow/clock_tree.tcl
 open_corner_stage 6_1_fill
 read_tree_constraints func
 set_repair_dont_use
@@ -42,6 +43,36 @@ if {$fresh} {
     puts "parasitics of the fill stage: $build/6_1_fill.spef"
 }
 
+# Centre the reg_clk tree again on these parasitics for shift mode, where one
+# scan clock drives both trees. Its root chain was sized on placement
+# estimates, and the routed clk tree comes out faster while the chain does
+# not. The register port's registers move by the chain, so the chain is set
+# to centre them between the clk registers that launch into them and those
+# that capture from them; functional timing does not depend on it.
+set core_launch [mean_register_arrival [clock_partners reg_clk clk launch]]
+set port_capture [mean_register_arrival [clock_partners clk reg_clk capture]]
+set core_capture [mean_register_arrival [clock_partners reg_clk clk capture]]
+set port_launch [mean_register_arrival [clock_partners clk reg_clk launch]]
+set shift [expr {(($core_launch - $port_capture) + ($core_capture - $port_launch)) / 2.0}]
+set root_stages 0
+while {[$block findInst reg_clk_root_delay_[expr {$root_stages + 1}]] ne "NULL"} {
+    incr root_stages
+}
+if {$root_stages == 0} {
+    error "the reg_clk root has no delay buffers"
+}
+set root_stage [expr {([get_property [get_pins reg_clk_root_delay_$root_stages/Y] arrival_max_rise]
+    - [get_property [get_pins reg_clk_root_delay_1/A] arrival_max_rise]) / $root_stages}]
+set root_change [expr {min($root_stages, int(round(-$shift / $root_stage)))}]
+puts [format "register port clock arrival: %.1f ps capturing from clk registers at %.1f ps, %.1f ps launching into clk registers at %.1f ps" \
+    $port_capture $core_launch $port_launch $core_capture]
+puts [format "reg_clk to move by %.1f ps: %d of %d root buffers at %.1f ps to take out" \
+    $shift $root_change $root_stages $root_stage]
+
+# Find the leaf buffers of the tree that sit far from their registers
+set far_leaves [centre_leaf_buffers $::env(ECO_LEAF_REACH) 0]
+puts "leaf buffers far from their registers: $far_leaves"
+
 # Find what is left to repair
 report_corner_slack 6_2_eco_input
 set setup [sta::worst_slack -max]
@@ -56,7 +87,7 @@ if {$setup < -$::env(ECO_SETUP_REACH)} {
     puts [format "setup WNS %.1f ps is beyond the ECO's reach of %s ps and is left alone" $setup $::env(ECO_SETUP_REACH)]
     set setup 0
 }
-if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
+if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $root_change == 0 && $far_leaves == 0} {
     puts "nothing to repair, the routed block is kept as it is"
     save_stage 6_2_eco
     exit
@@ -79,6 +110,16 @@ proc layout_snapshot {} {
 }
 remove_fillers
 lassign [layout_snapshot] cells_before nets_before
+
+# Move the far leaf buffers, and rebuild the reg_clk root chain with the
+# buffers found above taken out
+centre_leaf_buffers $::env(ECO_LEAF_REACH)
+if {$root_change != 0} {
+    remove_root_delay reg_clk
+    build_root_delay reg_clk [expr {$root_stages - $root_change}]
+}
+puts "figure 6_2_eco leaf_buffers_moved $far_leaves"
+puts "figure 6_2_eco reg_clk_root_buffers [expr {$root_stages - $root_change}]"
 
 # Repair in place, with a margin against the sign-off extraction's small
 # differences, and with every unchanged cell locked while the new and resized
