@@ -1,6 +1,8 @@
 # Blustery-TCN build
 
 SIGNOFF ?= signoff
+# Extra words for the full run, such as --record to write runs/signoff.csv
+SIGNOFF_FLAGS ?=
 CONFIG := signoff/blustery_tcn.toml
 PYTHON ?= python3
 THREADS ?= 8
@@ -50,7 +52,7 @@ ci: model-test check-cases mutants flow-ci early check-floorplan
 signoff:
 	$(MAKE) final views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
