@@ -48,7 +48,11 @@ drive ``rst_n`` and ``reg_rst_n`` from any source. Hold each one low for at leas
 four cycles of its own clock.
 
 In scan shift, drive both clock ports from the scan clock (100 MHz at most) and
-tie ``scan_mode`` and ``scan_en`` high. In functional use, tie ``scan_mode``,
+tie ``scan_mode`` and ``scan_en`` high. The two trees are balanced for this: the
+``reg_clk`` tree starts with a delay chain that brings its registers to about
+the arrival of the ``clk`` registers. The shift constraints assume that the two
+ports see the same scan clock edge, so drive them from one scan clock net with
+matched branches to the two ports. In functional use, tie ``scan_mode``,
 ``scan_en`` and ``scan_in`` low.
 
 Power

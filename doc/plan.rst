@@ -481,3 +481,14 @@ macros are clocked from the register tree. Their inputs need about 50 ps of hold
 at every corner, which is fixed once at the root of each shared address,
 write-data and enable net. A PCM path inside the block has about 0.57 ns after
 the 0.4 ns port budget and the uncertainty.
+
+Every port but the two clock ports has a buffer next to its pin, and repair
+leaves the port nets alone, so no port meets logic directly. Each clock tree
+starts with a buffer.
+
+In ``shift`` mode one scan clock drives both clock ports. The ``reg_clk`` tree
+is only a few levels deep, so its root carries a chain of clock buffers that
+brings the register port's registers to the mean clock arrival of the ``clk``
+registers that they exchange data with. Functional timing does not depend on
+it: paths between the clocks are bounded without clock latency, and the
+register port's budgets are taken at the tree's mean arrival.
