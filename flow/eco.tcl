@@ -123,7 +123,7 @@ puts "figure 6_2_eco reg_clk_root_buffers [expr {$root_stages - $root_change}]"
 
 # Repair in place, with a margin against the sign-off extraction's small
 # differences, and with every unchanged cell locked while the new and resized
-# ones are legalized around them
+# ones are legalized around them, with the moved clock buffers
 global_route -start_incremental
 if {$slew > 0 || $capacitance > 0} {
     repair_design
@@ -138,7 +138,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-            && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
