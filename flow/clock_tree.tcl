@@ -85,19 +85,25 @@ proc remove_root_delay {port} {
 # their centre. The tree builder can leave a leaf buffer of a gated tree tens
 # of microns from its cluster, and the long leaf wire then blunts the clock
 # edge at every register on it; the long wire moves in front of the buffer.
-# A leaf may carry a few other loads besides its registers, and they follow.
+# The tree builder's dummy loads (clkload*) on the leaf follow the buffer to
+# the same centre, since one left behind keeps the long wire and its slow
+# edge (run 014: one clock pin at 61.7 ps at TT on a dummy load left 60 um
+# away).
 proc centre_leaf_buffers {reach {apply 1}} {
     set moved 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver NULL
         set registers {}
+        set dummies {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } elseif {[[[$iterm getInst] getMaster] isSequential]
                     && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
                 lappend registers $iterm
+            } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+                lappend dummies [$iterm getInst]
             }
         }
         if {$driver eq "NULL" || [llength $registers] < 3} continue
@@ -119,8 +125,12 @@ proc centre_leaf_buffers {reach {apply 1}} {
         if {!$apply} continue
         $inst setLocation $centre_x $centre_y
         $inst setPlacementStatus PLACED
-        puts [format "leaf buffer %s moved %.1f um to the centre of its %d registers" \
-            [$inst getName] $distance [llength $registers]]
+        foreach dummy $dummies {
+            $dummy setLocation $centre_x $centre_y
+            $dummy setPlacementStatus PLACED
+        }
+        puts [format "leaf buffer %s moved %.1f um to the centre of its %d registers, with %d dummy loads" \
+            [$inst getName] $distance [llength $registers] [llength $dummies]]
     }
     return $moved
 }

@@ -26,6 +26,12 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R \
     -sink_clustering_enable -repair_clock_nets
 
+# Move the leaf buffers that the tree builder left far from their registers
+# to the registers' centre (run 013: four leaves 70 to 89 um away broke the
+# clock slew limit at 37 register clock pins). Legalization follows below.
+set moved [centre_leaf_buffers $::env(LEAF_REACH)]
+puts "figure 4_1_cts leaf_buffers_moved $moved"
+
 # Follow a clock net up through buffers and inverters to the net it branches
 # from, and count the inversions on the way
 proc clock_root {net} {

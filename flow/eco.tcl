@@ -70,7 +70,7 @@ puts [format "reg_clk to move by %.1f ps: %d of %d root buffers at %.1f ps to ta
     $shift $root_change $root_stages $root_stage]
 
 # Find the leaf buffers of the tree that sit far from their registers
-set far_leaves [centre_leaf_buffers $::env(ECO_LEAF_REACH) 0]
+set far_leaves [centre_leaf_buffers $::env(LEAF_REACH) 0]
 puts "leaf buffers far from their registers: $far_leaves"
 
 # Find what is left to repair
@@ -113,7 +113,7 @@ lassign [layout_snapshot] cells_before nets_before
 
 # Move the far leaf buffers, and rebuild the reg_clk root chain with the
 # buffers found above taken out
-centre_leaf_buffers $::env(ECO_LEAF_REACH)
+centre_leaf_buffers $::env(LEAF_REACH)
 if {$root_change != 0} {
     remove_root_delay reg_clk
     build_root_delay reg_clk [expr {$root_stages - $root_change}]

@@ -15,10 +15,47 @@ foreach flavour {R L SL} {
     }
 }
 
+# A run-time copy of a register library in which the clock gates' arcs carry
+# no 'when' or 'sdf_cond' condition. OpenSTA passes no rising edge through an
+# ICG whose ENA or SE is held at 1, so with the original library the shift
+# mode's case analysis (scan_en at 1) leaves every register behind a clock
+# gate unclocked, and the flow would neither see nor repair the shift hold
+# paths that sign-off times through the gates. The copy is written under the
+# build folder on every call, so that it always follows this filter.
+proc icg_timed_liberty {library} {
+    global build
+    set folder $build/liberty
+    file mkdir $folder
+    set copy $folder/[file tail $library]
+    set in [open $library r]
+    set out [open $copy.[pid] w]
+    set inside 0
+    set removed 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^  cell \((\S+)\)} $line -> cell]} {
+            set inside [string match ICG* $cell]
+        }
+        if {$inside && [regexp {^\s*(when|sdf_cond)\s*:} $line]} {
+            incr removed
+            continue
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {$removed == 0} {
+        file delete $copy.[pid]
+        error "no clock gate condition found in $library"
+    }
+    file rename -force $copy.[pid] $copy
+    return $copy
+}
+
 # Read the cells and SRAMs of each named corner, each under its own corner.
 # The platform ships the fast SIMPLE library twice under two dates, so take
 # the releases of 2021 and 2022 only. The SRAMs have a typical view only,
-# which the SDC derates.
+# which the SDC derates. The register libraries are read from their copies
+# with unconditioned clock gate arcs (icg_timed_liberty).
 proc read_corner_libraries {corners} {
     global platform corner_libraries
     source $platform/liberty_suppressions.tcl
@@ -27,6 +64,9 @@ proc read_corner_libraries {corners} {
         set suffix [dict get $corner_libraries $corner]
         foreach flavour {RVT LVT SLVT} {
             foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${suffix}_nldm_2\[12\]*.lib*]] {
+                if {[string match *_SEQ_* [file tail $library]]} {
+                    set library [icg_timed_liberty $library]
+                }
                 read_liberty -corner $corner $library
             }
         }

@@ -12,7 +12,10 @@ report_corner_slack 4_3_shift_input
 # check, and the tester's port budgets are held here. Repair the hold that the
 # reg_clk root delay leaves. The buffers slow no functional path that matters:
 # paths between the clocks are bounded at 1 ns without clock latency, and the
-# register port's inputs have half the register period.
+# register port's inputs have half the register period. The registers behind
+# clock gates are timed here through the copies of icg_timed_liberty; before
+# those, the flow saw none of the paths into the register port that sign-off
+# failed (run 013: -62.6 ps SS at 86 endpoints).
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
 
 # Legalize the new cells
