@@ -491,4 +491,13 @@ is only a few levels deep, so its root carries a chain of clock buffers that
 brings the register port's registers to the mean clock arrival of the ``clk``
 registers that they exchange data with. Functional timing does not depend on
 it: paths between the clocks are bounded without clock latency, and the
-register port's budgets are taken at the tree's mean arrival.
+register port's budgets are taken at the tree's mean arrival. A stage of its
+own then repairs shift-mode hold on the paths between the two trees, and the
+ECO centres the chain again on the routed trees.
+
+OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
+as it is in ``shift`` mode, so with the kit's register libraries as installed
+every register behind a clock gate is unclocked there and its shift paths go
+untimed. The flow's timing sessions after placement therefore read run-time
+copies of the register libraries whose clock-gate arcs carry no ``when``
+condition, and time the same paths that sign-off does.

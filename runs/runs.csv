@@ -13,3 +13,5 @@ run,date,commit,stage reached,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,note
 011,2026-12-21,8f4ece4,detailed route and fill; ECO route not clean,-38.6,-92.1,-17.4,0,0,,"stack gap routed clean in 76 min (25.4 GB); 63 SRAM hold buffers; ECO route left 990 clock-to-rail spacing violations on M1 and M2 and was abandoned"
 012,2026-12-21,cf70a97,full sign-off without the ECO,-12.5,-12.5,-232.8,0,0,7784.6,"SIGNOFF FAIL: rtl (tap_last_q), slack (func setup and hold, shift hold from the early reg_clk tree), electrical (one slew, 13 port buffers), record; drc, lvs, routing, ir (1.09%) pass; SLVT 5.9%"
 013,2026-12-21,026b8c8,full layout and sign-off,0.07,0.0,-62.6,0,0,7738.1,"frozen RTL (96bfe29) with port buffers, reg_clk root chain, shift hold stage and clean ECO route; SIGNOFF FAIL before pending update: shift hold into the register port, clock slew 125.7 ps at TT, port skew 56.9 ps, func hold -1.3 ps FF; rtl, electrical and func setup pass"
+014,2026-12-21,3e8d335,ECO from run 013 fill stage and sign-off (probe),-13.2,,-6.9,0,0,7737.46,"ECO recentring of the reg_clk chain and leaf moves: shift hold SS met, TT -2.1 and FF -6.9 ps out of the register port; clock slew 1 pin (a dummy load); setup, hold and slew regress from the restart with final parasitics; build folder lost"
+015,2026-12-21,3e8d335,ECO from run 013 fill stage (cut off),,,,,,,"ECO with run 014 parasitics; cut off in its route when the machine was shut down; no result"
