@@ -11,37 +11,15 @@ set reports $build/reports
 file mkdir $reports
 set_route_layers
 
-# Take the sign-off parasitics when a sign-off run extracted them from this
-# layout, and otherwise those that the fill stage extracted
-set spef_files [lsort [glob -nocomplain $::env(SIGNOFF_PARASITICS)/*.spef]]
-set fresh [expr {[llength $spef_files] > 0}]
-foreach file $spef_files {
-    if {[file mtime $file] < [file mtime $build/6_1_fill.odb]} {
-        set fresh 0
-    }
+# Time on the fill stage's own extraction of this layout. Sign-off's
+# parasitics are of the final database, whose wires differ from these
+# wherever an earlier ECO rerouted: run 014, restarted here on them, saw the
+# nets that run 013's ECO had repaired as repaired, and regressed in setup,
+# hold and slew.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/6_1_fill.spef
 }
-if {$fresh} {
-    set annotated {}
-    foreach file $spef_files {
-        set name [file rootname [file tail $file]]
-        if {[regexp -nocase {ss|wc|slow} $name]} {
-            read_spef -corner slow $file
-            lappend annotated slow
-        } elseif {[regexp -nocase {ff|bc|fast} $name]} {
-            read_spef -corner fast $file
-            lappend annotated fast
-        }
-    }
-    if {[lsort -unique $annotated] ne {fast slow}} {
-        error "sign-off parasitics $spef_files give no slow and fast corner"
-    }
-    puts "parasitics from sign-off: $spef_files"
-} else {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build/6_1_fill.spef
-    }
-    puts "parasitics of the fill stage: $build/6_1_fill.spef"
-}
+puts "parasitics of the fill stage: $build/6_1_fill.spef"
 
 # Centre the reg_clk tree again on these parasitics for shift mode, where one
 # scan clock drives both trees. Its root chain was sized on placement

@@ -11,6 +11,9 @@ LEAF_REACH ?= 60
 ROUTE_REPAIR_MOVES ?= 400
 M2_ADJUSTMENT ?= 0.25
 ROUTE_ITERATIONS ?= 64
+# No stage reads SIGNOFF_PARASITICS since the ECO times on the fill stage's
+# own extraction; it stays in the stage commands only so that the stamps of
+# run 016 stay valid, and goes at the next change of ROUTE_ENV.
 SIGNOFF_PARASITICS ?= build/signoff/blustery_tcn/parasitics
 VIEWS_DIR ?= build/views
 VIEW_CORNERS = slow typical fast
@@ -58,7 +61,7 @@ final: route
 	    $(FLOW_BUILD)/5_3_antenna.odb flow/fill.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/fill.tcl
 	@STAGE_TIMEOUT=7200 $(RUN_STAGE) 6_2_eco $(FLOW_BUILD)/6_2_eco.odb \
-	    $(FLOW_BUILD)/6_1_fill.odb $(wildcard $(SIGNOFF_PARASITICS)/*.spef) flow/eco.tcl $(ROUTE_COMMON) -- \
+	    $(FLOW_BUILD)/6_1_fill.odb flow/eco.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/eco.tcl
 	@STAGE_TIMEOUT=3600 $(RUN_STAGE) 6_3_vt_swap $(FLOW_BUILD)/6_3_vt_swap.odb \
 	    $(FLOW_BUILD)/6_2_eco.odb flow/vt_swap.tcl $(ROUTE_COMMON) -- \
