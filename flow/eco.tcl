@@ -2,6 +2,7 @@
 
 source flow/route_setup.tcl
 source flow/clock_tree.tcl
+source flow/port_clock.tcl
 open_corner_stage 6_1_fill
 read_tree_constraints func
 set_repair_dont_use
@@ -51,6 +52,13 @@ puts [format "reg_clk to move by %.1f ps: %d of %d root buffers at %.1f ps to ta
 set far_leaves [centre_leaf_buffers $::env(LEAF_REACH) 0]
 puts "leaf buffers far from their registers: $far_leaves"
 
+# Find the clk port registers more than 40 ps from the clock's mean arrival,
+# 10 ps inside sign-off's 50 ps for the difference between this extraction
+# and sign-off's (run 013: one register at +56.9 ps at SS). The reg_clk tree
+# is short, and its port registers lie within 13 ps of its mean.
+set port_reach 40
+set port_outliers [balance_port_registers clk $port_reach 0]
+
 # Find what is left to repair
 report_corner_slack 6_2_eco_input
 set setup [sta::worst_slack -max]
@@ -65,7 +73,8 @@ if {$setup < -$::env(ECO_SETUP_REACH)} {
     puts [format "setup WNS %.1f ps is beyond the ECO's reach of %s ps and is left alone" $setup $::env(ECO_SETUP_REACH)]
     set setup 0
 }
-if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $root_change == 0 && $far_leaves == 0} {
+if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $root_change == 0 && $far_leaves == 0
+        && $port_outliers == 0} {
     puts "nothing to repair, the routed block is kept as it is"
     save_stage 6_2_eco
     exit
@@ -89,8 +98,12 @@ proc layout_snapshot {} {
 remove_fillers
 lassign [layout_snapshot] cells_before nets_before
 
-# Move the far leaf buffers, and rebuild the reg_clk root chain with the
-# buffers found above taken out
+# Hang the far port registers on leaves nearer the mean, move the far leaf
+# buffers, and rebuild the reg_clk root chain with the buffers found above
+# taken out
+if {$port_outliers > 0} {
+    balance_port_registers clk $port_reach
+}
 centre_leaf_buffers $::env(LEAF_REACH)
 if {$root_change != 0} {
     remove_root_delay reg_clk
@@ -106,10 +119,12 @@ global_route -start_incremental
 if {$slew > 0 || $capacitance > 0} {
     repair_design
 }
-if {$setup < 0} {
+# A port register hung on another leaf moves its paths by tens of ps, which
+# the slack above does not know, so repair runs whenever one was moved.
+if {$setup < 0 || $port_outliers > 0} {
     repair_timing -setup -setup_margin $::env(ECO_MARGIN) -repair_tns 100
 }
-if {$hold < 0} {
+if {$hold < 0 || $port_outliers > 0} {
     repair_timing -hold -hold_margin $::env(ECO_MARGIN)
 }
 set locked {}
