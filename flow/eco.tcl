@@ -4,9 +4,6 @@ source flow/route_setup.tcl
 source flow/clock_tree.tcl
 source flow/port_clock.tcl
 open_corner_stage 6_1_fill
-read_tree_constraints func
-set_repair_dont_use
-free_scan_controls
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
@@ -22,31 +19,56 @@ foreach corner {slow fast} {
 }
 puts "parasitics of the fill stage: $build/6_1_fill.spef"
 
-# Centre the reg_clk tree again on these parasitics for shift mode, where one
-# scan clock drives both trees. Its root chain was sized on placement
-# estimates, and the routed clk tree comes out faster while the chain does
-# not. The register port's registers move by the chain, so the chain is set
-# to centre them between the clk registers that launch into them and those
-# that capture from them; functional timing does not depend on it.
-set core_launch [mean_register_arrival [clock_partners reg_clk clk launch]]
-set port_capture [mean_register_arrival [clock_partners clk reg_clk capture]]
-set core_capture [mean_register_arrival [clock_partners reg_clk clk capture]]
-set port_launch [mean_register_arrival [clock_partners clk reg_clk launch]]
-set shift [expr {(($core_launch - $port_capture) + ($core_capture - $port_launch)) / 2.0}]
-set root_stages 0
-while {[$block findInst reg_clk_root_delay_[expr {$root_stages + 1}]] ne "NULL"} {
-    incr root_stages
+# Read the constraints after the parasitics: the port budgets count from the
+# register nearest the clock's mean arrival, which the SDC picks as it is read
+# (run 016: read before the parasitics, it took a register 18 ps early, and
+# the flow saw +11.9 ps where sign-off saw -1.2 ps on pcm_in_valid)
+read_tree_constraints func
+set_repair_dont_use
+free_scan_controls
+
+# Centre the reg_clk tree again for shift mode, where one scan clock drives
+# both trees, on the hold slack of the paths between them. Its root chain was
+# sized on placement estimates, and the shift hold stage then gave the paths
+# into the register port delay of their own, so the routed trees' mean
+# arrivals no longer tell where the window's centre is (run 016: centring on
+# them took two root buffers out and left -11.0 ps SS and -17.2 ps FF on the
+# paths out of the port, with +85.6 and +43.3 ps on the paths into it). Each
+# corner's window is read in a session of its own (flow/shift_window.tcl);
+# the chain then loses or gains the buffers that make the worst side of the
+# worst corner best. Functional timing does not depend on the chain.
+set windows {}
+foreach corner {slow fast} {
+    set output $build/6_2_eco_window_$corner.txt
+    file delete $output
+    set env_words [list WINDOW_CORNER=$corner WINDOW_DATABASE=$build/6_1_fill.odb \
+        WINDOW_SPEF=$build/6_1_fill.spef WINDOW_OUTPUT=$output]
+    exec env {*}$env_words openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+        flow/shift_window.tcl >@ stdout 2>@ stderr
+    set handle [open $output r]
+    set line [string trim [read $handle]]
+    close $handle
+    if {![regexp {^window (\S+) (\S+) (\S+) (\S+) (\d+)$} $line -> name into out stage root_stages]
+            || $name ne $corner} {
+        error "unreadable shift window at $corner: '$line'"
+    }
+    lappend windows [list $into $out $stage]
 }
-if {$root_stages == 0} {
-    error "the reg_clk root has no delay buffers"
+set root_change 0
+set best -1e9
+for {set change -4} {$change <= $root_stages} {incr change} {
+    set worst 1e9
+    foreach window $windows {
+        lassign $window into out stage
+        set worst [expr {min($worst, $into + $change * $stage, $out - $change * $stage)}]
+    }
+    if {$worst > $best + 0.01 || (abs($worst - $best) <= 0.01 && abs($change) < abs($root_change))} {
+        set best $worst
+        set root_change $change
+    }
 }
-set root_stage [expr {([get_property [get_pins reg_clk_root_delay_$root_stages/Y] arrival_max_rise]
-    - [get_property [get_pins reg_clk_root_delay_1/A] arrival_max_rise]) / $root_stages}]
-set root_change [expr {min($root_stages, int(round(-$shift / $root_stage)))}]
-puts [format "register port clock arrival: %.1f ps capturing from clk registers at %.1f ps, %.1f ps launching into clk registers at %.1f ps" \
-    $port_capture $core_launch $port_launch $core_capture]
-puts [format "reg_clk to move by %.1f ps: %d of %d root buffers at %.1f ps to take out" \
-    $shift $root_change $root_stages $root_stage]
+puts [format "reg_clk root chain: %d of %d buffers to take out (a negative number adds), worst shift hold then %.1f ps" \
+    $root_change $root_stages $best]
 
 # Find the leaf buffers of the tree that sit far from their registers
 set far_leaves [centre_leaf_buffers $::env(LEAF_REACH) 0]

@@ -32,10 +32,14 @@ file copy -force $build/6_final_slow.spef $build/6_final_typical.spef
 file copy -force $build/6_final_slow.spef $build/6_final_fast.spef
 
 # Time each corner with its own parasitics
-read_tree_constraints func
 foreach corner {slow typical fast} {
     read_spef -corner $corner $build/6_final_$corner.spef
 }
+# Read the constraints after the parasitics: the port budgets count from the
+# register nearest the clock's mean arrival, which the SDC picks as it is read
+# (run 016: read before the parasitics, it took a register 18 ps early, and
+# the flow saw +11.9 ps where sign-off saw -1.2 ps on pcm_in_valid)
+read_tree_constraints func
 report_corner_slack 6_final
 report_sram_hold 6_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators

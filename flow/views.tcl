@@ -10,8 +10,12 @@ read_db $build/6_final.odb
 # Leave the ports undriven, because write_timing_model counts a port's
 # driving cell into every arc and the block's user supplies its own driver.
 proc set_driving_cell {args} {}
-read_tree_constraints func
 read_spef -corner $corner $build/6_final_$corner.spef
+# Read the constraints after the parasitics: the port budgets count from the
+# register nearest the clock's mean arrival, which the SDC picks as it is read
+# (run 016: read before the parasitics, it took a register 18 ps early, and
+# the flow saw +11.9 ps where sign-off saw -1.2 ps on pcm_in_valid)
+read_tree_constraints func
 
 # Write the timing model of this corner alone, since with several corners
 # loaded a fast view takes the slow clock-to-output

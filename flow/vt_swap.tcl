@@ -2,8 +2,6 @@
 
 source flow/route_setup.tcl
 open_corner_stage 6_2_eco {slow fast}
-read_tree_constraints func
-free_scan_controls
 set margin $::env(SETUP_MARGIN)
 set started [clock seconds]
 
@@ -28,10 +26,17 @@ if {$parasitics eq "extracted"} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
-} elseif {$parasitics in {global_routing placement}} {
-    estimate_parasitics -$parasitics
-} else {
+} elseif {$parasitics ni {global_routing placement}} {
     error "unknown parasitics source '$parasitics'"
+}
+# Read the constraints after the parasitics: the port budgets count from the
+# register nearest the clock's mean arrival, which the SDC picks as it is read
+# (run 016: read before the parasitics, it took a register 18 ps early, and
+# the flow saw +11.9 ps where sign-off saw -1.2 ps on pcm_in_valid)
+read_tree_constraints func
+free_scan_controls
+if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
 }
 
 # Estimate again after cells change, because a swap drops the estimates of
