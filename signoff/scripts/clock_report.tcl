@@ -82,7 +82,15 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 if {$routed} {
+    # The extraction annotates nothing that the timer reads until it is
+    # written and read back as SPEF; without that the arrivals left out every
+    # wire (run 016: clk mean 308.1 ps here against 425.0 ps at sign-off)
+    define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef build/own/clock_report/[file rootname [file tail $database]].spef
+    file mkdir [file dirname $spef]
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted from $routed routed nets"
 } else {
     source $platform/setRC.tcl
