@@ -15,3 +15,4 @@ run,date,commit,stage reached,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,note
 013,2026-12-21,026b8c8,full layout and sign-off,0.07,0.0,-62.6,0,0,7738.1,"frozen RTL (96bfe29) with port buffers, reg_clk root chain, shift hold stage and clean ECO route; SIGNOFF FAIL before pending update: shift hold into the register port, clock slew 125.7 ps at TT, port skew 56.9 ps, func hold -1.3 ps FF; rtl, electrical and func setup pass"
 014,2026-12-21,3e8d335,ECO from run 013 fill stage and sign-off (probe),-13.2,,-6.9,0,0,7737.46,"ECO recentring of the reg_clk chain and leaf moves: shift hold SS met, TT -2.1 and FF -6.9 ps out of the register port; clock slew 1 pin (a dummy load); setup, hold and slew regress from the restart with final parasitics; build folder lost"
 015,2026-12-21,3e8d335,ECO from run 013 fill stage (cut off),,,,,,,"ECO with run 014 parasitics; cut off in its route when the machine was shut down; no result"
+016,2026-12-21,14e03c3,full layout and sign-off,-1.24,-1.24,-17.2,0,0,7760.3,"timed clock gates in the flow, leaf moves at the tree, port register moves in the ECO; SIGNOFF FAIL: func setup -1.2 ps (input budget read before the parasitics), shift hold -11.0 to -17.2 ps out of the register port (ECO took 2 root buffers out); clock slew, port skew and func hold pass"

@@ -8,37 +8,39 @@ macros.
 
 ![Routed block without the supply nets and fill](runs/routed.png)
 
-The picture shows the routed block of run 013: the six weight macros W0 to W5
+The picture shows the routed block of run 016: the six weight macros W0 to W5
 along the north and the upper sides, C0 and C1 below them, C2 and S in the
 south centre, and the standard cells in the channel between them. The placed
 block, with its registers coloured by unit, is in `runs/placed.png`.
 
 ## Targets and results
 
-Figures marked "sign-off" come from the full `signoff run` of run 013 (commit
-026b8c8, the layout of the frozen RTL through the ECO, Vt swap and final
-stages; its recorded figures are in `runs/signoff.csv`). The others are the
-flow's own timing or the project's own checks.
+Figures marked "sign-off" come from the full `signoff run` of run 016 (the
+layout of the frozen RTL, rebuilt by `make place-detail` and `make signoff`
+from an empty build folder; the flow of commit 14e03c3; its recorded figures
+are in `runs/signoff.csv`). The others are the flow's own timing or the
+project's own checks.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, func, slow corner | 1.0 GHz, WNS >= 0 at sign-off | +0.07 ps (sign-off) | runs/013 | 026b8c8 |
-| Hold, func, all corners | WNS >= 0 at sign-off | met at SS and TT; -1.3 ps at FF at one SRAM input (sign-off) | runs/013 | 026b8c8 |
-| Scan shift clock | 100 MHz, setup and hold met | setup met, output hold met; hold -62.6 ps SS on 86 endpoints into the register port (sign-off) | runs/013 | 026b8c8 |
-| Clock tree | slew at most 60 ps at TT, port registers within 50 ps of the mean | slew 125.7 ps at 37 registers; port skew 56.9 ps at one register at SS (sign-off) | runs/013 | 026b8c8 |
-| Latency of a full hop, 16 lanes | at most 3,472 cycles | 3,085 cycles | runs/013 | 026b8c8 |
-| Hop from start to done, 16 lanes | at most 3,472 cycles | 3,091 cycles | runs/013 | 026b8c8 |
-| Size | about 50,000 cells | 50,018 cells after synthesis, 54,675 placed after routing | runs/013 | 026b8c8 |
-| Starting utilization, outline | 56%, width to height 4:5 | 55.83%, core 193.104 x 241.920 um (0.798); 58.7% after routing | runs/013 | 026b8c8 |
-| Vt mix, final database | SLVT at most 32%, RVT at least 35% | SLVT 7.6%, LVT 2.9%, RVT 89.5% | runs/013 | 026b8c8 |
-| TT standard-cell leakage | reported for the first closed and the final database | 89.6 uW before the Vt swap (SLVT 15.4%), 49.1 uW on the final database (`make vt-leakage`) | runs/013 | 026b8c8 |
-| Hold buffers at SRAM inputs (R8) | fixed at shared roots | 63 buffers; +10.1 ps FF after global routing; -1.3 ps at one C0 input, FF (sign-off) | runs/013 | 026b8c8 |
-| Static IR drop | at most 3% per rail | VDD 0.998%, VSS 1.095% (sign-off) | runs/013 | 026b8c8 |
-| Power, workload | reported | 104.6 mW at TT, 94.4 mW of it in the SRAMs (sign-off) | runs/013 | 026b8c8 |
-| DRC, LVS, routing | clean | clean: 258 rules, no marker; no open or short (sign-off) | runs/013 | 026b8c8 |
-| Bench, mutants, coverage | all runs, 26 of 30, 90% | 10 of 10 runs, 27 of 30 and 18 of 20, 99.7% lines and 98.6% branches (sign-off) | runs/013 | 026b8c8 |
-| Gate-level simulation, equivalence | pass | pass on both netlists from four starts; final netlist proved equal to the synthesized one (sign-off) | runs/013 | 026b8c8 |
-| Netlist against RTL | pass | pass at every register (sign-off) | runs/013 | 026b8c8 |
+| Core clock, func, slow corner | 1.0 GHz, WNS >= 0 at sign-off | -1.2 ps at one endpoint, `pcm_in_valid` to the hop gate's enable (sign-off) | runs/016 | 14e03c3 |
+| Hold, func, all corners | WNS >= 0 at sign-off | met: +15.1 ps SS, +8.9 ps TT, +1.5 ps FF (sign-off) | runs/016 | 14e03c3 |
+| Scan shift clock | 100 MHz, setup and hold met | setup and output hold met; hold -11.0 ps SS, -15.0 ps TT, -17.2 ps FF on 33 to 49 endpoints out of the register port (sign-off) | runs/016 | 14e03c3 |
+| Clock tree | slew at most 60 ps at TT, port registers within 50 ps of the mean | slew 49.2 ps; port skew 35.4 ps at SS (sign-off) | runs/016 | 14e03c3 |
+| Clock insertion delay and skew | reported | clk mean 425.0 ps at SS (sign-off); clk registers 407.9 to 521.3 ps late at SS, SRAMs 341.3 to 407.7 ps, reg_clk registers 436.7 to 453.0 ps (clock report, commit 9889520, on run 016's final database) | runs/016 | 14e03c3 |
+| Latency of a full hop, 16 lanes | at most 3,472 cycles | 3,085 cycles | runs/016 | 14e03c3 |
+| Hop from start to done, 16 lanes | at most 3,472 cycles | 3,091 cycles | runs/016 | 14e03c3 |
+| Size | about 50,000 cells | 50,018 cells after synthesis, 54,994 placed after routing | runs/016 | 14e03c3 |
+| Starting utilization, outline | 56%, width to height 4:5 | 55.83%, core 193.104 x 241.920 um (0.798); 58.8% after routing | runs/016 | 14e03c3 |
+| Vt mix, final database | SLVT at most 32%, RVT at least 35% | SLVT 7.3%, LVT 3.0%, RVT 89.7% | runs/016 | 14e03c3 |
+| TT standard-cell leakage | reported for the first closed and the final database | 86.3 uW before the Vt swap (SLVT 14.7%), 47.6 uW on the final database (`make vt-leakage`) | runs/016 | 14e03c3 |
+| Hold buffers at SRAM inputs (R8) | fixed at shared roots | 62 buffers; +10.5 ps FF after global routing, +4.8 ps FF on the final database; func hold met at sign-off | runs/016 | 14e03c3 |
+| Static IR drop | at most 3% per rail | VDD 0.998%, VSS 1.095% (sign-off) | runs/016 | 14e03c3 |
+| Power, workload | reported | 104.5 mW at TT, 94.4 mW of it in the SRAMs (sign-off) | runs/016 | 14e03c3 |
+| DRC, LVS, routing | clean | clean: 258 rules, no marker; no open or short (sign-off) | runs/016 | 14e03c3 |
+| Bench, mutants, coverage | all runs, 26 of 30, 90% | 10 of 10 runs, 27 of 30 and 18 of 20, 99.7% lines and 98.6% branches (sign-off) | runs/016 | 14e03c3 |
+| Gate-level simulation, equivalence | pass | pass on both netlists from four starts; final netlist proved equal to the synthesized one (sign-off) | runs/016 | 14e03c3 |
+| Netlist against RTL | pass | pass at every register (sign-off) | runs/016 | 14e03c3 |
 
 With 16 lanes the specification's latency bound is 3,072 + 400 = 3,472
 cycles. The locked goals of 1,936 cycles are for 32 lanes, so they stand open
@@ -53,7 +55,7 @@ u_sequencer.tap_last_q": `current_last_tap` keeps only bits 8:5 in a
 register, and its low five bits are the constant 5'b11111, since a layer's
 taps come in whole blocks of 32. On this RTL the bench, coverage, mutants,
 gate-level simulation, structure, size, crossings, equivalence and the
-netlist-against-RTL check pass (run 013).
+netlist-against-RTL check pass (runs 013 and 016).
 
 The 56% starting utilization and the 4:5 outline give a core of 193.104 x
 241.920 um (46,715.7 um2) and a die of 201.744 x 250.560 um (50,549.0 um2),
@@ -66,41 +68,42 @@ Closed: the specification, the reference model and its cases, the RTL at full
 size (frozen), the testbench with its mutant and coverage bars, the
 constraints of both modes, and the flow from synthesis to GDS and the
 hand-off views: placement with port buffers, the clock tree with the
-`reg_clk` root chain, repair after the tree, shift-mode hold repair, global
-and detailed routing (clean), antenna check, fill, the ECO (its route is now
-clean), the Vt swap and the final database. On that layout sign-off passes
-DRC, LVS, routing, the power grid, IR drop, power, crossings, equivalence,
-netlist against RTL, gate-level simulation, constraints, electrical rules
-and functional setup.
+`reg_clk` root chain and far leaf buffers moved to their registers, repair
+after the tree, shift-mode hold repair, global and detailed routing (clean),
+antenna check, fill, the ECO, the Vt swap and the final database. On that
+layout sign-off passes DRC, LVS, routing, the power grid, IR drop, power,
+crossings, equivalence, netlist against RTL, gate-level simulation,
+constraints, electrical rules, clock slew and port skew, and functional
+hold (run 016).
 
 Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
 verdict signs the block off.
 
-Open: the block is not signed off. The full run of run 013 ends in SIGNOFF
-FAIL only because it found pending rows that no longer fail and new misses
-that were not yet pending; with `signoff/pending` brought up to date, every
-failing item stands there with its figure:
+Open: the block is not signed off. The full run of run 016 ends in SIGNOFF
+FAIL; with `signoff/pending` brought up to it, every failing item stands
+there with its figure:
 
-- Shift-mode hold into the register port: -62.6 ps at SS on 86 endpoints.
-  The `reg_clk` root chain was sized on placement estimates, and the routed
-  `clk` tree comes out faster. The ECO stage now recentres the chain on
-  the extracted parasitics. The flow's own shift-mode timing does not see
-  these paths, so only sign-off judges them (runs/013).
-- Clock slew at TT: 125.7 ps at 37 registers behind four leaf buffers that
-  the tree builder left 70 to 89 um from their registers. The ECO stage now
-  moves such leaf buffers to their registers.
-- Port skew: one scan-port register clocked 56.9 ps after the mean at SS.
-- Functional hold: -1.3 ps at one SRAM input at FF.
+- Shift-mode hold out of the register port: -11.0 ps SS, -15.0 ps TT, -17.2
+  ps FF on 33 to 49 endpoints. The ECO centred the `reg_clk` root chain on
+  the mean clock arrivals and took two buffers out; the paths into the port
+  keep +85.6 ps SS and +43.3 ps FF. Commit 2c1b58f centres the chain on the
+  shift hold window instead, which on the same fill stage keeps the chain
+  (+6.5 ps FF at worst on the flow's extraction); no sign-off run has judged
+  it yet.
+- Functional setup: -1.2 ps at one endpoint, `pcm_in_valid` to the hop
+  gate's enable. The flow read the SDC before the parasitics, so its input
+  budgets counted from a register 13 ps earlier than sign-off's; commit
+  2c1b58f reads the SDC after the parasitics in the ECO, Vt swap, final and
+  view sessions.
 - The locked latency and hop goals are for 32 lanes.
 
-`make signoff` ran in one piece on the build folder of `make final`, not
-from a clean checkout.
-
-Known weaknesses: the flow's own shift-mode timing and its clock report do
-not agree with sign-off on registers behind clock gates (runs/013), so the
-flow's shift-mode figures are not sign-off's; about 2,900 hold buffers sit on
+Known weaknesses: the shift hold window at the fast corner is narrow (23 ps
+between the two directions on the fill stage's extraction), so the chain's
+setting has little room; about 3,200 hold buffers sit in the block, most on
 scan shift paths, since the chains are not ordered by clock leaf; five
 mutants survive without a test that could see them (doc/verification.rst).
+The flow's shift-mode timing now equals sign-off's on the paths between the
+clock trees (runs/016).
 
 ## Building
 
