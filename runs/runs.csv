@@ -16,3 +16,4 @@ run,date,commit,stage reached,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,note
 014,2026-12-21,3e8d335,ECO from run 013 fill stage and sign-off (probe),-13.2,,-6.9,0,0,7737.46,"ECO recentring of the reg_clk chain and leaf moves: shift hold SS met, TT -2.1 and FF -6.9 ps out of the register port; clock slew 1 pin (a dummy load); setup, hold and slew regress from the restart with final parasitics; build folder lost"
 015,2026-12-21,3e8d335,ECO from run 013 fill stage (cut off),,,,,,,"ECO with run 014 parasitics; cut off in its route when the machine was shut down; no result"
 016,2026-12-21,14e03c3,full layout and sign-off,-1.24,-1.24,-17.2,0,0,7760.3,"timed clock gates in the flow, leaf moves at the tree, port register moves in the ECO; SIGNOFF FAIL: func setup -1.2 ps (input budget read before the parasitics), shift hold -11.0 to -17.2 ps out of the register port (ECO took 2 root buffers out); clock slew, port skew and func hold pass"
+017,2026-12-21,2c1b58f,ECO to sign-off on run 016 fill stage,4.57,0.0,1.5,0,0,7760.5,"ECO centres the reg_clk chain on the shift hold window (chain kept) and reads the SDC after the parasitics; SIGNOFF FAIL only on two pending rows that no longer fail; every slack, clock, electrical, drc, lvs, routing, ir and power item passes; goals open (32-lane bound)"

@@ -8,39 +8,40 @@ macros.
 
 ![Routed block without the supply nets and fill](runs/routed.png)
 
-The picture shows the routed block of run 016: the six weight macros W0 to W5
+The picture shows the routed block of run 017: the six weight macros W0 to W5
 along the north and the upper sides, C0 and C1 below them, C2 and S in the
 south centre, and the standard cells in the channel between them. The placed
 block, with its registers coloured by unit, is in `runs/placed.png`.
 
 ## Targets and results
 
-Figures marked "sign-off" come from the full `signoff run` of run 016 (the
-layout of the frozen RTL, rebuilt by `make place-detail` and `make signoff`
-from an empty build folder; the flow of commit 14e03c3; its recorded figures
-are in `runs/signoff.csv`). The others are the flow's own timing or the
-project's own checks.
+Figures marked "sign-off" come from the full `signoff run` of run 017: the
+layout of the frozen RTL that `make place-detail` and `make signoff` rebuilt
+from an empty build folder in run 016 (flow of commit 14e03c3 up to fill),
+with the ECO and later stages of commit 2c1b58f run again by `make signoff`;
+its recorded figures are in `runs/signoff.csv`. The others are the flow's
+own timing or the project's own checks.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, func, slow corner | 1.0 GHz, WNS >= 0 at sign-off | -1.2 ps at one endpoint, `pcm_in_valid` to the hop gate's enable (sign-off) | runs/016 | 14e03c3 |
-| Hold, func, all corners | WNS >= 0 at sign-off | met: +15.1 ps SS, +8.9 ps TT, +1.5 ps FF (sign-off) | runs/016 | 14e03c3 |
-| Scan shift clock | 100 MHz, setup and hold met | setup and output hold met; hold -11.0 ps SS, -15.0 ps TT, -17.2 ps FF on 33 to 49 endpoints out of the register port (sign-off) | runs/016 | 14e03c3 |
-| Clock tree | slew at most 60 ps at TT, port registers within 50 ps of the mean | slew 49.2 ps; port skew 35.4 ps at SS (sign-off) | runs/016 | 14e03c3 |
-| Clock insertion delay and skew | reported | clk mean 425.0 ps at SS (sign-off); clk registers 407.9 to 521.3 ps late at SS, SRAMs 341.3 to 407.7 ps, reg_clk registers 436.7 to 453.0 ps (clock report, commit 9889520, on run 016's final database) | runs/016 | 14e03c3 |
-| Latency of a full hop, 16 lanes | at most 3,472 cycles | 3,085 cycles | runs/016 | 14e03c3 |
-| Hop from start to done, 16 lanes | at most 3,472 cycles | 3,091 cycles | runs/016 | 14e03c3 |
-| Size | about 50,000 cells | 50,018 cells after synthesis, 54,994 placed after routing | runs/016 | 14e03c3 |
-| Starting utilization, outline | 56%, width to height 4:5 | 55.83%, core 193.104 x 241.920 um (0.798); 58.8% after routing | runs/016 | 14e03c3 |
-| Vt mix, final database | SLVT at most 32%, RVT at least 35% | SLVT 7.3%, LVT 3.0%, RVT 89.7% | runs/016 | 14e03c3 |
-| TT standard-cell leakage | reported for the first closed and the final database | 86.3 uW before the Vt swap (SLVT 14.7%), 47.6 uW on the final database (`make vt-leakage`) | runs/016 | 14e03c3 |
-| Hold buffers at SRAM inputs (R8) | fixed at shared roots | 62 buffers; +10.5 ps FF after global routing, +4.8 ps FF on the final database; func hold met at sign-off | runs/016 | 14e03c3 |
-| Static IR drop | at most 3% per rail | VDD 0.998%, VSS 1.095% (sign-off) | runs/016 | 14e03c3 |
-| Power, workload | reported | 104.5 mW at TT, 94.4 mW of it in the SRAMs (sign-off) | runs/016 | 14e03c3 |
-| DRC, LVS, routing | clean | clean: 258 rules, no marker; no open or short (sign-off) | runs/016 | 14e03c3 |
-| Bench, mutants, coverage | all runs, 26 of 30, 90% | 10 of 10 runs, 27 of 30 and 18 of 20, 99.7% lines and 98.6% branches (sign-off) | runs/016 | 14e03c3 |
-| Gate-level simulation, equivalence | pass | pass on both netlists from four starts; final netlist proved equal to the synthesized one (sign-off) | runs/016 | 14e03c3 |
-| Netlist against RTL | pass | pass at every register (sign-off) | runs/016 | 14e03c3 |
+| Core clock, func, slow corner | 1.0 GHz, WNS >= 0 at sign-off | +4.6 ps (sign-off) | runs/017 | 2c1b58f |
+| Hold, func, all corners | WNS >= 0 at sign-off | +15.1 ps SS, +8.9 ps TT, +1.5 ps FF (sign-off) | runs/017 | 2c1b58f |
+| Scan shift clock | 100 MHz, setup and hold met | setup +4.74 ns SS; hold +15.1 ps SS, +8.9 ps TT, +1.5 ps FF; output hold met (sign-off) | runs/017 | 2c1b58f |
+| Clock tree | slew at most 60 ps at TT, port registers within 50 ps of the mean | slew 49.2 ps; port skew 35.4 ps at SS (sign-off) | runs/017 | 2c1b58f |
+| Clock insertion delay and skew | reported | mean latency at SS: clk 425.0 ps, reg_clk 485.0 ps (sign-off); clk registers 407.9 to 521.3 ps late at SS (spread 113.4 ps), SRAMs 341.3 to 407.7 ps, reg_clk registers 504.1 to 520.4 ps (`make clock-report`) | runs/017 | 9889520 |
+| Latency of a full hop, 16 lanes | at most 3,472 cycles | 3,085 cycles | runs/017 | 2c1b58f |
+| Hop from start to done, 16 lanes | at most 3,472 cycles | 3,091 cycles | runs/017 | 2c1b58f |
+| Size | about 50,000 cells | 50,018 cells after synthesis, 54,996 placed after routing | runs/017 | 2c1b58f |
+| Starting utilization, outline | 56%, width to height 4:5 | 55.83%, core 193.104 x 241.920 um (0.798); 58.8% after routing | runs/016, 017 | 14e03c3 |
+| Vt mix, final database | SLVT at most 32%, RVT at least 35% | SLVT 7.3%, LVT 3.0%, RVT 89.7% | runs/017 | 2c1b58f |
+| TT standard-cell leakage | reported for the first closed and the final database | 86.3 uW before the Vt swap (SLVT 14.7%), 47.7 uW on the final database (`make vt-leakage`) | runs/017 | 2c1b58f |
+| Hold buffers at SRAM inputs (R8) | fixed at shared roots | 62 buffers; +10.5 ps FF after global routing, +4.8 ps FF on the final database; func hold met at sign-off | runs/016, 017 | 2c1b58f |
+| Static IR drop | at most 3% per rail | VDD 0.998%, VSS 1.095% (sign-off) | runs/017 | 2c1b58f |
+| Power, workload | reported | 104.5 mW at TT, 94.4 mW of it in the SRAMs, 1.34 mW leakage (sign-off) | runs/017 | 2c1b58f |
+| DRC, LVS, routing | clean | clean: 258 rules, no marker; no open or short (sign-off) | runs/017 | 2c1b58f |
+| Bench, mutants, coverage | all runs, 26 of 30, 90% | 10 of 10 runs, 27 of 30 and 18 of 20, 99.7% lines and 98.6% branches (sign-off) | runs/017 | 2c1b58f |
+| Gate-level simulation, equivalence | pass | pass on both netlists from four starts; final netlist proved equal to the synthesized one (sign-off) | runs/017 | 2c1b58f |
+| Netlist against RTL | pass | pass at every register (sign-off) | runs/017 | 2c1b58f |
 
 With 16 lanes the specification's latency bound is 3,072 + 400 = 3,472
 cycles. The locked goals of 1,936 cycles are for 32 lanes, so they stand open
@@ -55,7 +56,7 @@ u_sequencer.tap_last_q": `current_last_tap` keeps only bits 8:5 in a
 register, and its low five bits are the constant 5'b11111, since a layer's
 taps come in whole blocks of 32. On this RTL the bench, coverage, mutants,
 gate-level simulation, structure, size, crossings, equivalence and the
-netlist-against-RTL check pass (runs 013 and 016).
+netlist-against-RTL check pass (runs 013, 016 and 017).
 
 The 56% starting utilization and the 4:5 outline give a core of 193.104 x
 241.920 um (46,715.7 um2) and a die of 201.744 x 250.560 um (50,549.0 um2),
@@ -71,39 +72,35 @@ hand-off views: placement with port buffers, the clock tree with the
 `reg_clk` root chain and far leaf buffers moved to their registers, repair
 after the tree, shift-mode hold repair, global and detailed routing (clean),
 antenna check, fill, the ECO, the Vt swap and the final database. On that
-layout sign-off passes DRC, LVS, routing, the power grid, IR drop, power,
-crossings, equivalence, netlist against RTL, gate-level simulation,
-constraints, electrical rules, clock slew and port skew, and functional
-hold (run 016).
+layout the full sign-off run of run 017 passes every group but `goals`:
+timing of both modes at the three corners, clocks, electrical rules, DRC,
+LVS, routing, the power grid, IR drop, power, crossings, equivalence,
+netlist against RTL, gate-level simulation, coverage, mutants and the
+constraints checks.
 
 Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
 verdict signs the block off.
 
-Open: the block is not signed off. The full run of run 016 ends in SIGNOFF
-FAIL; with `signoff/pending` brought up to it, every failing item stands
-there with its figure:
+Open: the block is not signed off. Run 017's verdict is SIGNOFF FAIL, from
+two pending rows of run 016 under which nothing fails any more (since
+removed) and from the open `goals`:
 
-- Shift-mode hold out of the register port: -11.0 ps SS, -15.0 ps TT, -17.2
-  ps FF on 33 to 49 endpoints. The ECO centred the `reg_clk` root chain on
-  the mean clock arrivals and took two buffers out; the paths into the port
-  keep +85.6 ps SS and +43.3 ps FF. Commit 2c1b58f centres the chain on the
-  shift hold window instead, which on the same fill stage keeps the chain
-  (+6.5 ps FF at worst on the flow's extraction); no sign-off run has judged
-  it yet.
-- Functional setup: -1.2 ps at one endpoint, `pcm_in_valid` to the hop
-  gate's enable. The flow read the SDC before the parasitics, so its input
-  budgets counted from a register 13 ps earlier than sign-off's; commit
-  2c1b58f reads the SDC after the parasitics in the ECO, Vt swap, final and
-  view sessions.
-- The locked latency and hop goals are for 32 lanes.
+- The locked latency and hop goals (1,936 cycles) are for 32 lanes; with
+  LANES = 16 the block gives 3,085 and 3,091 cycles against the
+  specification's 3,472. Both stand in `signoff/pending`; the lock needs the
+  16-lane figure.
+- Run 017 repeated only the ECO and later stages on run 016's fill stage.
+  `make signoff` from an empty build folder at the current commit repeats
+  runs 016 and 017 together, since the stages up to fill did not change
+  between them; that has not been run in one piece.
 
-Known weaknesses: the shift hold window at the fast corner is narrow (23 ps
-between the two directions on the fill stage's extraction), so the chain's
-setting has little room; about 3,200 hold buffers sit in the block, most on
-scan shift paths, since the chains are not ordered by clock leaf; five
-mutants survive without a test that could see them (doc/verification.rst).
-The flow's shift-mode timing now equals sign-off's on the paths between the
-clock trees (runs/016).
+Known weaknesses: the margins are thin: functional setup +4.6 ps at SS,
+hold +1.5 ps at FF on a scan path, and the shift hold window between the
+clock trees is +8.5 ps into the register port and +14.0 ps out of it at FF
+(runs/017), so a change upstream can reopen them. About 3,200 hold buffers
+sit in the block, most on scan shift paths, since the chains are not ordered
+by clock leaf. Five mutants survive without a test that could see them
+(doc/verification.rst).
 
 ## Building
 
