@@ -51,7 +51,10 @@ Its verdict::
 ``slack`` fails only on the two pending rows of run 016, under which nothing
 fails any more (``setup/func/SS`` and ``hold/shift/*``): every setup, hold,
 output, pulse-width and period item of both modes at the three corners
-passes. Those rows are removed. What stays open is ``goals``: the latency
+passes. Those rows are removed. With the pending file so updated,
+``signoff run signoff/blustery_tcn.toml --only lock,slack,clocks,goals --out
+build/signoff_check`` on the same layout passed ``slack`` (36 of 36 items)
+and ``clocks`` (13 of 13); ``goals`` stayed open, with no bench in that run. What stays open is ``goals``: the latency
 and hop bounds locked for 32 lanes (3,085 and 3,091 cycles against 1,936;
 the specification's bound for the chosen 16 lanes is 3,472).
 
