@@ -77,11 +77,16 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# full hop of 1,536 MAC cycles plus 400
+# full hop of 3,072 MAC cycles with the 16 lanes of the first synthesis, plus 400
 [[goal]]
 figure = "bench_latency_cycles"
-max = 1936
+max = 3472
 
 [[goal]]
 figure = "bench_hop_cycles"
-max = 1936
+max = 3472
+
+# outline fixed at RTL freeze from 56% utilization at 4:5, die 201.744 x 250.560 um
+[[goal]]
+figure = "die_area_um2"
+max = 50549
