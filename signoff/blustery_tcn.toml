@@ -42,15 +42,6 @@ reason = "scan flops and chains are added by the flow after synthesis"
 workload = "test=workload"
 from_ns = "load_end_ns"
 
-# The last scan chain ends in the register port, so in functional mode its
-# scan output shows a reg_clk register that nothing outside reads
-[[crossing]]
-scheme = "other"
-from = ["u_regport.*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "scan_out carries scan data only; in functional use the integrator leaves it unread"
-
 # Resets and the register handshake
 [[crossing]]
 scheme = "reset"
@@ -74,8 +65,8 @@ scheme = "qualified"
 from = ["u_regport.write_in", "u_regport.address_in", "u_regport.write_data_in", "u_regport.read_data_hold"]
 reason = "held stable while the synchronized request or acknowledge that enables their capture is high"
 
-# Scan lockup latch between the clk and reg_clk parts of the last chain
+# Scan lockup latches where the last chain passes between the clock trees
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "a lockup latch holds scan data for half a cycle where the last chain passes from the clk tree to the reg_clk tree"
+reason = "a lockup latch holds scan data for half a cycle where the last chain passes from the clk tree to the reg_clk tree and back"
