@@ -66,7 +66,8 @@
       "+test=registers",
       "+test=reload",
       "+test=disable",
-      "+test=arith"
+      "+test=arith",
+      "+test=spread"
     ]
   },
   "spec": "doc/plan.rst",

@@ -65,7 +65,7 @@ because a netlist may start from any state.
      - One cycle wide, only while a hop runs, once for each hop in order, and
        no later than one cycle after the last sample of the hop's frame is
        taken. A hop from ``hop_start`` to ``hop_done`` takes at most the
-       bound, 3,472 cycles with 16 lanes.
+       locked bound, 3,472 cycles with 16 lanes.
    * - ``pcm_out``
      - Every sample equals the model's, in order, 16 to a hop. Valid is high
        only when a sample is due, and a sample that is not taken stays on the
@@ -77,9 +77,9 @@ because a netlist may start from any state.
        cycle 48 of the standard network and 16 of the short one with 32 lanes,
        twice that with 16).
    * - Latency
-     - At most 3,472 cycles with 16 lanes (1,936 with 32) from the sixteenth
-       sample to the first sample of the hop's frame, on every hop with
-       ``pcm_out_ready`` held high.
+     - At most the locked bound of 3,472 cycles with 16 lanes from the
+       sixteenth sample to the first sample of the hop's frame, on every hop
+       with ``pcm_out_ready`` held high.
    * - Register handshake
      - ``reg_ack`` rises only while ``reg_req`` is high, and ``reg_rdata``
        holds while ``reg_ack`` is high. At a ``reg_clk`` of 5.0 ns, ``reg_ack``
@@ -98,7 +98,8 @@ because a netlist may start from any state.
 Runs
 ----
 
-All runs but ``workload``, ``reload`` and ``arith`` use the short network.
+All runs but ``workload``, ``reload``, ``arith`` and ``spread`` use the short
+network.
 Several runs use a ``reg_clk`` period other than 5.0 ns, so that the two
 clocks meet at different phases.
 
@@ -119,7 +120,10 @@ clocks meet at different phases.
        latency_cycles`` and ``FIGURE load_end_ns``. It also checks that the
        first sample of the next hop is taken within four cycles of E0's last
        read, that the sixteenth is taken within three cycles of the previous
-       frame leaving, and that a frame leaves without gaps.
+       frame leaving, and that a frame leaves without gaps. Every full hop
+       must give its first sample within 3,085 cycles and its ``hop_done``
+       within 3,091, the latency that :doc:`plan` derives for a hop that
+       never waits.
      - R1, R3
      - 5.0 ns
    * - ``backpressure``
@@ -198,20 +202,44 @@ clocks meet at different phases.
        samples near its rounding half point. Every hop is bit-exact.
      - none
      - 5.0 ns
+   * - ``spread``
+     - spread
+     - Streams 8 hops of a network at entries 0, 7 and 15, in which entry 7
+       writes a skip output to S and entry 15 reads it one hop later. It
+       then starts a ninth hop, and as its first sample leaves, sets
+       ``scan_mode`` with ``scan_en`` low and asserts ``rst_n`` for exactly
+       four cycles. This reset bypasses the synchronizer and acts at once,
+       while the output layer still drains, and no sample may follow it. A
+       longer reset would let the requantizer stages empty by themselves.
+       Since the macros are held idle while ``scan_mode`` is high, the clear
+       is then repeated by a reset in functional mode, and 8 hops run from
+       hop 0 with no reload, bit-exact with the skip words cleared.
+     - R2
+     - 5.0 ns
 
 Results
 -------
 
 All ten runs pass on the RTL of commit ad04117, with 16 lanes. The workload
-gives the figures below.
+gives the figures below. The sign-off run of run 017 gave the same figures on
+the frozen RTL (``runs/signoff.csv``), against the limits locked in
+``signoff/blustery_tcn.limits.toml``.
 
-=================  ========  =======
-Figure             Result    Limit
-=================  ========  =======
+=================  ========  ============
+Figure             Result    Locked limit
+=================  ========  ============
 hop_cycles         3,091     3,472
 latency_cycles     3,085     3,472
 load_end_ns        509,560
-=================  ========  =======
+=================  ========  ============
+
+The ``spread`` run and the full-hop check of ``workload`` were added later.
+All eleven runs pass in the sign-off groups ``lock`` to ``mutants`` on the RTL
+of commit 620c732, in 26 seconds together, with the figures above. By hand,
+``spread`` also passes on the synthesized and the final netlist of run 017,
+from a random start and from all ones, and ``workload`` on the synthesized
+netlist from a random start. The ``gatesim`` group itself was not run with
+them.
 
 The bench was seen to fail on bad inputs. A copy of the cases with one bit
 changed in a sample of ``expect.hex`` fails ``workload`` and ``backpressure``
@@ -227,9 +255,51 @@ cache clear also covers the parameter words of S            ``core_reset``
 configuration writes accepted while a hop runs              ``reload``
 the kit's OR-write macro models                             ``backpressure``
 requantizer ties rounded up, not to even                    ``arith`` only
+even requantizer not reset while ``scan_mode`` is high      ``spread``
 ==========================================================  ===================
 
 Every other run passes with ties rounded up.
+
+Mutants
+-------
+
+``make mutants`` runs the sign-off groups up to ``mutants``. Run 017 caught 27
+of 30 drawn mutants and 18 of 20 in control logic. The same draw on the same
+RTL, with the ``spread`` run and the full-hop check added, caught 29 of 30 and
+19 of 20 (the groups ``lock`` to ``mutants`` on the RTL of commit 620c732
+with this bench). The five survivors of run 017 are answered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Outcome
+   * - Bit 3 of entry 7's ``SKIP_BASE`` inverted where the sequencer picks
+       the next layer
+     - Caught by ``spread``. Entry 7's skip output lands 8 words lower in S,
+       the output layer reads cleared words in its place, and the first
+       sample of hop 2 is wrong.
+   * - Core reset held off while ``scan_mode`` is high (``~rst_n`` of the
+       synchronizer bypass stuck, drawn on the requantizers' reset net)
+     - Caught by ``spread``, whose reset in scan capture then leaves
+       ``pcm_in_ready`` and ``pcm_out_valid`` high. The planted fault above,
+       which keeps only the even requantizer out of that reset, fails
+       ``spread`` with a sample after the reset.
+   * - The tap gather's older-write hit forced on
+     - Caught by ``workload``. Every fetch then waits for the whole drain of
+       the layer before, and a full hop gives its first sample after 3,229
+       cycles instead of 3,085.
+   * - The drain's read tag of S forced off
+     - Survives, and no port can show it. A read's tag only picks out tap
+       fetch returns (1) and register-port returns (3). The drain takes S's
+       read data in its own fixed cycle without looking at the tag, so a
+       drain read tagged none (0) instead of drain (2) acts exactly as before.
+   * - S's chip enable forced on
+     - Survives, and no port can show it. S then also reads its last address
+       in every idle cycle, but every requester takes S's read data only in
+       the cycle after its own read, and the wrapper still holds the enable
+       low in scan shift. Only the macro's power changes.
 
 Own checks
 ----------
@@ -261,13 +331,9 @@ netlist.
 What is not covered
 -------------------
 
-- Five drawn mutants survive (``make mutants``): an inverted bit of entry 7's
-  descriptor that the standard network leaves unused, the drain's read tag of
-  S forced off, the requantizer's reset held off, the tap gather's older-write
-  hit forced on, and S's chip enable forced on. None of them changes an
-  output that the bench can see with the standard network, and no run yet
-  tests them.
-
+- Two drawn mutants survive, S's drain read tag forced off and S's chip
+  enable forced on, because no sequence at the ports can tell either from the
+  design (see Mutants).
 - No register access is served while the clear runs, so the bench checks
   only that an access raised in the reset waits for the clear.
 - The value of ``pcm_out_data`` while ``pcm_out_valid`` is low and of

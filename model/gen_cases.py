@@ -9,7 +9,7 @@ import random
 import sys
 import time
 
-from tcn_model import CTRL, WINDOW, TcnModel, rhe, sat
+from tcn_model import CTRL, DESC, WINDOW, TcnModel, rhe, sat
 from tcn_network import (Layer, NetworkRun, calibrate, layer_statistics, load_writes, short_network,
                          speech, standard_network)
 
@@ -370,8 +370,59 @@ def arith(seed):
     return dict(load=writes, pcm_in=samples, expect=expect)
 
 
+# Layers at the first, a middle and the last entry, with a skip path through S
+SPREAD_ENTRIES = (0, 7, 15)
+SPREAD_SKIP_BASE = 40
+
+
+def spread_network(rng):
+    layers = [
+        Layer("E0", dict(relu=1, window=1, out_mem=2, out_base=0, out_slots=1), 32, 32),
+        Layer("L1", dict(row_base=1, param_base=1, in_mem=2, in_base=0, in_slots=1, kernel=1,
+                         out_mem=1, out_base=64,
+                         skip_out=1, skip_out_base=SPREAD_SKIP_BASE, skip_out_slots=1), 64, 32),
+        Layer("OUT", dict(row_base=3, param_base=2, wide=1,
+                          skip_in=1, skip_in_base=SPREAD_SKIP_BASE, skip_in_slots=1, skip_in_lag=1,
+                          in_mem=1, in_base=64), 64, 32),
+    ]
+    for layer in layers:
+        layer.randomize(rng)
+    return layers
+
+
+def spread(seed, last_before=7):
+    samples = speech(random.Random(seed + 100), 16)
+    split = 16 * (last_before + 1)
+    rng = random.Random(seed)
+    layers = spread_network(rng)
+    calibrate(layers, samples[:split])
+    report("spread", layers, samples[:split])
+    writes = load_writes(layers, rng, entries=SPREAD_ENTRIES)
+
+    # Run, reset the core alone, restart from hop 0
+    model = TcnModel()
+    apply(model, writes)
+    model.reg_write(CTRL, 1)
+    expect = run(model, samples[:split])
+    model.core_reset()
+    model.reg_write(CTRL, 1)
+    expect2 = run(model, samples[split:])
+
+    # Check that each bit of the skip base shows in the output
+    entry = SPREAD_ENTRIES[1]
+    for bit in range(6):
+        moved = TcnModel()
+        apply(moved, writes)
+        moved.reg_write(DESC + 4 * entry + 3, moved.reg_read(DESC + 4 * entry + 3) ^ (1 << (18 + bit)))
+        moved.reg_write(CTRL, 1)
+        if run(moved, samples[:split]) == expect:
+            raise SystemExit(f"spread: skip base bit {bit} of entry {entry} does not change the output")
+    return dict(load=writes, pcm_in=samples[:split], expect=expect,
+                pcm_in2=samples[split:], expect2=expect2, event=last_before)
+
+
 CASES = (("workload", workload, 1), ("short", short, 2), ("reload", reload, 3), ("reset", reset, 5),
-         ("arith", arith, 7))
+         ("arith", arith, 7), ("spread", spread, 11))
 
 
 def write_lines(path, lines):

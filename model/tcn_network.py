@@ -115,14 +115,15 @@ def draw_flags(layers, rng, relu_chance, residual_chance):
 
 
 # Register writes that load a network
-def load_writes(layers, rng=None, spare_entries=True, descriptors=True):
+def load_writes(layers, rng=None, spare_entries=True, descriptors=True, entries=None):
     writes = []
 
     # Descriptor table, reserved bits filled when a generator is given
     if descriptors:
-        for entry in range(ENTRIES if spare_entries else len(layers)):
-            if entry < len(layers):
-                words = encode(layers[entry].fields)
+        placed = dict(zip(entries or range(len(layers)), layers))
+        for entry in range(ENTRIES if spare_entries else max(placed) + 1):
+            if entry in placed:
+                words = encode(placed[entry].fields)
             elif rng:
                 words = [rng.getrandbits(32) & ~1] + [rng.getrandbits(32) for _ in range(3)]
             else:

@@ -6,6 +6,9 @@ module blustery_tcn_tb;
 
   localparam int LANES = 16;
   localparam int LATENCY_BOUND = 1536 * 32 / LANES + 400;
+  // Hop start, MAC cycles without a wait, MAC pipeline, requantizer, overlap-add
+  localparam int FULL_HOP_LATENCY = 2 + 1536 * 32 / LANES + 5 + 4 + 2;
+  localparam int FULL_HOP_CYCLES = FULL_HOP_LATENCY + 6;
   localparam int CLEAR_CYCLES = 256;
   localparam int INFO_VALUE = 32'h0000_1000 | LANES;
   localparam int IN_MAX = 4096;
@@ -945,6 +948,7 @@ module blustery_tcn_tb;
         reg_phase = 2.63;
       end
       "arith": reg_phase = 1.73;
+      "spread": reg_phase = 0.89;
       default: ;
     endcase
   endtask
@@ -1001,6 +1005,19 @@ module blustery_tcn_tb;
     $display("FIGURE latency_cycles %0d", max_latency);
     if (max_hop_cycles > LATENCY_BOUND || max_latency > LATENCY_BOUND)
       fail($sformatf("hop %0d or latency %0d cycles above %0d", max_hop_cycles, max_latency, LATENCY_BOUND));
+
+    // Hold every full hop to the latency of a hop that never waits
+    /* verilator unroll_disable */
+    for (int h = 3; h < hops; h += 4) begin
+      if (first_take_edge[h] - accept16_edge[h] > FULL_HOP_LATENCY)
+        fail($sformatf("full hop %0d gave its first sample after %0d cycles, more than %0d",
+                       h, first_take_edge[h] - accept16_edge[h], FULL_HOP_LATENCY));
+      if (done_neg[h] - accept16_edge[h] > FULL_HOP_CYCLES)
+        fail($sformatf("full hop %0d took %0d cycles to hop_done, more than %0d",
+                       h, done_neg[h] - accept16_edge[h], FULL_HOP_CYCLES));
+    end
+    note($sformatf("%0d full hops within %0d cycles to the first sample and %0d to hop_done",
+                   hops / 4, FULL_HOP_LATENCY, FULL_HOP_CYCLES));
   endtask
 
   // Arithmetic corner case, back to back
@@ -1183,6 +1200,60 @@ module blustery_tcn_tb;
                    acc_ack_cyc[index] - core_release_cyc));
     if (accepted != 0)
       fail("samples accepted before ENABLE was set again");
+    reg_expect(16'h0002, 32'h0);
+    reg_expect(16'h0000, 32'h0);
+    note("phase two from hop 0 with no reload");
+    reg_wr(16'h0000, 32'h1);
+    wait_hops(0, hops2, 20000.0);
+    reg_expect(16'h0002, hops2);
+  endtask
+
+  // Layers spread over the table, a reset in scan capture, then phase two with no reload
+  task automatic run_spread();
+    int hops;
+    int hops2;
+    int junk;
+    read_case("spread");
+    hops = pcm_count / 16;
+    hops2 = pcm2_count / 16;
+    junk = pcm_count + pcm2_count;
+    if (hops2 < 1)
+      fail("spread case has no phase two");
+    start_up();
+    load_table(1);
+    note("streaming layers at entries 0, 7 and 15 with a skip path through S");
+    stream(0, pcm_count, 0, expect_count);
+    reg_wr(16'h0000, 32'h1);
+    wait_hops(0, hops, 20000.0);
+
+    // Start a hop whose frame the case does not give, and wait for its first sample
+    exp_strict = 0;
+    in_next = junk;
+    in_end = junk + 16;
+    while (hops_started <= hops)
+      @(negedge clk);
+    for (int i = 0; i < 20000 && !pcm_out_valid; i++)
+      @(negedge clk);
+    if (!pcm_out_valid)
+      fail("no output sample of the extra hop");
+
+    // Reset with scan_mode high and scan_en low while the output layer drains
+    // The synchronizer is then bypassed and the reset acts at once. It lasts exactly four cycles, the
+    // shortest allowed, because in a longer one the requantizer stages would empty without their reset.
+    scan_mode = 1;
+    core_reset_pulse(4);
+    wait_cycles(40);
+    scan_mode = 0;
+    note("four-cycle reset in scan capture as the extra frame left the output layer's drain");
+
+    // Reset in functional mode, since the idle macros missed the clear
+    seg_next_in_start = pcm_count;
+    seg_next_in_end = pcm_count + pcm2_count;
+    seg_next_exp_start = expect_count;
+    seg_next_exp_len = expect2_count;
+    seg_next_set = 1;
+    core_reset_pulse(5);
+    reg_expect(16'h0001, 32'h1);
     reg_expect(16'h0002, 32'h0);
     reg_expect(16'h0000, 32'h0);
     note("phase two from hop 0 with no reload");
@@ -1822,7 +1893,7 @@ module blustery_tcn_tb;
     join_none
 
     if (!(test_name inside {"workload", "backpressure", "stall", "core_reset", "reg_reset",
-                            "load_reset", "registers", "reload", "disable", "arith"})) begin
+                            "load_reset", "registers", "reload", "disable", "arith", "spread"})) begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -1906,6 +1977,14 @@ module blustery_tcn_tb;
     wait (run_chosen);
     if (test_name == "arith") begin
       run_arith();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "spread") begin
+      run_spread();
       finish_run();
     end
   end
