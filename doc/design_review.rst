@@ -72,12 +72,16 @@ Findings
        where its domain is in reset, in ``core_reset`` and ``reg_reset``.
    * - R7
      - The first synthesis sets LANES to 16, and a full hop then needs 3,072
-       MAC cycles, above the 1,936-cycle bound.
+       MAC cycles, above the 1,936-cycle bound of 32 lanes.
      - medium
-     - The bound holds for 32 lanes. A change of LANES is stated with the
-       first synthesis, and the bound is then 3,472 cycles.
+     - The bound is the MAC cycles of a full hop at the lane count built,
+       plus 400. A change of LANES is stated with the first synthesis, and
+       the bound is then 3,472 cycles. The sign-off limits lock 3,472 cycles
+       for both the latency and the hop figure.
      - The first synthesis record in ``runs/`` (000), with the cell count of
-       each LANES value tried. LANES was set to 16.
+       each LANES value tried. LANES was set to 16. The sign-off run of run
+       017 measured 3,085 cycles of latency and 3,091 cycles from
+       ``hop_start`` to ``hop_done`` (``runs/signoff.csv``).
    * - R8
      - Fixing hold at the fast corner on 1,892 SRAM input pins needs about
        five buffers each, more than the whole buffer budget.

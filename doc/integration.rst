@@ -1,64 +1,625 @@
 Integration notes
 =================
 
-Blustery-TCN is delivered as one flat hard block with ten SRAM macros inside.
-This page tells you how to place it in the headset SoC and what it needs from
-its neighbours. The ports and registers are in :doc:`interface`, and the
-arithmetic and schedule in :doc:`plan`.
+Blustery-TCN is one flat ASAP7 hard block of 201.744 x 250.560 um with ten
+SRAM macros inside. It takes the PCM stream from the audio front end, sends the
+enhanced stream to the playback mixer and marks each hop to the audio DSP. A
+host loads it through a register port on its own clock. Every functional port
+is on the south edge and every scan port on the west edge. The ports and
+registers are specified in :doc:`interface`, and the arithmetic, schedule and
+floorplan in :doc:`plan`.
+
+The figures on this page come from run 017 (``runs/017_eco_shift_window.rst``),
+the layout that the views describe, unless another run is named. The sign-off
+run of run 017 ended in SIGNOFF FAIL, on two pending rows that no longer failed
+and on the latency and hop goals, which the limits then held at 1,936 cycles.
+Its figures (3,085 and 3,091 cycles) meet the 3,472 cycles that the limits now
+hold, but no sign-off run has yet been made against those limits, so the block
+is not signed off.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into ``build/views/``.
+The hand-off folder ``build/handoff/`` holds one set of views, all written from
+the final database of one layout run.
 
-==================  ========================================================
-View                Use
-==================  ========================================================
-GDS                 the block's layout, with the ASAP7 cells and the macros
-                    as instances
-LEF                 abstract for the SoC floorplan and router
-Liberty             one timing view for each corner, written one corner per
-                    session so that the fast view keeps its own delays
-Netlist             the final Verilog netlist, with scan
-SPEF                parasitics of the routed block for each corner
-SDC                 ``flow/blustery_tcn_func.sdc`` and
-                    ``flow/blustery_tcn_shift.sdc``
-==================  ========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
 
-Placement in the SoC
---------------------
+   * - View
+     - What it holds and how you use it
+   * - GDS
+     - The layout with the ASAP7 cells. The ten SRAMs are instances of the
+       kit's ``fakeram7_256x256`` and ``fakeram_256x64``, which have no layout
+       in the kit, so they stay empty in the stream. Merge it into the chip
+       stream.
+   * - LEF
+     - The abstract for your floorplan and router: the outline, the signal pins
+       on M5 (south) and M4 (west) and the supply pins on M9. It blocks every
+       layer from M1 to M9 over the block (0 to 197.424 um by 0 to 247.427 um),
+       so your router takes no route across the block.
+   * - Liberty, SS, TT and FF
+     - A timing model of the block in ``func`` mode for each corner, written
+       from the final database and its extraction in a session of its own. It
+       gives the setup and hold of every input and the clock-to-output of every
+       output at the clock pins, with the clock insertion of the block
+       included. Use it when you time the block as one cell. There is no model
+       of ``shift`` mode.
+   * - Netlist
+     - The final Verilog netlist with the scan flops, lockup latch and
+       buffers. Use it for chip gate-level simulation, and with the SPEF for
+       flat timing. Simulate the SRAMs with the project's plain-write models
+       in ``tb/macros/``, because the kit's models OR each write into the old
+       word (finding R3 of :doc:`design_review`).
+   * - SPEF, SS, TT and FF
+     - The parasitics of the routed block for flat timing with the netlist.
+       The kit has one set of RC rules for every corner, so the three files of
+       run 017 are the same.
+   * - SDC, ``func`` and ``shift``
+     - The constraints of each mode, written by the tool from the final
+       database with every port budget as a number. These are the budgets
+       that the block was closed against, and your side of each port must
+       meet them.
+   * - Vt and leakage report
+     - The Vt shares and TT standard-cell leakage of the first timing-closed
+       database (the ECO stage) and of the final one, for the leakage budget of
+       the chip.
 
-Every functional port is on the south edge, so place the block with that edge
-facing the audio subsystem. The PCM and hop ports have a budget of 0.4 ns on
-each side of the boundary, which holds only if the audio subsystem's flops are
-adjacent. The register port has 2.5 ns and can be routed from the far
-configuration fabric. Scan ports are on the west edge.
+Run 017 wrote its views with ``make views`` into ``build/views/``: the GDS,
+LEF, the three Liberty files, the netlist, the three SPEF files and one SDC.
+That SDC is the ``func`` mode with each budget counted from a register of the
+block (``-reference_pin``), not written as a number, and no ``shift`` SDC was
+written. The Vt report of run 017 is in ``build/own/vt_leakage/``.
 
-The supply pins are the M9 straps of the block's mesh. Connect them to the
-SoC's bumps or top-level grid directly above the block. Signals use M1 to M7
-only, so the SoC may route over the block on M8 and M9 between the straps.
+=============================  ======  ======  ======  ============
+Database (run 017)             RVT     LVT     SLVT    TT leakage
+=============================  ======  ======  ======  ============
+ECO stage, before the Vt swap  78.4%   6.9%    14.7%   86.291 uW
+final                          89.7%   3.0%    7.3%    47.674 uW
+=============================  ======  ======  ======  ============
 
-Clocks and resets
+Placing the block
 -----------------
 
-``clk`` is the 1.0 GHz core clock and ``reg_clk`` the 200 MHz register clock.
-They are asynchronous to each other, and ``reg_clk`` must be at least three
-times slower than ``clk``. The block synchronizes both resets itself, so you can
-drive ``rst_n`` and ``reg_rst_n`` from any source. Hold each one low for at least
-four cycles of its own clock.
+Place the block with its south edge facing the audio subsystem. The PCM and hop
+ports have budgets of 0.4 ns on each side of the boundary, which hold only if
+the audio subsystem's flops are next to the block. The register port has 2.5 ns
+and can be routed from the far configuration fabric. The LEF gives no symmetry,
+so your placer keeps the block as drawn.
 
-In scan shift, drive both clock ports from the scan clock (100 MHz at most) and
-tie ``scan_mode`` and ``scan_en`` high. The two trees are balanced for this: the
-``reg_clk`` tree starts with a delay chain that brings its registers to about
-the arrival of the ``clk`` registers. The shift constraints assume that the two
-ports see the same scan clock edge, so drive them from one scan clock net with
-matched branches to the two ports. In functional use, tie ``scan_mode``,
-``scan_en`` and ``scan_in`` low.
+Signals inside the block use M1 to M7 only, and run 017 has no signal wire on
+M8 or M9. The supply mesh covers the block on M8 and M9, and the LEF blocks
+every layer, so plan your routes around the block.
+
+Pin map
+~~~~~~~
+
+The positions are the pin centres in the final DEF of run 017, measured from
+the die's lower left corner. Each group is placed in the order shown, lowest
+bit first, at a pitch of 0.096 um. A south pin is 0.024 um wide and 0.084 um
+deep on M5, and a west pin the same on M4. The flow places each group within a
+share of the core edge (``flow/pins.tcl``), so a later layout can move a group
+within the region in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 43 7 21 20
+
+   * - Edge
+     - Pins in order
+     - Layer
+     - Run 017 (um)
+     - Region (um)
+   * - south
+     - ``pcm_in_valid``, ``pcm_in_ready``, ``pcm_in_data[0]`` to ``[15]``
+     - M5
+     - x = 52.188 to 53.820
+     - x = 12.04 to 54.53
+   * - south
+     - ``rst_n``, ``clk``
+     - M5
+     - x = 65.916 and 66.012
+     - x = 58.39 to 66.11
+   * - south
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_ack``,
+       ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``,
+       ``reg_rdata[0]`` to ``[31]``
+     - M5
+     - x = 97.404 to 105.468
+     - x = 69.98 to 139.49
+   * - south
+     - ``hop_start``, ``hop_done``, ``pcm_out_valid``, ``pcm_out_ready``,
+       ``pcm_out_data[0]`` to ``[15]``
+     - M5
+     - x = 143.388 to 145.212
+     - x = 143.35 to 189.70
+   * - west
+     - ``scan_mode``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]``
+       in turn for i = 0 to 23
+     - M4
+     - y = 28.476 to 33.180
+     - y = 5.32 to 33.18, below C0
+   * - top
+     - ``VDD`` and ``VSS``, nine straps each (see Power)
+     - M9
+     -
+     -
+
+The north and east edges have no pins. Every port except the two clock ports
+has a buffer next to its pin. In the Liberty of run 017 an input pin presents
+about 1 fF, the ``clk`` pin 16.0 fF and the ``reg_clk`` pin 1.1 fF at SS.
+
+Clocks
+------
+
+The block has two functional clocks, asynchronous to each other, and
+``reg_clk`` must be at least three times slower than ``clk``. In scan shift
+both clock ports carry one scan clock. Each port drives its own tree. The
+``reg_clk`` tree starts with a chain of ten buffers (``reg_clk_root_delay_1``
+to ``_10``), whose length the ECO sets so that shift-mode hold is met on the
+paths between the two trees.
+
+The insertion delays below are the mean clock arrival at the registers of each
+clock as sign-off measures it, midway between early and late arrival, with the
+SRAMs and clock gates left out (run 017).
+
+=========  =========================  =======  ============  =====================
+Clock      Port                       Period   Uncertainty   Mean insertion (ps)
+                                               setup, hold   SS / TT / FF
+=========  =========================  =======  ============  =====================
+clk        ``clk``                    1.0 ns   30 ps, 8 ps   425.0 / 300.8 / 230.1
+reg_clk    ``reg_clk``                5.0 ns   30 ps, 8 ps   485.0 / 336.9 / 251.8
+scan       ``clk`` and ``reg_clk``    10 ns    30 ps, 8 ps   425.7 / 301.2 / 230.4
+=========  =========================  =======  ============  =====================
+
+The clock report (``make clock-report``) gives the spread of late arrivals on
+the final database at SS.
+
+=========================  =====  ==========  =========  ==========
+Sinks (run 017, SS, late)  Count  First (ps)  Mean (ps)  Last (ps)
+=========================  =====  ==========  =========  ==========
+``clk`` registers          7,581  407.9       456.2      521.3
+SRAM clock pins            10     341.3       381.8      407.7
+``reg_clk`` registers      88     504.1       516.6      520.4
+=========================  =====  ==========  =========  ==========
+
+The registers behind the ports are held close to the mean. At SS the 121
+``clk`` port registers lie within 35.4 ps of it (limit 50 ps) and the 85
+``reg_clk`` port registers within 9.2 ps (limit 250 ps).
+
+The Liberty also states the clock insertion at each clock pin as a minimum and
+maximum clock tree path, so that you can balance your tree against the block.
+
+===========  =================  =================  =================
+Pin          SS, min to max     TT, min to max     FF, min to max
+===========  =================  =================  =================
+``clk``      274.9 to 455.8 ps  197.5 to 325.0 ps  152.1 to 249.3 ps
+``reg_clk``  464.0 to 488.3 ps  324.0 to 339.6 ps  242.5 to 253.8 ps
+===========  =================  =================  =================
+
+Clock your flops next to the block from a tree that reaches them at about the
+block's mean insertion delay, since the port budgets assume it (see below).
+
+In scan shift, drive both clock ports from one scan net with matched branches.
+The shift constraints launch one scan clock edge at both pins at once, and the
+hold margin across the two trees is small. Measured on the final database with
+the parasitics of sign-off, the paths into the register port have +8.5 ps at FF
+and those out of it +14.0 ps (run 017). A ``reg_clk`` pin that sees the edge
+later than ``clk`` takes from the first figure, and a late ``clk`` pin from the
+second.
+
+Port budgets
+------------
+
+A port's budget is the delay outside the block, counted from the clock edge at
+one register of the block near the mean insertion delay of its clock. An input
+delay of 400 ps lets your flop's clock-to-output and the wire to the pin take
+up to 400 ps after that edge, and the minimum of 0 means the input must not
+change before it. An output delay of 400 ps leaves your side 400 ps from the
+pin to your flop, with its setup. The budgets therefore hold as stated when
+your flops see the clock at the block's mean insertion delay. An earlier clock
+at your flops costs setup on the outputs of the block and hold on its inputs,
+and a later one the reverse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 14 14 22
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+     - Driver or load
+   * - ``pcm_in_valid``, ``pcm_in_data``, ``pcm_out_ready``
+     - ``clk``
+     - 400 ps, 0
+     -
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``pcm_in_ready``, ``pcm_out_valid``, ``pcm_out_data``, ``hop_start``,
+       ``hop_done``
+     - ``clk``
+     -
+     - 400 ps, 0
+     - 4 fF
+   * - ``rst_n``
+     - ``clk``
+     - 400 ps, 0
+     -
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - 2,500 ps, 0
+     -
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     -
+     - 2,500 ps, 0
+     - 10 fF
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 400 ps, 0
+     -
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_in`` in ``func`` (``scan_mode`` and ``scan_en`` held at 0)
+     - ``clk``
+     - 400 ps, 0
+     -
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_out`` in ``func``
+     - ``clk``
+     -
+     - 400 ps, 0
+     - 4 fF
+   * - every port in ``shift``
+     - scan
+     - 4,000 ps, 0
+     - 4,000 ps, 0
+     - 4 fF
+
+The SDC drives the clock ports with the same buffer. Paths between ``clk`` and
+``reg_clk`` are bounded at 1.0 ns without clock latency and have no hold check,
+because the register port passes its request and acknowledge through level
+synchronizers and holds its buses stable around every capture.
+
+Sign-off chose the registers below as the ones that the budgets count from, one
+for each clock and corner, with their insertion delay in parentheses (run 017).
+The SDC among the views of run 017, read with all three corners at once,
+counted from ``u_window.entry[0].newer[2]$_DFF_P_`` for ``clk`` and from
+``u_regport.read_data_out[1]$_DFF_P_`` for ``reg_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 29 29 30
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - ``u_window.entry[14].newer[7]$_DFF_P_`` (425.0 ps)
+     - ``u_mac_array.shadow[13]$_DFF_P_`` (300.8 ps)
+     - ``u_mac_array.shadow[22]$_DFF_P_`` (230.1 ps)
+   * - ``reg_clk``
+     - ``u_regport.read_data_out[1]$_DFF_P_`` (483.1 ps)
+     - ``u_regport.write_data_in[9]$_DFF_P_`` (338.1 ps)
+     - ``u_regport.write_data_in[9]$_DFF_P_`` (252.5 ps)
+   * - scan
+     - ``u_window.entry[10].newer[4]$_DFF_P_`` (425.7 ps)
+     - ``u_sequencer.delay_half$_SDFF_PP0_`` (301.2 ps)
+     - ``u_mac_array.g_accumulate[2].g_part[0].total[10]$_DFF_P_``
+       (230.4 ps)
+
+In the Liberty of run 017 the ports show the timings below, counted from the
+edge at the clock pin of the block. The input figures are for the worst bit of
+each group, and the outputs are at the load of the SDC. The holds are large
+because the clock insertion lies between the pin and the registers. A flop that
+launched ``pcm_in_data`` at the moment the ``clk`` pin sees its edge would need
+225.7 ps of path delay at SS to meet hold, which is why your flops should see
+the clock at the block's insertion delay.
+
+==========================================================  ========  =======  ========  =======
+Inputs (ps, run 017 Liberty)                                Setup SS  Hold SS  Setup FF  Hold FF
+==========================================================  ========  =======  ========  =======
+``pcm_in_valid``                                            89.1      213.0    29.4      139.7
+``pcm_in_data``                                             -161.7    225.7    -106.7    143.1
+``pcm_out_ready``                                           18.2      184.4    -20.5     127.6
+``rst_n``                                                   -125.4    170.6    -101.6    123.8
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``     -216.5    304.3    -126.8    165.4
+``reg_rst_n``                                               -226.8    269.2    -131.0    152.0
+==========================================================  ========  =======  ========  =======
+
+======================================  ====================  ====================
+Outputs (ps, run 017 Liberty)           Clock to output, SS   Clock to output, FF
+======================================  ====================  ====================
+``pcm_in_ready``                        857.6 to 884.4        455.1 to 458.5
+``pcm_out_valid``                       817.0 to 837.5        434.2 to 437.3
+``pcm_out_data``                        592.6 to 635.6        311.0 to 329.9
+``hop_start``, ``hop_done``             794.8 to 853.9        422.6 to 452.1
+``reg_ack``                             693.8 to 703.0        351.3 to 355.0
+``reg_rdata``                           660.9 to 716.4        335.0 to 356.4
+======================================  ====================  ====================
+
+Resets
+------
+
+Each clock domain has its own active-low reset, and each can be used alone
+while the other domain keeps running. A reset port feeds only the first flop of
+a two-flop synchronizer of plain flops, so you can drive it from any source.
+The synchronizer asserts and releases the domain's reset on edges of its own
+clock, so the clock must run while the port is low, and a reset with its clock
+stopped has no effect. The SDC times each reset port as an input of its clock
+with a 400 ps budget. If you drive a reset from a flop of that clock, the path
+must meet that budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Rule
+     - ``rst_n`` alone
+     - ``reg_rst_n`` alone
+   * - Clock that must run
+     - ``clk``
+     - ``reg_clk``
+   * - Shortest low pulse
+     - four ``clk`` cycles (4 ns)
+     - four ``reg_clk`` cycles (20 ns at 200 MHz)
+   * - Takes effect
+     - at the second rising edge after the port is sampled low
+     - at the second rising edge after the port is sampled low
+   * - Logic runs again
+     - from the third rising edge after the port is sampled high, then the
+       sequencer clears C0, C1, C2 and the skip words of S in 256 cycles
+     - from the third rising edge after the port is sampled high
+   * - Cleared
+     - ``CTRL`` (so ``ENABLE`` is 0), ``STATUS``, ``HOP_COUNT``, window,
+       overlap and output buffers, caches, pipeline
+     - the register handshake
+   * - Kept
+     - weights, parameters, descriptors
+     - everything else
+   * - Access in flight
+     - served again after the clear
+     - served whole or not at all, and served again if ``reg_req`` is still
+       high
+
+From the edge at which a reset takes effect, no port accepts a transfer while
+the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port
+     - While ``rst_n`` acts
+     - While ``reg_rst_n`` acts
+   * - ``pcm_in_ready``
+     - low, through the reset and the clear, and until ``ENABLE`` is set
+     - unaffected
+   * - ``pcm_out_valid``, ``hop_start``, ``hop_done``
+     - low
+     - unaffected
+   * - ``pcm_out_data``
+     - 0 after the reset
+     - unaffected
+   * - ``reg_ack``
+     - a waiting access is acknowledged only after the clear
+     - low
+   * - ``reg_rdata``
+     - holds its last value
+     - holds its last value
+   * - ``pcm_in_valid``, ``pcm_out_ready``
+     - ignored, since no transfer completes
+     - unaffected
+   * - ``reg_req`` and its fields
+     - a request waits until the clear ends
+     - a request held across the reset is served after it
+
+At power-up, assert both resets with both clocks running, for at least four
+cycles of each clock, and release them in either order. The descriptor table
+and the write staging registers have no reset, and the SRAMs start unknown, so
+load the block fully after power-up.
+
+Loading weights, descriptors and scales
+---------------------------------------
+
+Weights, descriptors and parameters (the per-channel scales and shifts) reach
+the block only through the register port, and only while the engine is idle.
+The register map and the field layouts are in :doc:`interface` and
+:doc:`plan`.
+
+==============  ===============  ======  ============================================
+Contents        Addresses        Writes  Words
+==============  ===============  ======  ============================================
+descriptors     0x0100..0x013F   64      16 entries of four words
+parameters      0x2000..0x217F   384     S words 0 to 191 in two halves, scales in
+                                         words 0 to 127, shifts in 128 to 191
+weights         0x4000..0x6FFF   12,288  1,536 rows of eight words
+==============  ===============  ======  ============================================
+
+To load the block after power-up:
+
+1. Reset both domains as above. A core reset leaves ``CTRL.ENABLE`` at 0, so
+   the engine is idle.
+2. Read ``INFO`` (0x0003) if you want to check the build. It reads 0x1010 for
+   16 lanes and 16 descriptor entries.
+3. Write all 12,736 words in any order. Each write replaces only its own 32
+   bits, and writing a word twice leaves the same result. Write the spare
+   descriptor entries 14 and 15 too, with their ``VALID`` bit clear, because
+   the descriptor flops hold unknown values after power-up. A request raised
+   during the cache clear waits for it, so you need not poll.
+4. Read ``STATUS``. ``REFUSED`` must be 0. If it is 1, a write arrived while
+   the engine was not idle and was dropped, so write 1 to clear it and repeat
+   the load.
+5. Write 1 to ``CTRL`` to set ``ENABLE``, and start the PCM stream.
+
+The workload run of the bench in run 017 wrote the 12,736 words as fast as the
+handshake allows at a ``reg_clk`` of 5.0 ns, and ended its load at 509,560 ns
+of simulated time, about 40 ns an access.
+
+To change the network later, clear ``ENABLE``, wait until ``STATUS.IDLE`` is
+1, write the new words, check ``REFUSED`` and set ``ENABLE`` again. The running
+hop ends on the old values. A core reset keeps all three kinds of contents, so
+no reload is needed after it.
+
+Scan
+----
+
+Every flop except the four reset-synchronizer flops is a scan flop on one of 24
+chains, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each flop
+drives the next flop's scan input from its inverting output, so a chain of an
+odd number of flops returns its input inverted. Where a chain passes from one
+clock tree to the other, a lockup latch (``DLLx1_ASAP7_75t_R``, transparent
+while its clock is low, clocked like the flop before it) holds the data for
+half a cycle. The flow lists every chain flop by flop in
+``build/flow/scan_chains.txt``, and ``make scan-shift`` shifts patterns through
+every chain of the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Port
+     - Scan shift
+     - Functional use
+   * - ``scan_mode``
+     - 1, which bypasses the reset synchronizers and holds the SRAM chip
+       enables low
+     - 0
+   * - ``scan_en``
+     - 1, which selects the scan inputs and opens every clock gate
+     - 0
+   * - ``clk``, ``reg_clk``
+     - one scan clock of at most 100 MHz on both pins
+     - the functional clocks
+   * - ``rst_n``, ``reg_rst_n``
+     - 1, since the synchronizers are bypassed and a low port drives its
+       domain's reset directly
+     - the functional resets
+   * - ``scan_in[23:0]``
+     - scan data
+     - 0
+   * - ``scan_out[23:0]``
+     - scan data
+     - the last flop of each chain, so leave them open or feed a test mux
+   * - other inputs
+     - held at 0 in the scan shift check
+     - functional
+
+In scan shift every port has 40% of the scan period on each side, which is
+4.0 ns at 100 MHz. The SDC has no capture mode, so a capture cycle with
+``scan_mode`` at 1 and ``scan_en`` at 0 is not timed in any run.
+
+The chains of run 017 are listed below. Refresh this table from the header
+lines of ``scan_chains.txt`` (``chain N scan_in[N] scan_out[N] FLOPS``) and its
+``lockup`` lines after each layout run. The scan shift check of run 017 passed
+on all 24 chains of the final netlist, with 320 shift cycles for the longest
+chain.
+
+==========  ==========  =======  ===========  ==============  ========================
+Chains      Flops each  On clk   On reg_clk   Lockup latches  ``scan_out`` after a
+                                                              full shift
+==========  ==========  =======  ===========  ==============  ========================
+0 to 8      320         320      0            0               ``scan_in``
+9 to 22     319         319      0            0               ``scan_in`` inverted
+23          319         233      86           1               ``scan_in`` inverted
+all 24      7,665       7,579    86           1
+==========  ==========  =======  ===========  ==============  ========================
+
+In run 017 the last chain ends on the 86 ``reg_clk`` flops, behind its lockup
+latch ``scan_lockup_23``, so ``scan_out[23]`` comes from a ``reg_clk``
+register. The flow now stitches the chains in another order. It orders each
+tree's flops clock gate by clock gate, so that neighbours on a chain share a
+gate, and it sets the ``reg_clk`` flops inside the last chain between two
+``clk`` flops. Every chain then ends on a ``clk`` register, and a lockup latch
+stands at each passage between the trees, so the chain with the ``reg_clk``
+flops holds two. No layout of that stitch is recorded yet.
+
+Scan shift overwrites every flop, including the descriptor table, which has no
+reset. After a scan session, reset both domains and write the descriptor table
+again before you set ``ENABLE``. The weights and parameters stay in the SRAMs,
+because their chip enables are held low while ``scan_mode`` is 1. That follows
+from the RTL and is not covered by a test.
 
 Power
 -----
 
-The block idles for most of each hop, so leakage sets its average power. The
-IR-drop limit of 3% per rail is the block's own share. A drop in the SoC's grid
-above the block adds to it, so the SoC must keep its own share within what is
-left of the chip budget.
+The block has one supply, VDD, and its ground, VSS. The supply pins are the
+M9 straps of its top mesh, nine for each net and 1.6 um wide. They run from y =
+4.311 um to 246.249 um (VDD) and 246.720 um (VSS). Connect every strap from the
+layer above (V9 and the kit's Pad layer), since the LEF blocks M9 around them.
+The IR analysis below assumes an ideal supply at all 18 straps.
+
+================  =====================================================
+Net (run 017)     M9 strap left edges, x (um)
+================  =====================================================
+VDD               10.72, 32.32, 53.92, 75.52, 97.12, 118.72, 140.32,
+                  161.92, 183.52
+VSS               7.52, 29.12, 50.72, 72.32, 93.92, 115.52, 137.12,
+                  158.72, 180.32
+================  =====================================================
+
+The grid is built by ``flow/power_grid.tcl``.
+
+=========  ==============================================  =========  ==========
+Layer      Use                                             Width      Pitch of
+                                                                      each net
+=========  ==============================================  =========  ==========
+M1, M2     rails along every cell row                      0.018 um   0.54 um
+M5         vertical straps, also joined to the SRAMs'      0.120 um   5.4 um
+           M4 supply pins under them
+M6         horizontal straps                               0.288 um   5.4 um
+M7         vertical straps                                 0.544 um   10.8 um
+M8         horizontal top mesh                             1.6 um     21.6 um
+M9         vertical top mesh and supply pins               1.6 um     21.6 um
+=========  ==============================================  =========  ==========
+
+The sign-off run of run 017 found the figures below, with the workload's
+activity at TT and a supply of 0.70 V.
+
+=====================================  ===================================
+Item (run 017)                         Result
+=====================================  ===================================
+static IR drop, VDD                    0.998% (6.98 mV), worst at C1
+static IR drop, VSS                    1.095% (7.67 mV), worst at C1
+block limit                            3% on each rail
+power, workload at TT                  104.5 mW
+of it in the SRAMs                     94.4 mW
+of it in the clock network             3.09 mW
+leakage                                1.34 mW
+standard-cell leakage at TT            47.7 uW (``make vt-leakage``)
+=====================================  ===================================
+
+The 3% limit is the share of the block in the IR budget of the chip. The drop
+in the chip grid above the block adds to it, so keep that drop within what is
+left of the chip budget. The workload streams hops back to back, so its power
+is that of a busy engine. In the product a hop arrives every 1 ms and keeps the
+engine busy for at most 3,091 cycles of it, so leakage sets the average power.
+No run has measured that average.
+
+What in the views is an estimate
+--------------------------------
+
+- Paths through the SRAMs. The kit gives the SRAMs a timing view at the
+  typical corner only, so the SS and FF timing of the internal paths
+  through them uses that view with a 10% derate. Every port has a flop
+  behind it, so the port timings in the Liberty do not pass through an SRAM.
+- SRAM layout. The GDS holds no layout for the SRAMs, and DRC and LVS took
+  their LEF pins in place of a layout.
+- Power and IR drop. The SRAMs' power is only what their Liberty and the
+  stated 9 mW for each 256x256 and 3 mW for each 256x64 macro give. The
+  activity comes from a simulation without cell delays, so glitch power is
+  left out.
+- Parasitics. One set of RC rules serves every corner, so the three SPEF
+  files are the same and the wires have no corner of their own.
+- DRC. The rule deck ran on 110 of the die's 546 windows, and 58,009 markers
+  in 15 rules that stock blocks also break were not judged.
+- LVS. The kit has no LVS deck, so the GDS's metal and vias were traced to the
+  cells' pins and no device was extracted.
+- Liberty. The timing model is written by the tool from the final database
+  and is not compared with the netlist by any run.
+- Equivalence. The final netlist was proved equal to the synthesized one, and
+  its registers to the RTL, with ``scan_en`` and ``scan_mode`` at 0 only. The
+  scan paths are covered by the scan shift check alone.

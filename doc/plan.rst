@@ -401,7 +401,9 @@ The bound is the hop's MAC cycles plus 400, which is 1,936 cycles with 32 lanes
 and 3,472 with 16. ``hop_done`` follows the last output sample into the output
 buffer, 6 cycles after the first, so the hop from ``hop_start`` to ``hop_done``
 is 1,555 or 3,091 cycles. The testbench measures both figures in its workload
-run.
+run. The sign-off limits lock the 16-lane bound of 3,472 cycles for both
+(``bench_latency_cycles`` and ``bench_hop_cycles``), and the sign-off run of
+run 017 measured 3,085 and 3,091 cycles (``runs/signoff.csv``).
 
 Lanes
 ~~~~~
@@ -448,6 +450,12 @@ weight mux and its register sit at the mouths of the channels and in front of W1
 and W3, so that no weight bit travels more than about 110 um to its register.
 The PCM window (west), the register port (centre) and the overlap-add (east) sit
 in the south strip next to their pins.
+
+For the frozen RTL the core is 193.104 x 241.920 um inside a die of 201.744 x
+250.560 um, with a margin of 4.32 um on every side (runs 016 and 017). The
+outline was fixed at RTL freeze and never grows. The sign-off limits lock it as
+a die area of at most 50,549 um2, and the sign-off run of run 017 measured
+50,549.0 um2.
 
 =====  ==================================  ===========  ================
 Macro  Place                               Orientation  Pins face
