@@ -10,7 +10,7 @@ OWN_SYNTH_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 OWN_VT_DATABASES ?= $(FLOW_BUILD)/6_2_eco.odb $(FLOW_BUILD)/6_final.odb
 OWN_CLOCK_DATABASE ?= $(FLOW_BUILD)/6_final.odb
 
-.PHONY: own-checks scan-shift four-state vt-leakage clock-report
+.PHONY: own-checks scan-shift four-state vt-leakage clock-report scan-hops
 
 scan-shift:
 	tclsh $(OWN_SCRIPTS)/scan_shift.tcl $(OWN_SCAN_NETLIST) $(OWN_SCAN_CHAINS)
@@ -27,6 +27,19 @@ vt-leakage:
 
 clock-report:
 	tclsh $(OWN_SCRIPTS)/clock_report.tcl $(OWN_CLOCK_DATABASE)
+
+# Hold buffers on the scan chains, by what each hop's flops share
+scan-hops:
+	tclsh $(OWN_SCRIPTS)/scan_hops.tcl $(OWN_CLOCK_DATABASE)
+
+# Worst paths and global route congestion of the signed-off layout, into runs/RUN
+WORST_PATHS_SIGNOFF ?= build/signoff/blustery_tcn
+
+.PHONY: worst-paths
+worst-paths:
+	@test -n "$(RUN)" || { echo "worst-paths: name the run folder, as in make worst-paths RUN=018"; exit 1; }
+	python3 $(OWN_SCRIPTS)/worst_paths.py --run $(RUN) --out runs/$(RUN) \
+	    --flow $(FLOW_BUILD) --signoff $(WORST_PATHS_SIGNOFF)
 
 # Run every check, then fail if any of them failed
 own-checks:
