@@ -42,22 +42,26 @@ include flow/route.mk
 # Own checks of what sign-off does not measure
 include signoff/own.mk
 
+# Hand-off folder with the Vt and leakage report
+include flow/handoff.mk
+
 early: place-global
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_3_place_gp.odb
 
 # Continuous integration: sources, then the flow through global placement
 ci: model-test check-cases mutants flow-ci early check-floorplan
 
-# Whole sign-off: the flow to GDS and views, the command, then the own checks
+# Whole sign-off: the flow to GDS and views, the command, the own checks, then the hand-off
 signoff:
 	$(MAKE) final views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/model build/tb build/own build/views
+	rm -rf build/flow build/signoff build/model build/tb build/own build/views build/handoff build/handoff_work
 
 # Layout pictures, registers coloured by unit
 PICTURE_UNITS = u_mac_array u_drain u_sequencer u_window u_weight_store u_tap_gather u_overlap_add u_regport
