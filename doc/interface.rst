@@ -192,7 +192,8 @@ Scan
 
 In scan shift, set ``scan_mode`` and ``scan_en`` to 1 and drive both clock ports
 with the scan clock of at most 100 MHz. Each of the 24 chains runs from
-``scan_in[i]`` to ``scan_out[i]``. The ``reg_clk`` flops sit at the end of the
-last chain, behind a lockup latch where that chain passes from the ``clk`` tree
-to the ``reg_clk`` tree. The scan flops have only an inverting output, so a chain may invert
-data. The chain order is written by the flow into ``build/flow/scan_chains.txt``.
+``scan_in[i]`` to ``scan_out[i]``, and neighbouring flops on a chain share a
+clock gate wherever they can. The ``reg_clk`` flops sit inside the last chain
+between two ``clk`` flops, with a lockup latch at each passage between the
+trees, so every chain begins and ends on a ``clk`` register. The scan flops have
+only an inverting output, so a chain may invert data. The chain order is written by the flow into ``build/flow/scan_chains.txt``.

@@ -71,6 +71,7 @@ if {$scan_flops == 0} {
 # Trace each scan input back to the element that drives it
 set counts [dict create]
 set total 0
+set length 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm SI] getNet]
@@ -101,6 +102,9 @@ foreach inst [$block getInsts] {
         puts "FAIL [$inst getName] is fed from [$source getName], not a flop, latch or port"
         exit 1
     } else {
+        lassign [$inst getLocation] x y
+        lassign [$source getLocation] source_x source_y
+        incr length [expr {abs($x - $source_x) + abs($y - $source_y)}]
         lassign [clock_place $inst] leaf gate
         lassign [clock_place $source] source_leaf source_gate
         if {$leaf eq $source_leaf} {
@@ -125,3 +129,4 @@ foreach kind {"same leaf" "same gate, other leaf" "other gate" "from a lockup la
 puts "figure scan_flops $scan_flops"
 puts "figure scan_hold_buffers $total"
 puts "figure hold_buffers $hold_buffers"
+puts [format "figure scan_hop_length_um %.0f" [ord::dbu_to_microns $length]]
