@@ -143,12 +143,13 @@ if {$slew > 0 || $capacitance > 0} {
 }
 # A port register hung on another leaf moves its paths by tens of ps, which
 # the slack above does not know, so repair runs whenever one was moved.
-# Leave buffering out of the setup repair, because a routed database holds
-# no global routes to build buffer trees on (run 019: RSZ-0074 on a net of
-# 40 pins stopped the stage). Resizing, cloning and pin swaps repaired run
-# 017 without a buffer.
+# Leave buffer insertion and removal out of the setup repair, because the
+# incremental global route of a routed database has no route to rebuild a
+# merged or split net on (run 019: RSZ-0074 on the 40 loads of a placement
+# buffer stopped the stage). Resizing, cloning and pin swaps repaired run 017
+# without a buffer.
 if {$setup < 0 || $port_outliers > 0} {
-    repair_timing -setup -setup_margin $::env(ECO_MARGIN) -repair_tns 100 -skip_buffering
+    repair_timing -setup -setup_margin $::env(ECO_MARGIN) -repair_tns 100 -skip_buffering -skip_buffer_removal
 }
 if {$hold < 0 || $port_outliers > 0} {
     repair_timing -hold -hold_margin $::env(ECO_MARGIN)
