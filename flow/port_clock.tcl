@@ -133,5 +133,20 @@ proc balance_port_registers {clock reach {apply 1}} {
     }
     puts [format "%s: %d port registers, mean clock arrival %.1f ps at the slow corner, %d more than %s ps from it" \
         $clock $counted $mean $outside $reach]
+
+    # Remove the clock buffers that the moves left without a load, because the
+    # router finds no guide for a net with a driver alone (run 019: the 16
+    # out_data registers left both leaves of their gate, and DRT-0222 stopped
+    # the ECO's route)
+    if {$apply} {
+        foreach leaf $leaves {
+            set leaf_net [lindex $leaf 0]
+            if {[llength [$leaf_net getITerms]] > 1 || [llength [$leaf_net getBTerms]] > 0} continue
+            set buffer [[net_driver $leaf_net] getInst]
+            puts "clock buffer [$buffer getName] left without a load: removed"
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $leaf_net
+        }
+    }
     return $outside
 }
