@@ -37,12 +37,22 @@ free_scan_controls
 # corner's window is read in a session of its own (flow/shift_window.tcl);
 # the chain then loses or gains the buffers that make the worst side of the
 # worst corner best. Functional timing does not depend on the chain.
+#
+# The window is read on a copy of the fill stage whose nets are named apart
+# from instances, extracted afresh. In the fill stage's own SPEF the reg_clk
+# root chain has no wires (STA-1652), and run 019 read +7.9 ps into the port
+# at TT where sign-off found -0.2 ps. Sign-off times the typical corner too,
+# which was the worst one there.
+set window_database $build/6_2_eco_window.odb
+set window_spef $build/6_2_eco_window.spef
+exec env WINDOW_SOURCE=$build/6_1_fill.odb WINDOW_DATABASE=$window_database WINDOW_SPEF=$window_spef \
+    openroad -no_init -no_splash -exit -threads [ord::thread_count] flow/window_parasitics.tcl >@ stdout 2>@ stderr
 set windows {}
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
     set output $build/6_2_eco_window_$corner.txt
     file delete $output
-    set env_words [list WINDOW_CORNER=$corner WINDOW_DATABASE=$build/6_1_fill.odb \
-        WINDOW_SPEF=$build/6_1_fill.spef WINDOW_OUTPUT=$output]
+    set env_words [list WINDOW_CORNER=$corner WINDOW_DATABASE=$window_database \
+        WINDOW_SPEF=$window_spef WINDOW_OUTPUT=$output]
     exec env {*}$env_words openroad -no_init -no_splash -exit -threads [ord::thread_count] \
         flow/shift_window.tcl >@ stdout 2>@ stderr
     set handle [open $output r]

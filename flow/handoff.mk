@@ -28,7 +28,7 @@ build/own/vt_leakage/%.txt: $(FLOW_BUILD)/%.odb signoff/scripts/vt_leakage.tcl s
 	tclsh signoff/scripts/vt_leakage.tcl $< || test -f $@
 
 # Name the ECO database's nets as the final stage does
-$(FLOW_BUILD)/6_2_eco_named.odb: $(FLOW_BUILD)/6_2_eco.odb flow/eco_names.tcl flow/stage_setup.tcl
+$(FLOW_BUILD)/6_2_eco_named.odb: $(FLOW_BUILD)/6_2_eco.odb flow/eco_names.tcl flow/net_names.tcl flow/stage_setup.tcl
 	@$(RUN_STAGE) handoff_eco_names $@ $^ -- $(STAGE_ENV) $(OPENROAD) flow/eco_names.tcl
 
 # Time the ECO database in the terms of the final one, in a sign-off run of

@@ -61,7 +61,8 @@ final: route
 	    $(FLOW_BUILD)/5_3_antenna.odb flow/fill.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/fill.tcl
 	@STAGE_TIMEOUT=7200 $(RUN_STAGE) 6_2_eco $(FLOW_BUILD)/6_2_eco.odb \
-	    $(FLOW_BUILD)/6_1_fill.odb flow/eco.tcl flow/port_clock.tcl flow/shift_window.tcl $(ROUTE_COMMON) -- \
+	    $(FLOW_BUILD)/6_1_fill.odb flow/eco.tcl flow/port_clock.tcl flow/shift_window.tcl \
+	    flow/window_parasitics.tcl flow/net_names.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/eco.tcl
 	@STAGE_TIMEOUT=3600 $(RUN_STAGE) 6_3_vt_swap $(FLOW_BUILD)/6_3_vt_swap.odb \
 	    $(FLOW_BUILD)/6_2_eco.odb flow/vt_swap.tcl $(ROUTE_COMMON) -- \
