@@ -8,12 +8,58 @@ macros.
 
 ![Routed block without the supply nets and fill](runs/routed.png)
 
-The picture shows the routed block of run 017: the six weight macros W0 to W5
-along the north and the upper sides, C0 and C1 below them, C2 and S in the
-south centre, and the standard cells in the channel between them. The placed
-block, with its registers coloured by unit, is in `runs/placed.png`.
+The routed block of run 017 (final database, supply nets, fill and taps
+hidden), north up, 201.744 x 250.560 um. The outer line is the die and the
+inner one the core. Along the north edge, from west to east, lie the weight
+macros W0, W4 and W5 (back to back) and W2, with routing channel A between W0
+and W4 and channel B between W5 and W2. W1 and then C0 sit below W0 on the
+west edge, and W3 and then C1 below W2 on the east edge. The dense routing in
+the centre, below W4 and W5 and between W1 and W3, is the MAC array (east)
+and the layer sequencer (west), with the weight mux and its pipeline register
+along the lower edge of W4 and W5. C2 and S sit in the centre south of the
+array, with the tap gather and the requantizers around and east of them. The
+south strip holds the PCM window (west), the register port (centre) and the
+overlap-add (below S). The marks below the south edge are the four pin
+groups, from west to east PCM in, `clk` and `rst_n`, the register port, and
+the hop and PCM out ports. The scan pins are on the west edge below C0.
 
-## Targets and results
+The placed block of run 019 (`runs/placed.png`) shows the registers of eight
+units, with the ten macros outlined:
+
+| Colour | Unit |
+|---|---|
+| green | MAC array (`u_mac_array`) |
+| yellow | drain and requantizers (`u_drain`) |
+| cyan | layer sequencer and descriptor table (`u_sequencer`) |
+| magenta | PCM window (`u_window`) |
+| red | weight store, read mux and pipeline register (`u_weight_store`) |
+| dark green | tap gather (`u_tap_gather`) |
+| purple | overlap-add and output buffer (`u_overlap_add`) |
+| blue | register port (`u_regport`) |
+
+## Status
+
+The block is not signed off yet. The last full sign-off run is run 017
+(commit 2c1b58f), which passed every group but `goals`, at that time
+judged against limits that the lock has since corrected (runs/017). Since
+then:
+
+- The locked limits hold the 16-lane cycle bounds (3,472 cycles) and the
+  die outline (50,549 um2), and `signoff/pending` is empty.
+- The scan chains are ordered by clock gate, and every chain ends on a `clk`
+  register (runs/018, 019): hold buffers fell from 3,089 to 932 at the
+  placement stages, and setup at global route rose from -13.6 to -4.2 ps.
+- Run 019 found three faults of the ECO stage, each fixed at its cause
+  (runs/019). Run 020, a `make signoff SIGNOFF_FLAGS="--record --release"`
+  from an empty build folder with all three fixes, is the run whose figures
+  this README will carry.
+- `make signoff` ends with `make handoff`, which gathers the hand-off folder
+  with the Vt and leakage report (doc/integration.rst).
+- The `spread` run and a full-hop latency check catch three of the five
+  mutants that survived run 017 (29 of 30 and 19 of 20 on the frozen RTL);
+  the other two cannot be seen at any port (doc/verification.rst).
+
+## Results of run 017
 
 Figures marked "sign-off" come from the full `signoff run` of run 017: the
 layout of the frozen RTL that `make place-detail` and `make signoff` rebuilt
@@ -43,10 +89,6 @@ own timing or the project's own checks.
 | Gate-level simulation, equivalence | pass | pass on both netlists from four starts; final netlist proved equal to the synthesized one (sign-off) | runs/017 | 2c1b58f |
 | Netlist against RTL | pass | pass at every register (sign-off) | runs/017 | 2c1b58f |
 
-With 16 lanes the specification's latency bound is 3,072 + 400 = 3,472
-cycles. The locked goals of 1,936 cycles are for 32 lanes, so they stand open
-in `signoff/pending` (runs/000 gives the choice of lanes).
-
 ## RTL freeze
 
 The RTL is frozen as of commit 96bfe29. That commit makes the one RTL change
@@ -62,45 +104,6 @@ The 56% starting utilization and the 4:5 outline give a core of 193.104 x
 241.920 um (46,715.7 um2) and a die of 201.744 x 250.560 um (50,549.0 um2),
 with a 4.32 um margin on every side. Synthesis of the frozen RTL gives
 55.83% at this outline. The outline is fixed and does not grow.
-
-## What is closed and what is open
-
-Closed: the specification, the reference model and its cases, the RTL at full
-size (frozen), the testbench with its mutant and coverage bars, the
-constraints of both modes, and the flow from synthesis to GDS and the
-hand-off views: placement with port buffers, the clock tree with the
-`reg_clk` root chain and far leaf buffers moved to their registers, repair
-after the tree, shift-mode hold repair, global and detailed routing (clean),
-antenna check, fill, the ECO, the Vt swap and the final database. On that
-layout the full sign-off run of run 017 passes every group but `goals`:
-timing of both modes at the three corners, clocks, electrical rules, DRC,
-LVS, routing, the power grid, IR drop, power, crossings, equivalence,
-netlist against RTL, gate-level simulation, coverage, mutants and the
-constraints checks.
-
-Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
-verdict signs the block off.
-
-Open: the block is not signed off. Run 017's verdict is SIGNOFF FAIL, from
-two pending rows of run 016 under which nothing fails any more (since
-removed) and from the open `goals`:
-
-- The locked latency and hop goals (1,936 cycles) are for 32 lanes; with
-  LANES = 16 the block gives 3,085 and 3,091 cycles against the
-  specification's 3,472. Both stand in `signoff/pending`; the lock needs the
-  16-lane figure.
-- Run 017 repeated only the ECO and later stages on run 016's fill stage.
-  `make signoff` from an empty build folder at the current commit repeats
-  runs 016 and 017 together, since the stages up to fill did not change
-  between them; that has not been run in one piece.
-
-Known weaknesses: the margins are thin: functional setup +4.6 ps at SS,
-hold +1.5 ps at FF on a scan path, and the shift hold window between the
-clock trees is +8.5 ps into the register port and +14.0 ps out of it at FF
-(runs/017), so a change upstream can reopen them. About 3,200 hold buffers
-sit in the block, most on scan shift paths, since the chains are not ordered
-by clock leaf. Five mutants survive without a test that could see them
-(doc/verification.rst).
 
 ## Building
 
@@ -118,9 +121,12 @@ installed with OpenROAD-flow-scripts.
 | `make place` | synthesis, floorplan, power grid, scan and placement, with timing reports |
 | `make final` | clock tree, routing, antennas, fill, ECO, Vt swap, final database and GDS |
 | `make views` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC in `build/views` |
-| `make signoff` | `make final views`, the full `signoff run`, then the own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | `make final views`, the full `signoff run`, the own checks, then `make handoff` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make handoff` | gathers `build/handoff/`: GDS, LEF, Liberty of each corner, netlist, SPEF, each mode's SDC as the tool writes it, and the Vt and leakage report, with checksums and the commit |
 | `make check-floorplan` | holds the placed block to the floorplan and scan targets |
 | `make own-checks` | scan shift, four-state reset, Vt shares and leakage, clock report |
+| `make scan-hops` | hold buffers on the scan chains, by what each hop's flops share |
+| `make worst-paths RUN=NNN` | excerpts of the worst paths and of the global route congestion into `runs/NNN/` |
 | `.ci/run` | what CI runs on every landing |
 
 Build results go to `build/`. Every result is rebuilt from the committed
