@@ -17,3 +17,5 @@ run,date,commit,stage reached,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,note
 015,2026-12-21,3e8d335,ECO from run 013 fill stage (cut off),,,,,,,"ECO with run 014 parasitics; cut off in its route when the machine was shut down; no result"
 016,2026-12-21,14e03c3,full layout and sign-off,-1.24,-1.24,-17.2,0,0,7760.3,"timed clock gates in the flow, leaf moves at the tree, port register moves in the ECO; SIGNOFF FAIL: func setup -1.2 ps (input budget read before the parasitics), shift hold -11.0 to -17.2 ps out of the register port (ECO took 2 root buffers out); clock slew, port skew and func hold pass"
 017,2026-12-21,2c1b58f,ECO to sign-off on run 016 fill stage,4.57,0.0,1.5,0,0,7760.5,"ECO centres the reg_clk chain on the shift hold window (chain kept) and reads the SDC after the parasitics; SIGNOFF FAIL only on two pending rows that no longer fail; every slack, clock, electrical, drc, lvs, routing, ir and power item passes; goals open (32-lane bound)"
+018,2026-12-21,620c732,detailed route (stopped),-13.6,,10.0,0,,,"clean run of the frozen layout with the locked 16-lane bounds; every stage up to global route repeats run 016 exactly (3,089 hold buffers); detailed route stopped by the out-of-memory handler beside run 019's; figures at global route"
+019,2026-12-21,ec31a0a,final database (early sign-off),2.3,0.0,-0.24,0,0,7598.3,"scan chains ordered by clock gate: 932 hold buffers at placement (3,089), 946 final; ECO faults RSZ-0074 and DRT-0222 fixed (5d338f5, bb45916, 29f697e); early sign-off of timing, crossings, structure, placement and clocks fails only hold/shift/TT -0.24 ps, from the ECO's shift window read without the root chain's wires (fixed in a22550f)"
