@@ -7,7 +7,7 @@ CONFIG := signoff/blustery_tcn.toml
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all ci check-lock cases check-cases model-test unit bench mutants early check-floorplan signoff clean
+.PHONY: all ci check-lock cases check-cases model-test unit bench mutants early check-floorplan signoff release clean
 
 all: bench place
 
@@ -60,8 +60,13 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
+# Release bars on a recorded sign-off run: nothing may be open, and the
+# figures must lie within the record of runs/signoff.csv
+release:
+	$(SIGNOFF) run $(CONFIG) --release --out build/signoff_release
+
 clean:
-	rm -rf build/flow build/signoff build/model build/tb build/own build/views build/handoff build/handoff_work
+	rm -rf build/flow build/signoff build/signoff_release build/model build/tb build/own build/views build/handoff build/handoff_work
 
 # Layout pictures, registers coloured by unit
 PICTURE_UNITS = u_mac_array u_drain u_sequencer u_window u_weight_store u_tap_gather u_overlap_add u_regport

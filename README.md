@@ -8,7 +8,7 @@ macros.
 
 ![Routed block without the supply nets and fill](runs/routed.png)
 
-The routed block of run 017 (final database, supply nets, fill and taps
+The routed block of run 020 (final database, supply nets, fill and taps
 hidden), north up, 201.744 x 250.560 um. The outer line is the die and the
 inner one the core. Along the north edge, from west to east, lie the weight
 macros W0, W4 and W5 (back to back) and W2, with routing channel A between W0
@@ -39,55 +39,52 @@ units, with the ten macros outlined:
 
 ## Status
 
-The block is not signed off yet. The last full sign-off run is run 017
-(commit 2c1b58f), which passed every group but `goals`, at that time
-judged against limits that the lock has since corrected (runs/017). Since
-then:
+The block is signed off. Run 020, one `make signoff` from an empty build
+folder, gave SIGNOFF PASS: 28 groups passed, the rest had nothing to judge
+(`frozen`, `antenna`, `rebuilt`, `levels`, `faults`, and `record`, which
+the run wrote). The own checks passed (scan shift through all 24 chains,
+four-state reset, Vt shares and leakage, clock report). `signoff/pending` is
+empty.
 
-- The locked limits hold the 16-lane cycle bounds (3,472 cycles) and the
-  die outline (50,549 um2), and `signoff/pending` is empty.
-- The scan chains are ordered by clock gate, and every chain ends on a `clk`
-  register (runs/018, 019): hold buffers fell from 3,089 to 932 at the
-  placement stages, and setup at global route rose from -13.6 to -4.2 ps.
-- Run 019 found three faults of the ECO stage, each fixed at its cause
-  (runs/019). Run 020, a `make signoff SIGNOFF_FLAGS="--record --release"`
-  from an empty build folder with all three fixes, is the run whose figures
-  this README will carry.
-- `make signoff` ends with `make handoff`, which gathers the hand-off folder
-  with the Vt and leakage report (doc/integration.rst).
-- The `spread` run and a full-hop latency check catch three of the five
-  mutants that survived run 017 (29 of 30 and 19 of 20 on the frozen RTL);
-  the other two cannot be seen at any port (doc/verification.rst).
+Run 020 started in a clean clone at commit 29f697e. During its detailed
+routing, before the ECO stage, the clone's checkout was moved to commit
+a22550f, which changes only the ECO stage's reading of the shift hold window
+(runs/019, fault 3) and files of the hand-off; every stage before the ECO has
+the same inputs at both commits, so a run at a22550f repeats run 020 (the
+stages are repeatable at 8 threads: run 020's fill-stage extraction equals
+run 019's but for the checkout path in synthesized net names). The figures
+below are therefore those of commit a22550f. The sign-off command's
+`--record` and `--release` cannot go in one run, so run 020's `make signoff`
+stopped at its hand-off step for want of a sign-off report; `signoff run
+--record`, `make handoff` and `make release` followed on the same build.
 
-## Results of run 017
+## Targets and results
 
-Figures marked "sign-off" come from the full `signoff run` of run 017: the
-layout of the frozen RTL that `make place-detail` and `make signoff` rebuilt
-from an empty build folder in run 016 (flow of commit 14e03c3 up to fill),
-with the ECO and later stages of commit 2c1b58f run again by `make signoff`;
-its recorded figures are in `runs/signoff.csv`. The others are the flow's
-own timing or the project's own checks.
+Figures marked "sign-off" come from the full `signoff run --record` of run
+020, whose recorded figures are in `runs/signoff.csv`. The others are the
+flow's own timing or the project's own checks of the same run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, func, slow corner | 1.0 GHz, WNS >= 0 at sign-off | +4.6 ps (sign-off) | runs/017 | 2c1b58f |
-| Hold, func, all corners | WNS >= 0 at sign-off | +15.1 ps SS, +8.9 ps TT, +1.5 ps FF (sign-off) | runs/017 | 2c1b58f |
-| Scan shift clock | 100 MHz, setup and hold met | setup +4.74 ns SS; hold +15.1 ps SS, +8.9 ps TT, +1.5 ps FF; output hold met (sign-off) | runs/017 | 2c1b58f |
-| Clock tree | slew at most 60 ps at TT, port registers within 50 ps of the mean | slew 49.2 ps; port skew 35.4 ps at SS (sign-off) | runs/017 | 2c1b58f |
-| Clock insertion delay and skew | reported | mean latency at SS: clk 425.0 ps, reg_clk 485.0 ps (sign-off); clk registers 407.9 to 521.3 ps late at SS (spread 113.4 ps), SRAMs 341.3 to 407.7 ps, reg_clk registers 504.1 to 520.4 ps (`make clock-report`) | runs/017 | 9889520 |
-| Latency of a full hop, 16 lanes | at most 3,472 cycles | 3,085 cycles | runs/017 | 2c1b58f |
-| Hop from start to done, 16 lanes | at most 3,472 cycles | 3,091 cycles | runs/017 | 2c1b58f |
-| Size | about 50,000 cells | 50,018 cells after synthesis, 54,996 placed after routing | runs/017 | 2c1b58f |
-| Starting utilization, outline | 56%, width to height 4:5 | 55.83%, core 193.104 x 241.920 um (0.798); 58.8% after routing | runs/016, 017 | 14e03c3 |
-| Vt mix, final database | SLVT at most 32%, RVT at least 35% | SLVT 7.3%, LVT 3.0%, RVT 89.7% | runs/017 | 2c1b58f |
-| TT standard-cell leakage | reported for the first closed and the final database | 86.3 uW before the Vt swap (SLVT 14.7%), 47.7 uW on the final database (`make vt-leakage`) | runs/017 | 2c1b58f |
-| Hold buffers at SRAM inputs (R8) | fixed at shared roots | 62 buffers; +10.5 ps FF after global routing, +4.8 ps FF on the final database; func hold met at sign-off | runs/016, 017 | 2c1b58f |
-| Static IR drop | at most 3% per rail | VDD 0.998%, VSS 1.095% (sign-off) | runs/017 | 2c1b58f |
-| Power, workload | reported | 104.5 mW at TT, 94.4 mW of it in the SRAMs, 1.34 mW leakage (sign-off) | runs/017 | 2c1b58f |
-| DRC, LVS, routing | clean | clean: 258 rules, no marker; no open or short (sign-off) | runs/017 | 2c1b58f |
-| Bench, mutants, coverage | all runs, 26 of 30, 90% | 10 of 10 runs, 27 of 30 and 18 of 20, 99.7% lines and 98.6% branches (sign-off) | runs/017 | 2c1b58f |
-| Gate-level simulation, equivalence | pass | pass on both netlists from four starts; final netlist proved equal to the synthesized one (sign-off) | runs/017 | 2c1b58f |
-| Netlist against RTL | pass | pass at every register (sign-off) | runs/017 | 2c1b58f |
+| Core clock, func, slow corner | 1.0 GHz, WNS >= 0 at sign-off | +3.6 ps (sign-off) | runs/020 | a22550f |
+| Hold, func, all corners | WNS >= 0 at sign-off | +23.2 ps SS, +11.4 ps TT, +1.3 ps FF (sign-off) | runs/020 | a22550f |
+| Scan shift clock | 100 MHz, setup and hold met | setup +1.47 ns SS; hold +23.2 ps SS, +11.4 ps TT, +1.3 ps FF (sign-off) | runs/020 | a22550f |
+| Clock tree | slew at most 60 ps at TT, port registers within 50 ps of the mean | slew 50.7 ps; port skew 43.8 ps at SS on `clk`, 10.1 ps on `reg_clk` (sign-off) | runs/020 | a22550f |
+| Clock insertion delay and skew | reported | mean latency at SS: clk 415.1 ps, reg_clk 456.5 ps (sign-off); clk registers 397.6 to 524.9 ps late at SS (spread 127.2 ps), SRAMs 327.3 to 394.2 ps, reg_clk registers 473.1 to 489.2 ps (`make clock-report`) | runs/020 | a22550f |
+| Latency of a full hop, 16 lanes | at most 3,472 cycles | 3,085 cycles (sign-off) | runs/020 | a22550f |
+| Hop from start to done, 16 lanes | at most 3,472 cycles | 3,091 cycles (sign-off) | runs/020 | a22550f |
+| Die area | at most 50,549 um2 | 50,549.0 um2, die 201.744 x 250.560 um (sign-off) | runs/020 | a22550f |
+| Size | about 50,000 cells | 50,018 cells after synthesis, 52,725 placed after routing (sign-off) | runs/020 | a22550f |
+| Starting utilization, outline | 56%, width to height 4:5 | 55.83%, core 193.104 x 241.920 um (0.798); 58.4% after routing | runs/016, 020 | a22550f |
+| Vt mix, final database | SLVT at most 32%, RVT at least 35% | SLVT 7.4%, LVT 3.2%, RVT 89.4% (`make vt-leakage`) | runs/020 | a22550f |
+| TT standard-cell leakage | reported for the first closed and the final database | 81.7 uW before the Vt swap (SLVT 14.4%), 46.7 uW on the final database (`make vt-leakage`) | runs/020 | a22550f |
+| Hold buffers | reported | 946 in all, 174 on the scan chains (3,227 and 2,411 in run 017); 62 at SRAM inputs (R8), +1.3 ps FF there (`make scan-hops`, flow) | runs/020 | a22550f |
+| Static IR drop | at most 3% per rail | VDD 0.998%, VSS 1.095% (sign-off) | runs/020 | a22550f |
+| Power, workload | reported | 104.5 mW at TT, 94.4 mW of it in the SRAMs, 1.34 mW leakage (sign-off) | runs/020 | a22550f |
+| DRC, LVS, routing | clean | clean: 258 rules, no marker; no open or short on 53,902 nets (sign-off) | runs/020 | a22550f |
+| Bench, mutants, coverage | all runs, 85% and 70% of mutants, 90% | 11 of 11 runs, 29 of 30 and 19 of 20, 99.7% lines and 98.9% branches (sign-off) | runs/020 | a22550f |
+| Gate-level simulation, equivalence | pass | pass on both netlists; final netlist proved equal to the synthesized one (sign-off) | runs/020 | a22550f |
+| Netlist against RTL | pass | pass at every register (sign-off) | runs/020 | a22550f |
 
 ## RTL freeze
 
@@ -104,6 +101,27 @@ The 56% starting utilization and the 4:5 outline give a core of 193.104 x
 241.920 um (46,715.7 um2) and a die of 201.744 x 250.560 um (50,549.0 um2),
 with a 4.32 um margin on every side. Synthesis of the frozen RTL gives
 55.83% at this outline. The outline is fixed and does not grow.
+
+## What is closed and what is open
+
+Closed: the specification, the reference model and its cases, the RTL at
+full size (frozen), the testbench with its mutant and coverage bars, the
+constraints of both modes, and the flow from synthesis to GDS, the views
+and the hand-off folder. The layout of run 020 passes every sign-off group
+and the own checks.
+
+Open or weak:
+
+- The release bars (`make release`) and the hand-off folder of run 020 are
+  recorded in runs/020 once they end; until then release 1.0 is not made.
+- The margins are thin: functional setup +3.6 ps at SS (sequencer
+  activation to the MAC products) and hold +1.3 ps at FF (write data into
+  SRAM C0), runs/020/.
+- Two mutants survive that no sequence at the ports can tell from the
+  design (the drain's read tag of S, S's chip enable held on), as
+  doc/verification.rst explains.
+- Run 018, the clean run of the previous chain order, was stopped in
+  detailed routing, so its final figures stand only as those of run 017.
 
 ## Building
 
