@@ -89,15 +89,18 @@ Findings
      - Hold is fixed once at the root of each shared address, write-data and
        enable net, and the buffers are counted from the first clock-tree run.
      - The clock-tree and routing records in ``runs/`` (005, 007, 008, 011,
-       013, 016 and 017). With the stack gap of run 010, repair after the tree put
-       63 hold buffers in front of the 1,892 SRAM input pins. On the frozen
+       013, 016, 017 and 020). With the stack gap of run 010, repair after
+       the tree put 63 hold buffers in front of the 1,892 SRAM input pins. On the frozen
        RTL of run 013 the fast-corner hold slack there is +7.3 ps after the
        tree and +10.1 ps after global routing, and sign-off of the routed
        block gives -1.3 ps at one input of C0 at the fast corner. In run 016
        the tree stage put 62 hold buffers there (+7.3 ps FF after the tree,
-       +10.5 ps after global routing, +4.8 ps on the final database), and
-       sign-off's functional hold passes at every corner (+1.5 ps FF at
-       worst, on a scan path), as it does in run 017.
+       +10.5 ps after global routing, +4.8 ps on the final database). On the
+       final database of run 020, with the scan chains ordered by clock gate,
+       62 hold buffers stand in front of the 1,892 SRAM input pins, and the
+       hold slack there is +1.3 ps FF, +26.0 ps TT and +59.9 ps SS.
+       Sign-off's functional hold passes at every corner in run 020, +1.3 ps
+       FF at worst, at the write data input ``wd_in[23]`` of C0.
    * - R9
      - Reset asserted asynchronously reaches the synchronous-reset flops at
        different times around an edge. A skip write to S word 0xC4 can keep its

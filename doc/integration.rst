@@ -9,13 +9,18 @@ is on the south edge and every scan port on the west edge. The ports and
 registers are specified in :doc:`interface`, and the arithmetic, schedule and
 floorplan in :doc:`plan`.
 
-The figures on this page come from run 017 (``runs/017_eco_shift_window.rst``),
-the layout that the views describe, unless another run is named. The sign-off
-run of run 017 ended in SIGNOFF FAIL, on two pending rows that no longer failed
-and on the latency and hop goals, which the limits then held at 1,936 cycles.
-Its figures (3,085 and 3,091 cycles) meet the 3,472 cycles that the limits now
-hold, but no sign-off run has yet been made against those limits, so the block
-is not signed off.
+The figures on this page come from run 020 (``runs/020_signoff_pass.rst``),
+the layout that the views describe, unless another run is named. The block is
+signed off. Run 020 is ``make signoff`` from an empty build folder with the
+scan chains ordered by clock gate. Its sign-off run gave SIGNOFF PASS, with 28
+checks passed and ``frozen``, ``antenna``, ``rebuilt``, ``levels``,
+``faults`` and ``record`` not applicable, and its latency and hop figures
+(3,085 and 3,091 cycles) meet the 3,472 cycles that the limits hold. The own
+checks of run 020 passed (scan shift, four-state reset, Vt and leakage, clock
+report). The sign-off command ran on the build of run 020 in a call of its own
+with ``--record``, because ``make signoff`` had passed it ``--record`` and
+``--release`` together, which it refuses. ``make handoff`` then gathered the
+hand-off folder from that build.
 
 Hand-off views
 --------------
@@ -37,7 +42,7 @@ the final database of one layout run.
    * - LEF
      - The abstract for your floorplan and router: the outline, the signal pins
        on M5 (south) and M4 (west) and the supply pins on M9. It blocks every
-       layer from M1 to M9 over the block (0 to 197.424 um by 0 to 247.427 um),
+       layer from M1 to M9 over the block (0 to 197.424 um by 0 to 247.559 um),
        so your router takes no route across the block.
    * - Liberty, SS, TT and FF
      - A timing model of the block in ``func`` mode for each corner, written
@@ -55,7 +60,7 @@ the final database of one layout run.
    * - SPEF, SS, TT and FF
      - The parasitics of the routed block for flat timing with the netlist.
        The kit has one set of RC rules for every corner, so the three files of
-       run 017 are the same.
+       run 020 are the same.
    * - SDC, ``func`` and ``shift``
      - The constraints of each mode, written by the tool from the final
        database with every port budget as a number. These are the budgets
@@ -66,17 +71,20 @@ the final database of one layout run.
        database (the ECO stage) and of the final one, for the leakage budget of
        the chip.
 
-Run 017 wrote its views with ``make views`` into ``build/views/``: the GDS,
-LEF, the three Liberty files, the netlist, the three SPEF files and one SDC.
-That SDC is the ``func`` mode with each budget counted from a register of the
-block (``-reference_pin``), not written as a number, and no ``shift`` SDC was
-written. The Vt report of run 017 is in ``build/own/vt_leakage/``.
+The hand-off folder of run 020 holds twelve files: the GDS, the LEF, the three
+Liberty files, the netlist, the three SPEF files, the ``func`` and ``shift``
+SDCs and the Vt and leakage report. Its ``SHA256SUMS`` gives the checksum of
+each file, the sign-off verdict PASS and the commit a22550f. The list marks
+that commit as having uncommitted changes, which are the figures that the
+sign-off run wrote to ``runs/signoff.csv``.
+``make handoff-check`` holds the folder to that list, and it passed in run 020.
+The three SPEF files of run 020 have one checksum.
 
 =============================  ======  ======  ======  ============
-Database (run 017)             RVT     LVT     SLVT    TT leakage
+Database (run 020)             RVT     LVT     SLVT    TT leakage
 =============================  ======  ======  ======  ============
-ECO stage, before the Vt swap  78.4%   6.9%    14.7%   86.291 uW
-final                          89.7%   3.0%    7.3%    47.674 uW
+ECO stage, before the Vt swap  78.2%   7.4%    14.4%   81.667 uW
+final                          89.4%   3.2%    7.4%    46.748 uW
 =============================  ======  ======  ======  ============
 
 Placing the block
@@ -88,19 +96,20 @@ the audio subsystem's flops are next to the block. The register port has 2.5 ns
 and can be routed from the far configuration fabric. The LEF gives no symmetry,
 so your placer keeps the block as drawn.
 
-Signals inside the block use M1 to M7 only, and run 017 has no signal wire on
+Signals inside the block use M1 to M7 only, and run 020 has no signal wire on
 M8 or M9. The supply mesh covers the block on M8 and M9, and the LEF blocks
 every layer, so plan your routes around the block.
 
 Pin map
 ~~~~~~~
 
-The positions are the pin centres in the final DEF of run 017, measured from
-the die's lower left corner. Each group is placed in the order shown, lowest
-bit first, at a pitch of 0.096 um. A south pin is 0.024 um wide and 0.084 um
-deep on M5, and a west pin the same on M4. The flow places each group within a
-share of the core edge (``flow/pins.tcl``), so a later layout can move a group
-within the region in the last column.
+The positions are the pin centres in the final DEF of run 020, measured from
+the die's lower left corner, and they are the same as in run 017. Each group
+is placed in the order shown, lowest bit first, at a pitch of 0.096 um. A
+south pin is 0.024 um wide and 0.084 um deep on M5, and a west pin the same on
+M4. The flow places each group within a share of the core edge
+(``flow/pins.tcl``), so a later layout can move a group within the region in
+the last column.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +118,7 @@ within the region in the last column.
    * - Edge
      - Pins in order
      - Layer
-     - Run 017 (um)
+     - Run 020 (um)
      - Region (um)
    * - south
      - ``pcm_in_valid``, ``pcm_in_ready``, ``pcm_in_data[0]`` to ``[15]``
@@ -147,8 +156,9 @@ within the region in the last column.
      -
 
 The north and east edges have no pins. Every port except the two clock ports
-has a buffer next to its pin. In the Liberty of run 017 an input pin presents
-about 1 fF, the ``clk`` pin 16.0 fF and the ``reg_clk`` pin 1.1 fF at SS.
+has a buffer next to its pin. In the Liberty of run 020 an input pin presents
+about 1 fF (0.84 to 1.99 fF), the ``clk`` pin 12.6 fF and the ``reg_clk`` pin
+1.1 fF at SS.
 
 Clocks
 ------
@@ -156,46 +166,47 @@ Clocks
 The block has two functional clocks, asynchronous to each other, and
 ``reg_clk`` must be at least three times slower than ``clk``. In scan shift
 both clock ports carry one scan clock. Each port drives its own tree. The
-``reg_clk`` tree starts with a chain of ten buffers (``reg_clk_root_delay_1``
-to ``_10``), whose length the ECO sets so that shift-mode hold is met on the
-paths between the two trees.
+``reg_clk`` tree starts with a chain of buffers (``reg_clk_root_delay_1``
+to ``_9`` in the netlist of run 020), whose length the ECO sets so that
+shift-mode hold is met on the paths between the two trees.
 
 The insertion delays below are the mean clock arrival at the registers of each
 clock as sign-off measures it, midway between early and late arrival, with the
-SRAMs and clock gates left out (run 017).
+SRAMs and clock gates left out (run 020).
 
 =========  =========================  =======  ============  =====================
 Clock      Port                       Period   Uncertainty   Mean insertion (ps)
                                                setup, hold   SS / TT / FF
 =========  =========================  =======  ============  =====================
-clk        ``clk``                    1.0 ns   30 ps, 8 ps   425.0 / 300.8 / 230.1
-reg_clk    ``reg_clk``                5.0 ns   30 ps, 8 ps   485.0 / 336.9 / 251.8
-scan       ``clk`` and ``reg_clk``    10 ns    30 ps, 8 ps   425.7 / 301.2 / 230.4
+clk        ``clk``                    1.0 ns   30 ps, 8 ps   415.1 / 293.3 / 224.3
+reg_clk    ``reg_clk``                5.0 ns   30 ps, 8 ps   456.5 / 316.8 / 236.6
+scan       ``clk`` and ``reg_clk``    10 ns    30 ps, 8 ps   415.6 / 293.6 / 224.5
 =========  =========================  =======  ============  =====================
 
 The clock report (``make clock-report``) gives the spread of late arrivals on
 the final database at SS.
 
 =========================  =====  ==========  =========  ==========
-Sinks (run 017, SS, late)  Count  First (ps)  Mean (ps)  Last (ps)
+Sinks (run 020, SS, late)  Count  First (ps)  Mean (ps)  Last (ps)
 =========================  =====  ==========  =========  ==========
-``clk`` registers          7,581  407.9       456.2      521.3
-SRAM clock pins            10     341.3       381.8      407.7
-``reg_clk`` registers      88     504.1       516.6      520.4
+``clk`` registers          7,581  397.6       445.9      524.9
+SRAM clock pins            10     327.3       374.2      394.2
+``reg_clk`` registers      88     473.1       485.4      489.2
 =========================  =====  ==========  =========  ==========
 
-The registers behind the ports are held close to the mean. At SS the 121
-``clk`` port registers lie within 35.4 ps of it (limit 50 ps) and the 85
-``reg_clk`` port registers within 9.2 ps (limit 250 ps).
+The registers behind the ports are held close to the mean. At SS the 122
+``clk`` port registers lie within 43.8 ps of it (limit 50 ps) and the 85
+``reg_clk`` port registers within 10.1 ps (limit 250 ps), in run 020.
 
 The Liberty also states the clock insertion at each clock pin as a minimum and
-maximum clock tree path, so that you can balance your tree against the block.
+maximum clock tree path, so that you can balance your tree against the block
+(run 020).
 
 ===========  =================  =================  =================
 Pin          SS, min to max     TT, min to max     FF, min to max
 ===========  =================  =================  =================
-``clk``      274.9 to 455.8 ps  197.5 to 325.0 ps  152.1 to 249.3 ps
-``reg_clk``  464.0 to 488.3 ps  324.0 to 339.6 ps  242.5 to 253.8 ps
+``clk``      271.1 to 463.5 ps  201.8 to 331.7 ps  160.4 to 256.2 ps
+``reg_clk``  434.9 to 458.6 ps  303.6 to 319.1 ps  227.2 to 238.5 ps
 ===========  =================  =================  =================
 
 Clock your flops next to the block from a tree that reaches them at about the
@@ -203,11 +214,15 @@ block's mean insertion delay, since the port budgets assume it (see below).
 
 In scan shift, drive both clock ports from one scan net with matched branches.
 The shift constraints launch one scan clock edge at both pins at once, and the
-hold margin across the two trees is small. Measured on the final database with
-the parasitics of sign-off, the paths into the register port have +8.5 ps at FF
-and those out of it +14.0 ps (run 017). A ``reg_clk`` pin that sees the edge
-later than ``clk`` takes from the first figure, and a late ``clk`` pin from the
-second.
+hold margin across the two trees is small. Read by ``flow/shift_window.tcl`` on
+the final database of run 020 with its extraction, one corner a session, the
+paths into the register port have +36.9 ps at SS, +22.2 ps at TT and +17.1 ps at
+FF, and those out of it +38.5 ps, +20.1 ps and +9.5 ps. A ``reg_clk`` pin that
+sees the edge later than ``clk`` takes from the first figures, and a late
+``clk`` pin from the second. In
+the sign-off run of run 020 every hold path of ``shift`` has at least +23.2 ps
+at SS, +11.4 ps at TT and +1.3 ps at FF, and the worst of them lies inside the
+``clk`` tree.
 
 Port budgets
 ------------
@@ -284,10 +299,12 @@ because the register port passes its request and acknowledge through level
 synchronizers and holds its buses stable around every capture.
 
 Sign-off chose the registers below as the ones that the budgets count from, one
-for each clock and corner, with their insertion delay in parentheses (run 017).
-The SDC among the views of run 017, read with all three corners at once,
-counted from ``u_window.entry[0].newer[2]$_DFF_P_`` for ``clk`` and from
-``u_regport.read_data_out[1]$_DFF_P_`` for ``reg_clk``.
+for each clock and corner, with their insertion delay in parentheses (run 020).
+The SDCs of the hand-off folder of run 020, written with all three corners read
+at once, count the ``func`` budgets from
+``u_sequencer.fill_count[1]$_SDFF_PP0_`` for ``clk`` and from
+``u_regport.write_data_in[12]$_DFF_P_`` for ``reg_clk``, and the ``shift``
+budgets from ``u_window.fill_position[3]$_SDFFE_PP0P_``.
 
 .. list-table::
    :header-rows: 1
@@ -298,47 +315,48 @@ counted from ``u_window.entry[0].newer[2]$_DFF_P_`` for ``clk`` and from
      - TT
      - FF
    * - ``clk``
-     - ``u_window.entry[14].newer[7]$_DFF_P_`` (425.0 ps)
-     - ``u_mac_array.shadow[13]$_DFF_P_`` (300.8 ps)
-     - ``u_mac_array.shadow[22]$_DFF_P_`` (230.1 ps)
+     - ``u_mac_array.g_accumulate[7].g_part[0].total[1]$_DFF_P_``
+       (415.1 ps)
+     - ``u_mac_array.shadow[639]$_DFF_P_`` (293.3 ps)
+     - ``u_mac_array.shadow[76]$_DFF_P_`` (224.3 ps)
    * - ``reg_clk``
-     - ``u_regport.read_data_out[1]$_DFF_P_`` (483.1 ps)
-     - ``u_regport.write_data_in[9]$_DFF_P_`` (338.1 ps)
-     - ``u_regport.write_data_in[9]$_DFF_P_`` (252.5 ps)
+     - ``u_regport.write_data_in[12]$_DFF_P_`` (457.0 ps)
+     - ``u_regport.write_data_in[12]$_DFF_P_`` (317.3 ps)
+     - ``u_regport.write_data_in[12]$_DFF_P_`` (237.0 ps)
    * - scan
-     - ``u_window.entry[10].newer[4]$_DFF_P_`` (425.7 ps)
-     - ``u_sequencer.delay_half$_SDFF_PP0_`` (301.2 ps)
-     - ``u_mac_array.g_accumulate[2].g_part[0].total[10]$_DFF_P_``
-       (230.4 ps)
+     - ``u_window.entry[11].written$_DFF_P_`` (415.6 ps)
+     - ``u_tap_gather.older_base[7]$_DFF_P_`` (293.6 ps)
+     - ``u_mac_array.g_accumulate[9].g_part[0].total[27]$_DFF_P_``
+       (224.5 ps)
 
-In the Liberty of run 017 the ports show the timings below, counted from the
+In the Liberty of run 020 the ports show the timings below, counted from the
 edge at the clock pin of the block. The input figures are for the worst bit of
 each group, and the outputs are at the load of the SDC. The holds are large
 because the clock insertion lies between the pin and the registers. A flop that
 launched ``pcm_in_data`` at the moment the ``clk`` pin sees its edge would need
-225.7 ps of path delay at SS to meet hold, which is why your flops should see
+219.9 ps of path delay at SS to meet hold, which is why your flops should see
 the clock at the block's insertion delay.
 
 ==========================================================  ========  =======  ========  =======
-Inputs (ps, run 017 Liberty)                                Setup SS  Hold SS  Setup FF  Hold FF
+Inputs (ps, run 020 Liberty)                                Setup SS  Hold SS  Setup FF  Hold FF
 ==========================================================  ========  =======  ========  =======
-``pcm_in_valid``                                            89.1      213.0    29.4      139.7
-``pcm_in_data``                                             -161.7    225.7    -106.7    143.1
-``pcm_out_ready``                                           18.2      184.4    -20.5     127.6
-``rst_n``                                                   -125.4    170.6    -101.6    123.8
-``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``     -216.5    304.3    -126.8    165.4
-``reg_rst_n``                                               -226.8    269.2    -131.0    152.0
+``pcm_in_valid``                                            105.5     193.4    37.7      122.3
+``pcm_in_data``                                             -160.3    219.9    -102.0    136.4
+``pcm_out_ready``                                           -21.2     180.7    -39.6     125.1
+``rst_n``                                                   -155.4    194.3    -115.3    137.2
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``     -186.0    271.8    -111.3    148.8
+``reg_rst_n``                                               -196.1    237.8    -114.8    135.7
 ==========================================================  ========  =======  ========  =======
 
 ======================================  ====================  ====================
-Outputs (ps, run 017 Liberty)           Clock to output, SS   Clock to output, FF
+Outputs (ps, run 020 Liberty)           Clock to output, SS   Clock to output, FF
 ======================================  ====================  ====================
-``pcm_in_ready``                        857.6 to 884.4        455.1 to 458.5
-``pcm_out_valid``                       817.0 to 837.5        434.2 to 437.3
-``pcm_out_data``                        592.6 to 635.6        311.0 to 329.9
-``hop_start``, ``hop_done``             794.8 to 853.9        422.6 to 452.1
-``reg_ack``                             693.8 to 703.0        351.3 to 355.0
-``reg_rdata``                           660.9 to 716.4        335.0 to 356.4
+``pcm_in_ready``                        879.7 to 905.9        464.0 to 467.0
+``pcm_out_valid``                       836.2 to 856.6        440.5 to 443.6
+``pcm_out_data``                        587.2 to 620.7        305.4 to 320.0
+``hop_start``, ``hop_done``             812.2 to 871.1        429.2 to 456.9
+``reg_ack``                             670.3 to 673.7        336.8 to 339.4
+``reg_rdata``                           635.1 to 686.1        321.1 to 340.7
 ======================================  ====================  ====================
 
 Resets
@@ -455,7 +473,7 @@ To load the block after power-up:
    the load.
 5. Write 1 to ``CTRL`` to set ``ENABLE``, and start the PCM stream.
 
-The workload run of the bench in run 017 wrote the 12,736 words as fast as the
+The workload run of the bench in run 020 wrote the 12,736 words as fast as the
 handshake allows at a ``reg_clk`` of 5.0 ns, and ended its load at 509,560 ns
 of simulated time, about 40 ns an access.
 
@@ -468,14 +486,15 @@ Scan
 ----
 
 Every flop except the four reset-synchronizer flops is a scan flop on one of 24
-chains, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each flop
-drives the next flop's scan input from its inverting output, so a chain of an
-odd number of flops returns its input inverted. Where a chain passes from one
-clock tree to the other, a lockup latch (``DLLx1_ASAP7_75t_R``, transparent
-while its clock is low, clocked like the flop before it) holds the data for
-half a cycle. The flow lists every chain flop by flop in
-``build/flow/scan_chains.txt``, and ``make scan-shift`` shifts patterns through
-every chain of the final netlist.
+chains, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The flow
+orders each clock tree's flops clock gate by clock gate, so that neighbours on
+a chain share a gate, and sets the ``reg_clk`` flops inside the last chain
+between two groups of ``clk`` flops. Every chain therefore ends on a ``clk``
+register. Where a chain passes from one clock tree to the other, a lockup latch
+(``DLLx1_ASAP7_75t_R``, transparent while its clock is low, clocked like the
+flop before it) holds the data for half a cycle. The flow lists every chain
+element by element in ``build/flow/scan_chains.txt``, and ``make scan-shift``
+shifts patterns through every chain of the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +522,8 @@ every chain of the final netlist.
      - 0
    * - ``scan_out[23:0]``
      - scan data
-     - the last flop of each chain, so leave them open or feed a test mux
+     - the last flop of each chain, a ``clk`` register, so leave them open
+       or feed a test mux
    * - other inputs
      - held at 0 in the scan shift check
      - functional
@@ -512,30 +532,42 @@ In scan shift every port has 40% of the scan period on each side, which is
 4.0 ns at 100 MHz. The SDC has no capture mode, so a capture cycle with
 ``scan_mode`` at 1 and ``scan_en`` at 0 is not timed in any run.
 
-The chains of run 017 are listed below. Refresh this table from the header
-lines of ``scan_chains.txt`` (``chain N scan_in[N] scan_out[N] FLOPS``) and its
-``lockup`` lines after each layout run. The scan shift check of run 017 passed
-on all 24 chains of the final netlist, with 320 shift cycles for the longest
-chain.
+Each scan flop (``SDFH``) drives the next element's scan input from its
+inverting output, so every flop inverts the data once. A lockup latch passes
+its data unchanged and adds no shift cycle. After as many shift cycles as the
+chain has flops, ``scan_out[i]`` therefore shows the first bit shifted into
+``scan_in[i]``, unchanged on a chain of an even number of flops and inverted on
+an odd one.
+
+The chains of run 020 are listed below. Refresh this table after each layout
+run from ``scan_chains.txt``. Its ``chain N scan_in[N] scan_out[N] FLOPS``
+lines give the flops of each chain, and every element line gives the chain,
+position, kind (``flop`` or ``lockup``), instance and clock. The scan shift
+check of run 020 passed on all 24 chains of the final netlist, with 320 shift
+cycles for the longest chain.
 
 ==========  ==========  =======  ===========  ==============  ========================
 Chains      Flops each  On clk   On reg_clk   Lockup latches  ``scan_out`` after a
-                                                              full shift
+(run 020)                                                     full shift
 ==========  ==========  =======  ===========  ==============  ========================
 0 to 8      320         320      0            0               ``scan_in``
 9 to 22     319         319      0            0               ``scan_in`` inverted
-23          319         233      86           1               ``scan_in`` inverted
-all 24      7,665       7,579    86           1
+23          319         233      86           2               ``scan_in`` inverted
+all 24      7,665       7,579    86           2
 ==========  ==========  =======  ===========  ==============  ========================
 
-In run 017 the last chain ends on the 86 ``reg_clk`` flops, behind its lockup
-latch ``scan_lockup_23``, so ``scan_out[23]`` comes from a ``reg_clk``
-register. The flow now stitches the chains in another order. It orders each
-tree's flops clock gate by clock gate, so that neighbours on a chain share a
-gate, and it sets the ``reg_clk`` flops inside the last chain between two
-``clk`` flops. Every chain then ends on a ``clk`` register, and a lockup latch
-stands at each passage between the trees, so the chain with the ``reg_clk``
-flops holds two. No layout of that stitch is recorded yet.
+Chain 23 holds its elements in the order below (run 020). The positions count
+the lockup latches too.
+
+==========  ==========================  ===========
+Positions   Elements                    Clock
+==========  ==========================  ===========
+0 to 14     15 flops                    ``clk``
+15          ``scan_lockup_23_15``       ``clk``
+16 to 101   86 flops                    ``reg_clk``
+102         ``scan_lockup_23_102``      ``reg_clk``
+103 to 320  218 flops                   ``clk``
+==========  ==========================  ===========
 
 Scan shift overwrites every flop, including the descriptor table, which has no
 reset. After a scan session, reset both domains and write the descriptor table
@@ -553,7 +585,7 @@ layer above (V9 and the kit's Pad layer), since the LEF blocks M9 around them.
 The IR analysis below assumes an ideal supply at all 18 straps.
 
 ================  =====================================================
-Net (run 017)     M9 strap left edges, x (um)
+Net (run 020)     M9 strap left edges, x (um)
 ================  =====================================================
 VDD               10.72, 32.32, 53.92, 75.52, 97.12, 118.72, 140.32,
                   161.92, 183.52
@@ -576,27 +608,28 @@ M8         horizontal top mesh                             1.6 um     21.6 um
 M9         vertical top mesh and supply pins               1.6 um     21.6 um
 =========  ==============================================  =========  ==========
 
-The sign-off run of run 017 found the figures below, with the workload's
+The sign-off run of run 020 found the figures below, with the workload's
 activity at TT and a supply of 0.70 V.
 
 =====================================  ===================================
-Item (run 017)                         Result
+Item (run 020)                         Result
 =====================================  ===================================
 static IR drop, VDD                    0.998% (6.98 mV), worst at C1
 static IR drop, VSS                    1.095% (7.67 mV), worst at C1
 block limit                            3% on each rail
 power, workload at TT                  104.5 mW
 of it in the SRAMs                     94.4 mW
-of it in the clock network             3.09 mW
+of it in the clock network             3.12 mW
 leakage                                1.34 mW
-standard-cell leakage at TT            47.7 uW (``make vt-leakage``)
+standard-cell leakage at TT            46.7 uW (``make vt-leakage``)
 =====================================  ===================================
 
 The 3% limit is the share of the block in the IR budget of the chip. The drop
 in the chip grid above the block adds to it, so keep that drop within what is
 left of the chip budget. The workload streams hops back to back, so its power
 is that of a busy engine. In the product a hop arrives every 1 ms and keeps the
-engine busy for at most 3,091 cycles of it, so leakage sets the average power.
+engine busy for at most 3,091 cycles of it (run 020), so leakage sets the
+average power.
 No run has measured that average.
 
 What in the views is an estimate
@@ -614,8 +647,8 @@ What in the views is an estimate
   left out.
 - Parasitics. One set of RC rules serves every corner, so the three SPEF
   files are the same and the wires have no corner of their own.
-- DRC. The rule deck ran on 110 of the die's 546 windows, and 58,009 markers
-  in 15 rules that stock blocks also break were not judged.
+- DRC. The rule deck of run 020 ran on 110 of the die's 546 windows, and
+  58,137 markers in 15 rules that stock blocks also break were not judged.
 - LVS. The kit has no LVS deck, so the GDS's metal and vias were traced to the
   cells' pins and no device was extracted.
 - Liberty. The timing model is written by the tool from the final database

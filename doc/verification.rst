@@ -234,12 +234,9 @@ load_end_ns        509,560
 =================  ========  ============
 
 The ``spread`` run and the full-hop check of ``workload`` were added later.
-All eleven runs pass in the sign-off groups ``lock`` to ``mutants`` on the RTL
-of commit 620c732, in 26 seconds together, with the figures above. By hand,
-``spread`` also passes on the synthesized and the final netlist of run 017,
-from a random start and from all ones, and ``workload`` on the synthesized
-netlist from a random start. The ``gatesim`` group itself was not run with
-them.
+In the sign-off run of run 020 all eleven runs pass on the RTL, with the
+figures above, and on the synthesized and the final netlist from every start
+(``gatesim``, 22 of 22 items).
 
 The bench was seen to fail on bad inputs. A copy of the cases with one bit
 changed in a sample of ``expect.hex`` fails ``workload`` and ``backpressure``
@@ -266,8 +263,8 @@ Mutants
 ``make mutants`` runs the sign-off groups up to ``mutants``. Run 017 caught 27
 of 30 drawn mutants and 18 of 20 in control logic. The same draw on the same
 RTL, with the ``spread`` run and the full-hop check added, caught 29 of 30 and
-19 of 20 (the groups ``lock`` to ``mutants`` on the RTL of commit 620c732
-with this bench). The five survivors of run 017 are answered below.
+19 of 20 in the sign-off run of run 020. The five survivors of run 017 are
+answered below.
 
 .. list-table::
    :header-rows: 1
@@ -323,10 +320,12 @@ Vt shares and leakage          ``make vt-leakage``             every RVT cell sw
 clock report                   ``make clock-report``           a database that is not routed
 =============================  ==============================  ===========================================
 
-On the frozen RTL the scan shift shifts all 24 chains of the placed netlist
-(319 and 320 flops, one lockup latch), and the four-state simulation finds no
-unknown control output after reset on the RTL and on the synthesized
-netlist.
+In run 020 the scan shift passed on all 24 chains of the final netlist, nine
+of 320 flops and fifteen of 319, with the two lockup latches of chain 23.
+Every ``scan_out`` showed its ``scan_in`` as many cycles later as its chain
+has flops, true on the chains of 320 flops and inverted on those of 319. The
+four-state simulation of run 020 found no unknown control output after reset
+on the RTL and on the synthesized netlist.
 
 What is not covered
 -------------------

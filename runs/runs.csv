@@ -19,3 +19,4 @@ run,date,commit,stage reached,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,note
 017,2026-12-21,2c1b58f,ECO to sign-off on run 016 fill stage,4.57,0.0,1.5,0,0,7760.5,"ECO centres the reg_clk chain on the shift hold window (chain kept) and reads the SDC after the parasitics; SIGNOFF FAIL only on two pending rows that no longer fail; every slack, clock, electrical, drc, lvs, routing, ir and power item passes; goals open (32-lane bound)"
 018,2026-12-21,620c732,detailed route (stopped),-13.6,,10.0,0,,,"clean run of the frozen layout with the locked 16-lane bounds; every stage up to global route repeats run 016 exactly (3,089 hold buffers); detailed route stopped by the out-of-memory handler beside run 019's; figures at global route"
 019,2026-12-21,ec31a0a,final database (early sign-off),2.3,0.0,-0.24,0,0,7598.3,"scan chains ordered by clock gate: 932 hold buffers at placement (3,089), 946 final; ECO faults RSZ-0074 and DRT-0222 fixed (5d338f5, bb45916, 29f697e); early sign-off of timing, crossings, structure, placement and clocks fails only hold/shift/TT -0.24 ps, from the ECO's shift window read without the root chain's wires (fixed in a22550f)"
+020,2026-12-21,a22550f,full layout and sign-off,3.63,0.0,1.3,0,0,7598.3,"make signoff from an empty build folder (clone at 29f697e, moved to a22550f before the ECO); scan chains by clock gate, ECO fixes; signoff run --record: SIGNOFF PASS, 28 groups; own checks pass; 946 hold buffers (3,227 in run 017)"
