@@ -68,6 +68,54 @@ cycles against 3,472, die 50,549 um2 against 50,549).
 its two lockup latches), four-state reset, Vt shares and leakage, and the
 clock report.
 
+Hand-off and release
+--------------------
+
+``make handoff`` (16 minutes, 19:48 to 20:04 UTC) gathered ``build/handoff/``
+with 12 files and their checksums, and ``make handoff-check`` passed ("12
+files match their checksums"). Its list names commit a22550f "with
+uncommitted changes": the change is ``runs/signoff.csv`` as the recorded
+run had just written it, committed since. The ECO database, timed by
+``signoff run -D database=6_2_eco_named --only timing`` (453 s), passed all
+eight timing checks: setup +3.5 ps SS, hold +1.3 ps FF before the Vt swap,
++3.6 and +1.3 ps after it. The Vt swap moved 6,618 cells (2,940 LVT to
+RVT, 2,938 SLVT to RVT, 740 SLVT to LVT) and cut the TT standard-cell
+leakage from 81.7 to 46.7 uW; the final mix is SLVT 7.4%, LVT 3.2%, RVT
+89.4%. The report puts the average power at one hop a millisecond at about
+1.38 mW, 96% of it from the typical-only SRAM models.
+
+Each mode's SDC, as ``write_sdc`` wrote it with the port budgets as numbers,
+read back alone on the final database:
+
+=====  ======  =================  ================  =================  ================
+Mode   Corner  Setup, read back   Setup, sign-off   Hold, read back    Hold, sign-off
+=====  ======  =================  ================  =================  ================
+func   SS      +3.6 ps            +3.6 ps           +23.2 ps           +23.2 ps
+func   TT      +182.1 ps          +178.4 ps         +11.4 ps           +11.4 ps
+func   FF      +284.3 ps          +280.4 ps         +1.3 ps            +1.3 ps
+shift  SS      +1,472.8 ps        +1,472.8 ps       +23.2 ps           +23.2 ps
+shift  TT      +1,640.4 ps        +1,640.4 ps       +11.4 ps           +11.4 ps
+shift  FF      +1,733.2 ps        +1,733.2 ps       +1.3 ps            +1.3 ps
+=====  ======  =================  ================  =================  ================
+
+The written SDC holds one reference register for the port budgets, picked
+over all three corners, where sign-off picks one a corner, so ``func`` setup
+at TT and FF reads 3.7 and 3.9 ps apart; its worst path there is the
+``pcm_in_valid`` input.
+
+``make release`` (``signoff run signoff/blustery_tcn.toml --release --out
+build/signoff_release``, 28 minutes, 19:48 to 20:17 UTC, with
+``runs/signoff.csv`` of the recorded run) gave::
+
+    SIGNOFF PASS blustery_tcn: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Its report says ``"release": true``; ``record`` passed 18 of 18 figures
+within 2% of the record.
+
+Times: the flow took 2 h 37 min (16:46 to 19:22 UTC, detailed route 86 min),
+the recorded sign-off run 24 minutes (19:23 to 19:47).
+
 Before and after
 ----------------
 

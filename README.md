@@ -39,24 +39,29 @@ units, with the ten macros outlined:
 
 ## Status
 
-The block is signed off. Run 020, one `make signoff` from an empty build
-folder, gave SIGNOFF PASS: 28 groups passed, the rest had nothing to judge
-(`frozen`, `antenna`, `rebuilt`, `levels`, `faults`, and `record`, which
-the run wrote). The own checks passed (scan shift through all 24 chains,
-four-state reset, Vt shares and leakage, clock report). `signoff/pending` is
-empty.
+Release 1.0 (tag `v1.0`) is the layout of run 020, built by commit a22550f;
+the tagged commit adds to it only the run's record, `runs/signoff.csv`, the
+documents and `make release`. The block is signed off: the recorded
+`signoff run` of run 020 gave SIGNOFF PASS with 28 groups passed, the rest
+having nothing to judge (`frozen`, `antenna`, `rebuilt`, `levels`, `faults`,
+and `record`, which that run wrote). `make release` on the same build then
+gave SIGNOFF PASS with the release bars (29 passed, `record` among them).
+The own checks passed (scan shift through all 24 chains, four-state reset,
+Vt shares and leakage, clock report), and `make handoff` gathered the
+hand-off folder and passed its checksum check. `signoff/pending` is empty.
 
-Run 020 started in a clean clone at commit 29f697e. During its detailed
-routing, before the ECO stage, the clone's checkout was moved to commit
-a22550f, which changes only the ECO stage's reading of the shift hold window
-(runs/019, fault 3) and files of the hand-off; every stage before the ECO has
-the same inputs at both commits, so a run at a22550f repeats run 020 (the
-stages are repeatable at 8 threads: run 020's fill-stage extraction equals
-run 019's but for the checkout path in synthesized net names). The figures
-below are therefore those of commit a22550f. The sign-off command's
-`--record` and `--release` cannot go in one run, so run 020's `make signoff`
-stopped at its hand-off step for want of a sign-off report; `signoff run
---record`, `make handoff` and `make release` followed on the same build.
+Run 020 is one `make signoff` from an empty build folder. It started in a
+clean clone at commit 29f697e, and during its detailed routing, before the
+ECO stage, the clone's checkout was moved to commit a22550f, which changes
+only the ECO stage's reading of the shift hold window (runs/019, fault 3)
+and files of the hand-off. Every stage before the ECO has the same inputs at
+both commits and repeats exactly at 8 threads (run 020's fill-stage
+extraction equals run 019's but for the checkout path in synthesized net
+names), so a run at a22550f gives this layout; such a run in one piece has
+not been made. The sign-off command's `--record` and `--release` cannot go
+in one run, so the `signoff run` inside that `make signoff` refused to
+start, and `signoff run --record`, `make handoff` and `make release`
+followed on the same build (runs/020).
 
 ## Targets and results
 
@@ -106,22 +111,23 @@ with a 4.32 um margin on every side. Synthesis of the frozen RTL gives
 
 Closed: the specification, the reference model and its cases, the RTL at
 full size (frozen), the testbench with its mutant and coverage bars, the
-constraints of both modes, and the flow from synthesis to GDS, the views
-and the hand-off folder. The layout of run 020 passes every sign-off group
-and the own checks.
+constraints of both modes, the flow from synthesis to GDS, the views and
+the hand-off folder, and release 1.0. The layout of run 020 passes every
+sign-off group, the release bars and the own checks.
 
 Open or weak:
 
-- The release bars (`make release`) and the hand-off folder of run 020 are
-  recorded in runs/020 once they end; until then release 1.0 is not made.
-- The margins are thin: functional setup +3.6 ps at SS (sequencer
-  activation to the MAC products) and hold +1.3 ps at FF (write data into
-  SRAM C0), runs/020/.
+- The margins are thin: functional setup +3.6 ps at SS (the register read
+  path, whose launch clock is 67 ps late, and the sequencer's activation
+  broadcast) and hold +1.3 ps at FF (write data into SRAM C0), runs/020/.
 - Two mutants survive that no sequence at the ports can tell from the
   design (the drain's read tag of S, S's chip enable held on), as
   doc/verification.rst explains.
 - Run 018, the clean run of the previous chain order, was stopped in
-  detailed routing, so its final figures stand only as those of run 017.
+  detailed routing (two detailed routes do not fit the machine's memory), so
+  the "before" figures of the chain reorder are run 017's.
+- The average power at one hop a millisecond (about 1.38 mW) rests for 96%
+  on the typical-only SRAM models and has no idle simulation behind it.
 
 ## Building
 
@@ -140,6 +146,7 @@ installed with OpenROAD-flow-scripts.
 | `make final` | clock tree, routing, antennas, fill, ECO, Vt swap, final database and GDS |
 | `make views` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC in `build/views` |
 | `make signoff` | `make final views`, the full `signoff run`, the own checks, then `make handoff` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make release` | the release bars, `signoff run --release`, on a build whose figures `runs/signoff.csv` records |
 | `make handoff` | gathers `build/handoff/`: GDS, LEF, Liberty of each corner, netlist, SPEF, each mode's SDC as the tool writes it, and the Vt and leakage report, with checksums and the commit |
 | `make check-floorplan` | holds the placed block to the floorplan and scan targets |
 | `make own-checks` | scan shift, four-state reset, Vt shares and leakage, clock report |
