@@ -49,7 +49,7 @@ early: place-global
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_3_place_gp.odb
 
 # Continuous integration: sources, then the flow through global placement
-ci: model-test check-cases mutants flow-ci early check-floorplan
+ci: model-test check-cases stage-test mutants flow-ci early check-floorplan
 
 # Whole sign-off: the flow to GDS and views, the command, the own checks, then the hand-off
 signoff:

@@ -25,7 +25,11 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     "DONT_USE_CELLS=$(SYNTH_DONT_USE)"
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/blustery_tcn
 
-.PHONY: synth synth-units floorplan place-global place-detail place flow-ci check-floorplan
+.PHONY: synth synth-units floorplan place-global place-detail place flow-ci check-floorplan stage-test
+
+# Time-outs and progress watch of the stage runner
+stage-test:
+	flow/run_stage_test.sh
 
 # Synthesize through ORFS, then read the netlist into a database of our own
 synth:

@@ -32,44 +32,58 @@ GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 
 .PHONY: cts route final views
 
+# Each stage's time-out is at least 2.5 times its time in run 020 (8 threads),
+# given beside it, since a host of the same kind can take twice as long.
+# Detailed routing goes on past its time-out while its violation count falls.
 cts: place-detail
+	@# 125 s
 	@STAGE_TIMEOUT=1800 $(RUN_STAGE) 4_1_cts $(FLOW_BUILD)/4_1_cts.odb \
 	    $(FLOW_BUILD)/3_4_place_dp.odb flow/cts.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/cts.tcl
+	@# 211 s
 	@STAGE_TIMEOUT=3600 $(RUN_STAGE) 4_2_cts_repair $(FLOW_BUILD)/4_2_cts_repair.odb \
 	    $(FLOW_BUILD)/4_1_cts.odb flow/cts_repair.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/cts_repair.tcl
+	@# 61 s
 	@STAGE_TIMEOUT=1800 $(RUN_STAGE) 4_3_shift_hold $(FLOW_BUILD)/4_3_shift_hold.odb \
 	    $(FLOW_BUILD)/4_2_cts_repair.odb flow/shift_hold.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/shift_hold.tcl
 	@grep -h '^figure' $(FLOW_BUILD)/logs/4_1_cts.log $(FLOW_BUILD)/logs/4_2_cts_repair.log $(FLOW_BUILD)/logs/4_3_shift_hold.log
 
 route: cts
+	@# 613 s
 	@STAGE_TIMEOUT=3600 $(RUN_STAGE) 5_1_global_route $(FLOW_BUILD)/5_1_global_route.odb \
 	    $(FLOW_BUILD)/4_3_shift_hold.odb flow/global_route.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/global_route.tcl
-	@STAGE_TIMEOUT=10800 $(RUN_STAGE) 5_2_detail_route $(FLOW_BUILD)/5_2_detail_route.odb \
+	@# 5,157 s
+	@STAGE_TIMEOUT=14400 STAGE_PROGRESS='Number of violations = [0-9]+' $(RUN_STAGE) 5_2_detail_route $(FLOW_BUILD)/5_2_detail_route.odb \
 	    $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl
+	@# 23 s, or a repair round of the router's first passes
 	@STAGE_TIMEOUT=5400 $(RUN_STAGE) 5_3_antenna $(FLOW_BUILD)/5_3_antenna.odb \
 	    $(FLOW_BUILD)/5_2_detail_route.odb flow/antenna.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/antenna.tcl
 	@grep -h '^figure' $(FLOW_BUILD)/logs/5_*.log
 
 final: route
+	@# 252 s
 	@STAGE_TIMEOUT=1800 $(RUN_STAGE) 6_1_fill $(FLOW_BUILD)/6_1_fill.odb \
 	    $(FLOW_BUILD)/5_3_antenna.odb flow/fill.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/fill.tcl
+	@# 1,551 s
 	@STAGE_TIMEOUT=7200 $(RUN_STAGE) 6_2_eco $(FLOW_BUILD)/6_2_eco.odb \
 	    $(FLOW_BUILD)/6_1_fill.odb flow/eco.tcl flow/port_clock.tcl flow/shift_window.tcl \
 	    flow/window_parasitics.tcl flow/net_names.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/eco.tcl
+	@# 377 s
 	@STAGE_TIMEOUT=3600 $(RUN_STAGE) 6_3_vt_swap $(FLOW_BUILD)/6_3_vt_swap.odb \
 	    $(FLOW_BUILD)/6_2_eco.odb flow/vt_swap.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/vt_swap.tcl
+	@# 164 s
 	@STAGE_TIMEOUT=3600 $(RUN_STAGE) 6_final $(FLOW_BUILD)/6_final.odb \
 	    $(FLOW_BUILD)/6_3_vt_swap.odb flow/final.tcl $(ROUTE_COMMON) -- \
 	    $(ROUTE_ENV) $(OPENROAD) flow/final.tcl
+	@# 12 s
 	@STAGE_TIMEOUT=1800 $(RUN_STAGE) 6_gds $(FLOW_BUILD)/6_final.gds \
 	    $(FLOW_BUILD)/6_final.def flow/gds.py -- \
 	    klayout -zz -r flow/gds.py -rd design_name=$(DESIGN_NAME) \
@@ -80,6 +94,7 @@ final: route
 
 # Liberty of each corner in a session of its own, then the other views
 views: final
+	@# 46 s a corner
 	@for corner in $(VIEW_CORNERS); do \
 	    STAGE_TIMEOUT=1800 $(RUN_STAGE) views_$$corner $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib \
 	        $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final_$$corner.spef flow/views.tcl $(ROUTE_COMMON) -- \
