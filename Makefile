@@ -45,6 +45,9 @@ include signoff/own.mk
 # Hand-off folder with the Vt and leakage report
 include flow/handoff.mk
 
+# Release 1.1, an ECO on the release 1.0 database
+include flow/eco.mk
+
 early: place-global
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_3_place_gp.odb
 
