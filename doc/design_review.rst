@@ -7,6 +7,11 @@ case, and the specification was changed to remove it. The last column names the
 testbench run (``+test=NAME`` of ``tb/blustery_tcn_tb.sv``) or the flow run that
 covers it. A run named there is listed in :doc:`verification` with its result.
 
+Findings R12 to R15 come from the same kind of review of release 1.1, the
+output clipping counter, worked through ordinary operation, limits and resets,
+and budgets. Their runs are those of the release 1.1 testbench, which
+``eco/tb.patch`` makes from the release 1.0 one, and of the release 1.1 ECO.
+
 Findings
 --------
 
@@ -129,6 +134,52 @@ Findings
        disabled, and accepted samples are kept for the next hop.
      - ``disable``: idle within a few cycles, no samples taken while
        disabled, and bit-exact hops after the enable.
+   * - R12
+     - The overlap-add writes two samples a cycle. When both samples of pair 0
+       clip (``o = 20,000`` and ``v = 15,000`` in each), a counter enabled by
+       one flag adds 1, so a frame of 16 clipped samples counts 8. Pairs 8 to
+       15 form sums for the next overlap that are never output, and one of
+       them can overflow and be counted.
+     - high
+     - Two flags with each pair written to the output buffer and none for
+       pairs 8 to 15, so ``COUNT`` adds 0, 1 or 2 a cycle.
+     - ``clip``: frames in which both, one or neither sample of a pair clips,
+       and a sum of pairs 8 to 15 that overflows, with ``COUNT`` against the
+       model after every hop. ``workload`` also checks ``COUNT`` after every
+       hop.
+   * - R13
+     - ``COUNT`` is 5 and ``rst_n`` is held low for four cycles in
+       mid-traffic. No flag and no access arrive during the reset, so a gate
+       enabled by the flags alone never clocks the synchronous clear, and the
+       first read after the cache clear returns 5. At power-up ``COUNT`` stays
+       unknown.
+     - high
+     - The counter's clock gate is enabled by the core reset as well as by the
+       flags.
+     - ``core_reset``: a core reset in mid-traffic with ``COUNT`` above 0, and
+       a CLIP read in the first cycle after the clear ends, which returns 0.
+       The project's four-state reset simulation, run on the patched netlist,
+       with ``COUNT`` known after reset.
+   * - R14
+     - Software reads CLIP (0), two samples clip, and then its clearing write
+       is served about 40 cycles later and erases them. A clearing write
+       repeated after a register-port reset erases the clips in between too.
+     - medium
+     - CLIP is read-only and wraps modulo 65,536. Writes have no effect, and
+       software takes the difference of two reads.
+     - ``clip``: CLIP reads during and between frames, and writes that change
+       nothing. ``reg_reset``: a register-port reset in the middle of a CLIP
+       read, with no event lost. A wrap test that carries ``COUNT`` past
+       65,535.
+   * - R15
+     - One ICGx1 drives the 16 counter flops, about 7.6 fF of clock pins
+       before wire, which gives about 70 ps of clock slew at TT against the
+       60 ps limit. The ECO's design repair does not touch clock nets.
+     - medium
+     - A larger gate cell, or two gates of eight flops, chosen in the ECO and
+       checked at TT.
+     - The ECO's sign-off run, run 022 (clock slew at TT), and its record in
+       ``runs/``.
 
 Figures confirmed
 -----------------
@@ -139,3 +190,9 @@ recomputed and agree with :doc:`plan`. The skip pairing and the standard
 descriptors are also checked by the reference model, which computes the network
 once from its tensors and once through the descriptors and the memory layout,
 and compares the two.
+
+For release 1.1 the review confirmed that address 0x0004 and ``INFO`` bits
+23:16 are free in release 1.0, that 16 added flops keep the 24 chains within
+one flop of each other when each goes into a different ``clk`` chain, and that
+the Vt budget leaves room to recover the setup, about 50 ps, that one more gate
+of decode costs on the register read path.

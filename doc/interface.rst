@@ -5,7 +5,9 @@ Blustery-TCN takes 16-bit PCM samples from the audio front end, sends enhanced
 samples to the playback mixer, and marks each hop to the audio DSP. A host loads
 the weights, descriptors and parameters through a four-phase register port on its
 own clock. This document gives everything that is seen at the ports and in the
-registers. The arithmetic and the schedule are in :doc:`plan`.
+registers. The arithmetic and the schedule are in :doc:`plan`. Release 1.1 adds
+one register, CLIP, which counts the output samples that clipped, and is
+otherwise the same as release 1.0.
 
 Ports
 -----
@@ -112,7 +114,12 @@ Address          Name         Access  Contents
 0x0001           STATUS       RO/W1C  bit 0 IDLE, bit 1 REFUSED (write 1 to
                                       clear), bit 3 RUNNING
 0x0002           HOP_COUNT    RO      hops started since the core reset
-0x0003           INFO         RO      bits 7:0 LANES, bits 15:8 descriptor entries
+0x0003           INFO         RO      bits 7:0 LANES, bits 15:8 descriptor entries,
+                                      bits 23:16 REVISION (0 in release 1.0, 1 in
+                                      release 1.1)
+0x0004           CLIP         RO      release 1.1 only, bits 15:0 COUNT, output
+                                      samples that clipped since the last core
+                                      reset, modulo 65,536
 0x0100..0x013F   DESC         RW      entry ``(addr >> 2) & 15``, word ``addr & 3``
 0x2000..0x217F   PARAM        RW      S word ``(addr - 0x2000) >> 1``, bits 31:0 at
                                       even addresses and bits 63:32 at odd ones
@@ -128,6 +135,33 @@ after a core reset and counts up at each ``hop_start``.
 The descriptor fields are given in :doc:`plan`. Descriptor words can be read at
 any time. Parameters are the scale and shift words of S (S words 0 to 191);
 PARAM addresses above 0x217F are unmapped, so the skip words are not visible.
+
+Output clipping counter
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 counts the output samples that clip, so that the audio DSP can
+lower its input gain. ``CLIP.COUNT`` counts every output sample ``y[i]`` whose
+sum ``o[i] + v[i]`` lay outside the INT16 range, -32,768 to 32,767, before
+``sat16`` (see the overlap-add in :doc:`plan`). A sample is counted at the edge
+at which it is written to the output buffer, whether or not the mixer has taken
+it. The sums that form the next frame's overlap are not output and are never
+counted. Two samples are written at a time, so ``COUNT`` adds 0, 1 or 2 at an
+edge.
+
+``COUNT`` is 0 after a core reset, counts up, and wraps from 65,535 to 0. A
+register-port reset keeps it. CLIP is served like CTRL and STATUS, also while
+a hop runs, and is never refused. A read returns the count before the edge at
+which the access is served. A write to CLIP is acknowledged and has no effect.
+In release 1.0 address 0x0004 is unmapped and reads zero, so check that
+``INFO.REVISION`` is at least 1 before you use CLIP.
+
+To find how many samples clipped, keep the last count that you read and take
+the difference of a new read and that value modulo 65,536 (in C,
+``(uint16_t)(now - before)``). At most 16 samples clip in a 1 ms hop, so
+``COUNT`` wraps no sooner than every 4.1 s, and the difference is exact when
+you read CLIP at least that often. No access changes the count, so a read that
+is lost, or repeated after a register-port reset, loses no event. A core reset
+clears ``COUNT``, so take 0 as the old value after one.
 
 Configuration while running
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -146,21 +180,49 @@ in the window and belong to the first hop after ``ENABLE`` is set again.
 Meeting requests
 ~~~~~~~~~~~~~~~~
 
-===============================================  ===============================================
-Case                                             Outcome
-===============================================  ===============================================
-CTRL write and a PCM sample at the same edge     the sample is taken under the old ENABLE; the
-                                                 new value acts from the next cycle
-ENABLE cleared in the cycle a sixteenth sample   the hop starts and runs to its end
-is taken
-STATUS write of REFUSED while an access is       cannot happen, since one access is in flight
-refused
-WEIGHT or PARAM write to a word of the same      each write replaces only its own 32 bits, in
-row or S word as an earlier write                the order of the accesses
-Register access during the cache clear           waits until the clear ends
-pcm_out sample taken in the cycle a new frame    the new frame is never written before the old
-would be written                                 one has been sent
-===============================================  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - CTRL write and a PCM sample at the same edge
+     - the sample is taken under the old ENABLE; the new value acts from the
+       next cycle
+   * - ENABLE cleared in the cycle a sixteenth sample is taken
+     - the hop starts and runs to its end
+   * - STATUS write of REFUSED while an access is refused
+     - cannot happen, since one access is in flight
+   * - WEIGHT or PARAM write to a word of the same row or S word as an earlier
+       write
+     - each write replaces only its own 32 bits, in the order of the accesses
+   * - Register access during the cache clear
+     - waits until the clear ends
+   * - pcm_out sample taken in the cycle a new frame would be written
+     - the new frame is never written before the old one has been sent
+   * - CLIP read served at the edge at which a sample clips
+     - the read returns the count before that edge, and the sample shows in the
+       next read
+   * - Both samples of an output pair clip at one edge
+     - ``COUNT`` adds 2 at that edge
+   * - A sample clips while ``COUNT`` is 65,535
+     - ``COUNT`` wraps to 0, or to 1 when both samples of the pair clip, and
+       the difference of two reads modulo 65,536 still counts them
+   * - CLIP read or write while a hop runs
+     - served and never refused, and ``STATUS.REFUSED`` is not set
+   * - CLIP write
+     - acknowledged, with no effect on ``COUNT``
+   * - ``rst_n`` alone, with no sample written and no access during the reset
+     - ``COUNT`` is cleared all the same, and the first read after the cache
+       clear returns 0
+   * - ``reg_rst_n`` alone while samples clip
+     - ``COUNT`` is kept and counts on
+   * - CLIP access in flight when ``rst_n`` is asserted
+     - served again after the cache clear, and then returns the cleared count
+       or a newer one, never the count from before the reset
+   * - CLIP read in flight when ``reg_rst_n`` is asserted
+     - served whole or not at all, and a read that the host repeats returns the
+       count at the edge at which it is served
 
 Resets
 ------
@@ -177,6 +239,7 @@ CTRL, STATUS, HOP_COUNT             cleared                         kept
 Window, overlap and output buffers  cleared (partial frames lost)   kept
 Caches C0, C1, C2, skip words       cleared in 256 cycles           kept
 Weights, parameters, descriptors    kept                            kept
+``CLIP.COUNT`` (release 1.1)        cleared                         kept
 pcm_in_ready, pcm_out_valid, hops   low during reset and clear      unaffected
 reg_ack                             unaffected                      low
 Access in flight                    served again after the clear    served whole or not at all

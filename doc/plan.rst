@@ -8,6 +8,9 @@ array of 16 lanes (``LANES``, 16 or 32) at 1.0 GHz, and idles for most of each
 specification of the block: the network and its schedule, the exact arithmetic,
 the memories and their access schedule, the registers, the resets, the pipeline
 and the floorplan. What you see at the ports is given in :doc:`interface`.
+Release 1.1 adds a counter of clipped output samples, which is made as an ECO
+on the routed block of release 1.0 and described under the registers and the
+release 1.1 ECO below.
 
 Network
 -------
@@ -131,6 +134,16 @@ frame and is zero after a reset. The hop's output samples are
 ``y[i] = sat16(o[i] + v[i])`` for ``i = 0`` to 15, sent in order of ``i``, and the
 overlap buffer then takes ``v[i] = o[16+i]``. There is no rounding step in the
 overlap-add.
+
+The overlap-add takes the 32 values of OUT from the requantizers as 16 pairs,
+one a cycle, and adds the overlap to each pair in two 17-bit sums. Pairs 0 to 7
+give the output samples ``y[2k]`` and ``y[2k+1]`` and are written to the output
+buffer. Pairs 8 to 15 are ``o[16]`` to ``o[31]``, which are kept as the next
+overlap, and their sums are not output. In release 1.1 the overlap-add also
+gives two clip flags, ``clip_even`` and ``clip_odd``, with each pair that it
+writes. A flag is high when its pair is written (pairs 0 to 7 only) and bit 16
+of its lane's sum differs from bit 15, that is when ``o[i] + v[i]`` lies outside
+``[-32768, 32767]`` before ``sat16``. Pairs 8 to 15 give no flag.
 
 Descriptor table
 ----------------
@@ -356,6 +369,64 @@ except the four reset-synchronizer flops is on one of 24 scan chains, balanced
 to within one flop. Every register bank has a clock gate, a wrapper of the kit's
 ICG cell whose test enable is ``scan_en``.
 
+Registers
+---------
+
+The register map is given in :doc:`interface`. The register port passes one
+access at a time to ``u_control`` in the core. ``u_control`` decodes the
+address, holds CTRL and STATUS, and registers the read word of the access in
+``read_data_q``, from which the register port returns it. The local registers
+reach ``read_data_q`` through one read mux.
+
+Clipping counter (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the CLIP register at address 0x0004 and sets ``INFO`` bits
+23:16 (``REVISION``) to 1.
+
+===============================  =================  ================================
+Signal or cell                   Unit               Function
+===============================  =================  ================================
+``clip_even``, ``clip_odd``      ``u_overlap_add``  high when the lane's sample of a
+                                                    pair written to the output
+                                                    buffer clipped
+``clip_count[15:0]``             ``u_control``      ``CLIP.COUNT``
+``u_clip_gate``                  ``u_control``      clock gate of ``clip_count``,
+                                                    enabled by either flag or by
+                                                    the core reset
+===============================  =================  ================================
+
+At an edge at which the core reset is asserted ``clip_count`` is cleared, and
+at any other edge it adds ``clip_even + clip_odd``, so it counts 0, 1 or 2 a
+cycle. The clear is synchronous, so the gate is enabled by the core reset as
+well as by the flags. A gate enabled by the flags alone would not clock the
+clear during a reset in which no sample is written, and the count would keep
+its old value after the reset, or stay unknown after power-up. The register
+port's reset does not reach the counter.
+
+The read mux returns ``{16'd0, clip_count}`` at address 0x0004. ``read_data_q``
+and ``clip_count`` change at the same edge, so a read returns the count before
+the edge at which the access is served. CLIP is never refused, and a write to it
+changes nothing.
+
+``u_clip_gate`` drives 16 flops. One ICGx1 would see about 7.6 fF of clock
+pins before wire and give about 70 ps of clock slew at TT, above the 60 ps
+limit (R15 in :doc:`design_review`), so the ECO gives the gate a larger ICG cell or splits it into two gates
+of eight flops. The 16 flops are scan flops in 16 different ``clk`` chains, so
+the 24 chains stay within one flop of each other and still begin and end on
+``clk`` registers.
+
+The added decode and mux input lie on the register read path into
+``u_control.read_data_q``, the worst setup path of release 1.0 (+3.6 ps at SS
+in run 020), and cost it about 50 ps by the design review's estimate. The ECO
+recovers this by Vt and sizing. SLVT cells were 7.4% of the block in run 020,
+against the limit of 32%.
+
+The change adds about 150 to 250 cells, about 0.3 to 0.5% of the 52,725 cells
+placed in run 020. These are the 16 flops and their gate, an adder of 0 to 2
+on 16 bits, the address decode and 16 inputs of the read mux, and the two
+flags. Hold buffers on the new scan hops come on top.
+
 Pipeline
 --------
 
@@ -436,6 +507,7 @@ Window                                   two hops of 16 samples, two bytes each
 Overlap and output buffers               16 + 16 samples of 16 bits
 Descriptor table                         16 entries of 82 bits, no reset
 Write staging                            256 + 64 bits, no reset
+Clipping counter (release 1.1)           16 bits with their own clock gate
 =======================================  ====================================
 
 Floorplan
@@ -509,3 +581,49 @@ every register behind a clock gate is unclocked there and its shift paths go
 untimed. The flow's timing sessions after placement therefore read run-time
 copies of the register libraries whose clock-gate arcs carry no ``when``
 condition, and time the same paths that sign-off does.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is made as an ECO on the final database of release 1.0 (run 020),
+so that the signed-off layout keeps its cells where they are. This ECO is a
+step of its own after the release 1.0 flow, apart from the flow's timing ECO
+stage. ``rtl/``, the flow and the release 1.0 configuration
+``signoff/blustery_tcn.toml`` stay unchanged, so make still rebuilds and signs
+off release 1.0. The changes to the RTL, the model and the testbench are patches
+in ``eco/`` (``rtl.patch``, ``model.patch`` and ``tb.patch``), which
+``make eco-src`` applies to a copy of the sources in ``build/eco/src``.
+
+The ECO script starts from the release 1.0 final database and then:
+
+1. adds the new cells in free sites near the logic that they join, the flags
+   beside the overlap-add and the counter, its gate and the mux input beside
+   ``u_control``
+2. hangs the counter's gate on a nearby ``clk`` leaf of the clock tree
+3. puts the 16 new flops into 16 different ``clk`` chains, which leaves the 24
+   chains within one flop of each other
+4. routes only what changed
+5. repairs setup on the register read path by Vt swap and by sizing the new
+   cells
+6. fills the free sites and writes GDS
+
+The ECO is signed off with ``signoff/blustery_tcn_clip.toml`` at level
+``blustery_tcn-clip``. It includes the same locked limits as release 1.0, and
+its synthesized netlist is that of the patched RTL, so the equivalence check
+proves the ECO netlist against the new RTL. Its ``[frozen]`` table starts from
+the release 1.0 final database and keeps the pins, the pin order, the outline,
+the logic of everything but the new registers, and the placement of every
+release 1.0 cell except fill.
+
+The ECO has its own goals, set before its first run:
+
+=================  =============  ================================================
+Figure             Goal           Reason
+=================  =============  ================================================
+``cells_added``    at most 500    about 250 cells of new logic, plus hold buffers
+                                  on the new scan hops
+``cells_moved``    0              setup is repaired on release 1.0 cells by Vt
+                                  swap only, which keeps every footprint
+``nets_rerouted``  at most 1,500  the new and changed nets, plus the neighbours
+                                  that the router moves to fit them
+=================  =============  ================================================

@@ -5,7 +5,7 @@ ECO_SRC := build/eco/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_BASE := $(wildcard rtl/*.v tb/*.sv model/*.py tests/cases/*/*.hex tests/cases/README.rst)
 
-.PHONY: eco-src eco-bench eco-mutants
+.PHONY: eco-src eco-bench eco-mutants eco-synth
 
 # Apply the patches to a copy of the sources and write its test cases
 eco-src: $(ECO_SRC)/patches.sha256
@@ -28,3 +28,10 @@ eco-bench: eco-src
 
 eco-mutants: eco-src
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/blustery_tcn_clip_mutants
+
+# Synthesize the patched RTL, as release 1.0 is synthesized
+ECO_FLOW := build/eco/flow
+
+eco-synth: eco-src
+	@$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_FLOW) \
+	    VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_SRC)/,$(RTL_LIST))"

@@ -8,6 +8,7 @@ patience = 4
 [vars]
 flow = "build/eco/flow"
 database = "6_final"
+base = "build/flow"
 
 # The netlist of the patched RTL, so that equivalence proves the ECO against it
 [files]
@@ -22,6 +23,24 @@ sdc = ["flow/blustery_tcn_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/blustery_tcn_shift.sdc"]
+
+# The ECO keeps release 1.0's pins, outline and cells in place
+[frozen]
+start = "$base/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement"]
+
+# ECO goals, from doc/plan.rst
+[[goal]]
+figure = "cells_added"
+max = 500
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
 
 # Plain-write models, since the kit's models OR each write into the old word
 [[macro]]
