@@ -7,7 +7,7 @@ CONFIG := signoff/blustery_tcn.toml
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all ci check-lock cases check-cases model-test unit bench mutants early check-floorplan signoff release clean
+.PHONY: all ci check-lock cases check-cases model-test unit bench mutants early check-floorplan signoff signoff-base signoff-clip release clean
 
 all: bench place
 
@@ -51,25 +51,43 @@ include flow/eco.mk
 early: place-global
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_3_place_gp.odb
 
-# Continuous integration: sources, then the flow through global placement
-ci: model-test check-cases stage-test mutants flow-ci early check-floorplan
+# Continuous integration: sources of both levels, then the flow through
+# global placement
+ci: model-test check-cases stage-test mutants eco-bench flow-ci early eco-early check-floorplan
 
-# Whole sign-off: the flow to GDS and views, the command, the own checks, then the hand-off
+# Whole sign-off of both levels: release 1.0's flow, then its sign-off, own
+# checks and hand-off beside the release 1.1 ECO stages, then release 1.1's
 signoff:
 	$(MAKE) final views
+	status=0; \
+	$(MAKE) -k -j2 signoff-base eco-views || status=1; \
+	$(MAKE) signoff-clip || status=1; \
+	exit $$status
+
+signoff-base:
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# Release bars on a recorded sign-off run: nothing may be open, and the
-# figures must lie within the record of runs/signoff.csv
+signoff-clip: eco-views
+	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-handoff || status=1; \
+	exit $$status
+
+# Release bars of both levels on a recorded sign-off run: nothing may be
+# open, and the figures must lie within the record of runs/signoff.csv
 release:
-	$(SIGNOFF) run $(CONFIG) --release --out build/signoff_release
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --release --out build/signoff_release || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) --release --out build/signoff_release_clip || status=1; \
+	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/signoff_release build/model build/tb build/own build/views build/handoff build/handoff_work
+	rm -rf build/flow build/signoff build/signoff_release build/signoff_release_clip build/model build/tb build/own build/own_clip build/views build/handoff build/handoff_work build/eco
 
 # Layout pictures, registers coloured by unit
 PICTURE_UNITS = u_mac_array u_drain u_sequencer u_window u_weight_store u_tap_gather u_overlap_add u_regport

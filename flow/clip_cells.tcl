@@ -481,7 +481,6 @@ foreach inst $added {
     lassign [$inst getLocation] placed_x placed_y
     set displacement [expr {max($displacement, abs($placed_x - $x) + abs($placed_y - $y))}]
 }
-puts "figure 7_1_clip_cells cells_added [llength $added]"
 puts "figure 7_1_clip_cells release_cells_moved $moved"
 puts [format "figure 7_1_clip_cells max_legalize_um %.2f" [ord::dbu_to_microns [expr {int($displacement)}]]]
 
@@ -570,6 +569,7 @@ foreach entry $others {
 }
 check_placement -verbose
 set added [concat $added $hold_buffers]
+puts "figure 7_1_clip_cells cells_added [llength $added]"
 
 # Route the nets whose pins changed, new nets among them, on global routes
 set touched [dict create]

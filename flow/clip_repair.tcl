@@ -141,4 +141,5 @@ report_checks -path_delay max -group_path_count 20 -scenes slow -format full_clo
     -fields {slew cap input_pins fanout} -digits 1 > $reports/${stage}_setup.txt
 report_checks -path_delay min -group_path_count 20 -scenes fast -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $reports/${stage}_hold.txt
-save_stage $stage
+# Save under the name that the final stage reads, when one is given
+save_stage [expr {[info exists ::env(REPAIR_SAVE)] ? $::env(REPAIR_SAVE) : $stage}]

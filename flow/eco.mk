@@ -5,7 +5,7 @@ ECO_SRC := build/eco/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_BASE := $(wildcard rtl/*.v tb/*.sv model/*.py tests/cases/*/*.hex tests/cases/README.rst)
 
-.PHONY: eco-src eco-bench eco-mutants eco-synth
+.PHONY: eco-src eco-bench eco-mutants eco-synth eco-early eco-own-checks
 
 # Apply the patches to a copy of the sources and write its test cases
 eco-src: $(ECO_SRC)/patches.sha256
@@ -35,3 +35,64 @@ ECO_FLOW := build/eco/flow
 eco-synth: eco-src
 	@$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_FLOW) \
 	    VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_SRC)/,$(RTL_LIST))"
+
+# Constraints of release 1.1 on its synthesized netlist
+eco-early: eco-synth
+	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_FLOW)/1_synth.v
+
+# Own checks of the ECO's final database, apart from release 1.0's
+eco-own-checks:
+	@$(MAKE) --no-print-directory own-checks FLOW_BUILD=$(ECO_FLOW) OWN_ROOT=build/own_clip \
+	    OWN_DESIGN=eco/design.json OWN_VT_DATABASES=$(ECO_FLOW)/6_final.odb
+
+# ECO stages on the release 1.0 final database, in a build folder of their own
+ECO_RUN_STAGE = FLOW_BUILD=$(ECO_FLOW) flow/run_stage.sh
+ECO_ENV = $(ROUTE_ENV) FLOW_BUILD=$(ECO_FLOW) FLOW_HOME=$(FLOW_HOME)
+ECO_VIEWS ?= build/eco/views
+
+.PHONY: eco-place eco-final eco-views
+
+# Map the patch logic to cells
+$(ECO_FLOW)/clip_patch_cells.v: eco/clip_patch.v flow/clip_patch.ys.tcl
+	@$(ECO_RUN_STAGE) 7_0_clip_patch $@ $^ -- \
+	    $(ECO_ENV) PATCH_NETLIST=$@ yosys -c flow/clip_patch.ys.tcl
+
+# Add the cells, stitch the chains, route globally, then repair setup by Vt
+eco-place: final eco-synth $(ECO_FLOW)/clip_patch_cells.v
+	@# 5 min
+	@STAGE_TIMEOUT=1800 $(ECO_RUN_STAGE) 7_1_clip_cells $(ECO_FLOW)/7_1_clip_cells.odb \
+	    $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt $(ECO_FLOW)/clip_patch_cells.v \
+	    flow/clip_cells.tcl $(ROUTE_COMMON) -- \
+	    $(ECO_ENV) START_DATABASE=$(FLOW_BUILD)/6_final.odb START_CHAINS=$(FLOW_BUILD)/scan_chains.txt \
+	    PATCH_NETLIST=$(ECO_FLOW)/clip_patch_cells.v $(OPENROAD) flow/clip_cells.tcl
+	@# 2 min
+	@STAGE_TIMEOUT=1800 $(ECO_RUN_STAGE) 7_2_clip_vt $(ECO_FLOW)/7_2_clip_vt.odb \
+	    $(ECO_FLOW)/7_1_clip_cells.odb flow/clip_repair.tcl $(ROUTE_COMMON) -- \
+	    $(ECO_ENV) REPAIR_STAGE=7_2_clip_vt REPAIR_INPUT=7_1_clip_cells REPAIR_TARGET=$(ECO_MARGIN) \
+	    REPAIR_PARASITICS=global_routing REPAIR_REFERENCE=$(ECO_FLOW)/reports/7_1_clip_cells_moved_endpoints.txt \
+	    $(OPENROAD) flow/clip_repair.tcl
+	@grep -h '^figure' $(ECO_FLOW)/logs/7_1_clip_cells.log $(ECO_FLOW)/logs/7_2_clip_vt.log
+
+# Route, repair setup on the extraction, then write the final views
+eco-final: eco-place
+	@STAGE_TIMEOUT=7200 STAGE_PROGRESS='Number of violations = [0-9]+' $(ECO_RUN_STAGE) 7_3_clip_route \
+	    $(ECO_FLOW)/7_3_clip_route.odb $(ECO_FLOW)/7_2_clip_vt.odb flow/clip_route.tcl $(ROUTE_COMMON) -- \
+	    $(ECO_ENV) ROUTE_INPUT=$(ECO_FLOW)/7_2_clip_vt.odb $(OPENROAD) flow/clip_route.tcl
+	@STAGE_TIMEOUT=1800 $(ECO_RUN_STAGE) 7_4_clip_vt $(ECO_FLOW)/6_3_vt_swap.odb \
+	    $(ECO_FLOW)/7_3_clip_route.odb flow/clip_repair.tcl $(ROUTE_COMMON) -- \
+	    $(ECO_ENV) REPAIR_STAGE=7_4_clip_vt REPAIR_INPUT=7_3_clip_route REPAIR_TARGET=$(ECO_MARGIN) \
+	    REPAIR_PARASITICS=extracted REPAIR_SAVE=6_3_vt_swap $(OPENROAD) flow/clip_repair.tcl
+	@STAGE_TIMEOUT=3600 $(ECO_RUN_STAGE) 6_final $(ECO_FLOW)/6_final.odb \
+	    $(ECO_FLOW)/6_3_vt_swap.odb flow/final.tcl $(ROUTE_COMMON) -- \
+	    $(ECO_ENV) $(OPENROAD) flow/final.tcl
+	@STAGE_TIMEOUT=1800 $(ECO_RUN_STAGE) 6_gds $(ECO_FLOW)/6_final.gds \
+	    $(ECO_FLOW)/6_final.def flow/gds.py -- $(call stream_gds,$(ECO_FLOW))
+	@grep -h '^figure' $(ECO_FLOW)/logs/7_3_clip_route.log $(ECO_FLOW)/logs/7_4_clip_vt.log $(ECO_FLOW)/logs/6_final.log
+
+# Liberty of each corner in a session of its own, then the other views
+eco-views: eco-final
+	@for corner in $(VIEW_CORNERS); do \
+	    STAGE_TIMEOUT=1800 $(ECO_RUN_STAGE) views_$$corner $(ECO_VIEWS)/$(DESIGN_NAME)_$$corner.lib \
+	        $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final_$$corner.spef flow/views.tcl $(ROUTE_COMMON) -- \
+	        $(ECO_ENV) VIEW_CORNER=$$corner VIEWS_DIR=$(ECO_VIEWS) $(OPENROAD) flow/views.tcl || exit 1; \
+	done

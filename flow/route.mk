@@ -30,6 +30,12 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# Stream the final DEF of a build folder to GDS
+stream_gds = klayout -zz -r flow/gds.py -rd design_name=$(DESIGN_NAME) \
+    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd in_def=$(1)/6_final.def \
+    -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" -rd 'allow_empty=fakeram.*' \
+    -rd out_file=$(1)/6_final.gds
+
 .PHONY: cts route final views
 
 # Each stage's time-out is at least 2.5 times its time in run 020 (8 threads),
@@ -85,11 +91,7 @@ final: route
 	    $(ROUTE_ENV) $(OPENROAD) flow/final.tcl
 	@# 12 s
 	@STAGE_TIMEOUT=1800 $(RUN_STAGE) 6_gds $(FLOW_BUILD)/6_final.gds \
-	    $(FLOW_BUILD)/6_final.def flow/gds.py -- \
-	    klayout -zz -r flow/gds.py -rd design_name=$(DESIGN_NAME) \
-	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd in_def=$(FLOW_BUILD)/6_final.def \
-	    -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" -rd 'allow_empty=fakeram.*' \
-	    -rd out_file=$(FLOW_BUILD)/6_final.gds
+	    $(FLOW_BUILD)/6_final.def flow/gds.py -- $(call stream_gds,$(FLOW_BUILD))
 	@grep -h '^figure' $(FLOW_BUILD)/logs/6_*.log
 
 # Liberty of each corner in a session of its own, then the other views

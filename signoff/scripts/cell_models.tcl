@@ -3,6 +3,9 @@
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform $flow_home/platforms/asap7
 
+# Keep each level's results apart, release 1.1's under OWN_ROOT
+set own [expr {[info exists ::env(OWN_ROOT)] ? $::env(OWN_ROOT) : "build/own"}]
+
 # Print a verdict line and count the failures
 set failures 0
 proc verdict {name passed detail} {
@@ -80,7 +83,7 @@ proc netlist_cells {netlist} {
 # macro and clock gate models, and empty physical cells.
 proc netlist_models {netlist folder} {
     global platform
-    set models [liberty_models build/own/cells]
+    set models [liberty_models $::own/cells]
     set defined [dict create]
     set handle [open $models]
     while {[gets $handle line] >= 0} {

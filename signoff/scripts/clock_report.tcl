@@ -27,6 +27,7 @@ if {![namespace exists ::ord]} {
 set database $::env(CLOCK_DATABASE)
 set failures 0
 source signoff/scripts/table.tcl
+set own [expr {[info exists ::env(OWN_ROOT)] ? $::env(OWN_ROOT) : "build/own"}]
 
 proc microns {dbu} {
     return [ord::dbu_to_microns $dbu]
@@ -87,7 +88,7 @@ if {$routed} {
     # wire (run 016: clk mean 308.1 ps here against 425.0 ps at sign-off)
     define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set spef build/own/clock_report/[file rootname [file tail $database]].spef
+    set spef $own/clock_report/[file rootname [file tail $database]].spef
     file mkdir [file dirname $spef]
     write_spef $spef
     read_spef $spef
@@ -157,7 +158,7 @@ if {[llength $rows] == 1} {
 }
 
 # Print and keep the table
-set report build/own/clock_report/[file rootname [file tail $database]].rst
+set report $own/clock_report/[file rootname [file tail $database]].rst
 file mkdir [file dirname $report]
 set summary [format "Utilization %.2f%% (cells and macros over the core), cell density %.2f%% of the core outside the macros." \
     $utilization $density]

@@ -7,14 +7,16 @@ set netlists [lmap path $argv {file join [pwd] $path}]
 cd $root
 source signoff/scripts/cell_models.tcl
 
-# Take the RTL, and the netlists named on the command line
+# Take the RTL, release 1.1's under OWN_DESIGN, and the netlists named on the
+# command line
+set design_file [expr {[info exists ::env(OWN_DESIGN)] ? $::env(OWN_DESIGN) : "design.json"}]
 set case tests/cases/short
-foreach input [concat design.json tb/unit/ICGx1_ASAP7_75t_R.v $case/info.hex $case/load.hex $case/pcm_in.hex $netlists] {
+foreach input [concat $design_file tb/unit/ICGx1_ASAP7_75t_R.v $case/info.hex $case/load.hex $case/pcm_in.hex $netlists] {
     if {![file exists $input]} {
         abort "missing input $input"
     }
 }
-set handle [open design.json]
+set handle [open $design_file]
 set design [json::json2dict [read $handle]]
 close $handle
 set rtl [dict get $design files]
@@ -29,7 +31,7 @@ puts "traffic from $case: both resets, register loads, hops, a core reset and a 
 # Simulate one design and read its verdicts
 proc simulate {name sources} {
     global case failures
-    set work build/own/four_state/$name
+    set work $::own/four_state/$name
     file mkdir $work
     puts "\n$name"
     run_tool $work/compile.log 1800 iverilog -g2012 -o $work/four_state.vvp -s four_state_tb \
@@ -65,8 +67,8 @@ simulate rtl [concat $rtl tb/macros/fakeram7_256x256.v tb/macros/fakeram_256x64.
 # Simulate each netlist with cells from Liberty
 foreach netlist $netlists {
     set name [file rootname [file tail $netlist]]
-    file mkdir build/own/four_state/$name
-    simulate $name [concat $netlist [netlist_models $netlist build/own/four_state/$name]]
+    file mkdir $own/four_state/$name
+    simulate $name [concat $netlist [netlist_models $netlist $own/four_state/$name]]
 }
 
 if {$failures} {

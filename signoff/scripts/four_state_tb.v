@@ -83,6 +83,8 @@ module four_state_tb;
     integer unknown_hop_start;
     integer unknown_hop_done;
     integer unknown_ack;
+    integer unknown_reads;
+    integer known_reads;
     real first_in_ready;
     real first_out_valid;
     real first_hop_start;
@@ -100,6 +102,8 @@ module four_state_tb;
         unknown_hop_start = 0;
         unknown_hop_done = 0;
         unknown_ack = 0;
+        unknown_reads = 0;
+        known_reads = 0;
     end
 
     // Check each domain's outputs at its falling edge, from a few edges
@@ -224,6 +228,23 @@ module four_state_tb;
         end
     endtask
 
+    // Read a register and count the reads whose data has an unknown bit. In
+    // release 1.1, 0x0004 is CLIP, whose count a core reset must clear. It is
+    // read only before hops, because the samples are unknown here (one weight
+    // row is loaded) and make the clip flags unknown.
+    task read_known;
+        input [15:0] address;
+        begin
+            register_access(1'b0, address, 32'h0);
+            if (^read_data === 1'bx) begin
+                $display("FAIL reg_rdata: read of %h in %0s returned %h", address, phase, read_data);
+                unknown_reads = unknown_reads + 1;
+            end else begin
+                known_reads = known_reads + 1;
+            end
+        end
+    endtask
+
     // Wait for a number of finished hops
     task wait_hops;
         input integer count;
@@ -262,7 +283,11 @@ module four_state_tb;
             report_output("hop_start", unknown_hop_start, core_checked, first_hop_start);
             report_output("hop_done", unknown_hop_done, core_checked, first_hop_done);
             report_output("reg_ack", unknown_ack, reg_checked, first_ack);
-            if (unknown_in_ready + unknown_out_valid + unknown_hop_start + unknown_hop_done + unknown_ack == 0
+            if (unknown_reads == 0) begin
+                $display("PASS reg_rdata: known in all %0d checked reads", known_reads);
+            end
+            if (unknown_in_ready + unknown_out_valid + unknown_hop_start + unknown_hop_done + unknown_ack
+                    + unknown_reads == 0
                     && phase == "end") begin
                 $display("FOUR STATE PASS");
             end else begin
@@ -325,7 +350,8 @@ module four_state_tb;
             end
         end
         register_access(1'b0, 16'h0001, 32'h0);
-        register_access(1'b0, 16'h0003, 32'h0);
+        read_known(16'h0003);
+        read_known(16'h0004);
         $display("loaded %0d registers through the port", loads);
 
         // Enable and stream three hops
@@ -353,6 +379,7 @@ module four_state_tb;
 
         // Enable again and stream two more hops
         phase = "after core reset";
+        read_known(16'h0004);
         start_hops = hops_done;
         register_access(1'b1, 16'h0000, 32'h1);
         send_limit = send_limit + 32;

@@ -23,7 +23,7 @@ foreach input [list $source $chain_list] {
     }
 }
 set name [file rootname [file tail $source]]
-set work build/own/scan_shift/$name
+set work $own/scan_shift/$name
 file mkdir $work
 puts "scan shift of $source with the chains of $chain_list"
 

@@ -124,7 +124,8 @@ foreach flavour $flavours {
 }
 lappend rows [list Total $cells 100.0% [format %.1f $cell_area] 100.0% [format %.3f [expr {1e6 * $total}]] 100.0%]
 set table [rst_table $rows]
-set name build/own/vt_leakage/[file rootname [file tail $database]]
+set own [expr {[info exists ::env(OWN_ROOT)] ? $::env(OWN_ROOT) : "build/own"}]
+set name $own/vt_leakage/[file rootname [file tail $database]]
 file mkdir [file dirname $name]
 set handle [open $name.rst w]
 puts $handle $table

@@ -1,0 +1,48 @@
+# Detailed routing of the clipping counter ECO
+
+source flow/route_setup.tcl
+open_stage $::env(ROUTE_INPUT)
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+set_route_layers
+
+# Route the nets without wires on their global routes. When the router finds
+# a pin without an access point on a net that kept its wires, destroy that
+# net's wires too and route again: the incremental router computes access
+# points only for the pins of rerouted nets, yet may rip up a neighbour.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/7_3_clip_route_drc.rpt \
+        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+        error "route attempt $attempt stopped: $message"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $slash-1]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 $slash-1]]]
+    }
+    set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+    puts "route attempt $attempt: $pin has no access point, so net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set markers [$block findMarkerCategory DRC]
+set violations [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+puts "figure 7_3_clip_route router_violations $violations"
+if {![design_is_routed -verbose]} {
+    error "the ECO route left unrouted nets"
+}
+if {$violations > 0} {
+    error "the ECO route left $violations violations, see $reports/7_3_clip_route_drc.rpt"
+}
+
+# Fill the rows again, the widest decap cells first
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+save_stage 7_3_clip_route
