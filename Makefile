@@ -48,6 +48,9 @@ include flow/handoff.mk
 # Release 1.1, an ECO on the release 1.0 database
 include flow/eco.mk
 
+# Diagnosis of detailed routing time
+include flow/probe.mk
+
 early: place-global
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_3_place_gp.odb
 

@@ -43,6 +43,7 @@ fi
 rm -f "$stamp" "$usage"
 limit=${STAGE_TIMEOUT:-5400}
 progress=${STAGE_PROGRESS:-}
+stall=${STAGE_STALL:-$(( limit / 2 ))}
 echo "[$stage] running, log $log, time-out $limit s${progress:+ while '$progress' no longer falls}"
 start=$(date +%s)
 setsid -w /usr/bin/time -f '%e %M' -o "$usage" "$@" > "$log" 2>&1 &
@@ -51,7 +52,7 @@ pid=$!
 # Watch the stage. Past its time-out, a stage with a progress figure (the
 # router's violation count) goes on while each new figure is lower than the
 # one before, and is ended at the first that is not, or when no new figure
-# comes within half the time-out.
+# comes within STAGE_STALL seconds, half the time-out unless given.
 figures=0
 last_change=$start
 reason=""
@@ -76,7 +77,7 @@ while kill -0 "$pid" 2>/dev/null; do
         before=$(printf '%s\n' "$values" | tail -n 2 | head -n 1)
         if [ "$latest" -ge "$before" ]; then
             reason="ran past its time-out of $limit s and its figure went from $before to $latest"
-        elif [ $(( now - last_change )) -gt $(( limit / 2 )) ]; then
+        elif [ $(( now - last_change )) -gt "$stall" ]; then
             reason="ran past its time-out of $limit s with no new figure for $(( now - last_change )) s"
         fi
     fi

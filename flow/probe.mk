@@ -1,0 +1,34 @@
+# Diagnosis of detailed routing time (runs/021)
+
+PROBE_BUILD ?= build/probe
+PAD_SITES ?= 1
+PROBE_SOURCE ?= $(FLOW_BUILD)
+DIE_UM = 201.744 250.560
+
+.PHONY: route-probe padding-probe
+
+# The router's first pass on the global route, mapped against cell density
+route-probe:
+	@mkdir -p $(PROBE_BUILD)/first_pass
+	@STAGE_TIMEOUT=7200 FLOW_BUILD=$(PROBE_BUILD) flow/run_stage.sh route_probe \
+	    $(PROBE_BUILD)/first_pass/cells.tsv $(PROBE_SOURCE)/5_1_global_route.odb flow/route_probe.tcl -- \
+	    $(ROUTE_ENV) PROBE_DATABASE=$(PROBE_SOURCE)/5_1_global_route.odb PROBE_OUT=$(PROBE_BUILD)/first_pass \
+	    $(OPENROAD) flow/route_probe.tcl
+	$(PYTHON) flow/route_density.py --violations $(PROBE_BUILD)/first_pass/iteration0_drc.rpt \
+	    --cells $(PROBE_BUILD)/first_pass/cells.tsv --bin 5 --width $(word 1,$(DIE_UM)) \
+	    --height $(word 2,$(DIE_UM)) --picture $(PROBE_BUILD)/first_pass/violations.png
+
+# Detailed placement with PAD_SITES of padding on each side of every cell,
+# then the tree and the global route of the flow, in a folder of their own
+padding-probe:
+	@mkdir -p $(PROBE_BUILD)/padded
+	@cp $(PROBE_SOURCE)/3_3_place_gp.odb $(PROBE_BUILD)/padded/
+	@cp $(PROBE_SOURCE)/scan_chains.txt $(PROBE_BUILD)/padded/
+	@for stage in 3_4_place_dp:padding_probe 4_1_cts:cts 4_2_cts_repair:cts_repair 4_3_shift_hold:shift_hold \
+	        5_1_global_route:global_route; do \
+	    name=$${stage%%:*}; script=flow/$${stage##*:}.tcl; \
+	    STAGE_TIMEOUT=3600 FLOW_BUILD=$(PROBE_BUILD)/padded flow/run_stage.sh $$name \
+	        $(PROBE_BUILD)/padded/$$name.odb $$script $(ROUTE_COMMON) -- \
+	        $(ROUTE_ENV) FLOW_BUILD=$(PROBE_BUILD)/padded PAD_SITES=$(PAD_SITES) $(OPENROAD) $$script || exit 1; \
+	done
+	@grep -h '^figure' $(PROBE_BUILD)/padded/logs/5_1_global_route.log
