@@ -90,7 +90,7 @@ release:
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/signoff_release build/signoff_release_clip build/model build/tb build/own build/own_clip build/views build/handoff build/handoff_work build/eco
+	rm -rf build/flow build/signoff build/signoff_release build/signoff_release_clip build/model build/tb build/own build/own_clip build/views build/handoff build/handoff_work build/handoff_1_1 build/eco
 
 # Layout pictures, registers coloured by unit
 PICTURE_UNITS = u_mac_array u_drain u_sequencer u_window u_weight_store u_tap_gather u_overlap_add u_regport

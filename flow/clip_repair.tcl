@@ -119,6 +119,24 @@ for {set round 1} {$round <= 60} {incr round} {
     puts "round $round: $short endpoints short of their goal, $changed cells swapped"
     if {$short == 0 || $changed == 0} break
 }
+# Take back a swap that leaves a hold path through the cell within the
+# hold margin at the fast corner, because a faster Vt shortens hold paths too
+set reverted 0
+dict for {name master} $swapped {
+    set inst [$block findInst $name]
+    set worst 1e30
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+        set worst [expr {min($worst, [get_property $pin slack_min])}]
+    }
+    if {$worst < $::env(HOLD_MARGIN)} {
+        regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour
+        set slower [expr {$flavour eq "SL" ? "L" : "R"}]
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_$slower]
+        dict set swapped $name [[$inst getMaster] getName]
+        incr reverted
+    }
+}
+puts "figure $stage swaps_taken_back_for_hold $reverted"
 puts "figure $stage cells_swapped [dict size $swapped]"
 set handle [open $reports/${stage}_swapped.txt w]
 dict for {name master} $swapped {
@@ -126,7 +144,9 @@ dict for {name master} $swapped {
 }
 close $handle
 
-# Report what is left
+# Report what is left, timed from scratch, since the incremental worst slack
+# can lag behind swapped cells
+sta::find_timing -full_update
 report_corner_slack $stage
 set left 0
 dict for {pin goal} $goals {

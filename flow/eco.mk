@@ -41,8 +41,10 @@ eco-early: eco-synth
 	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_FLOW)/1_synth.v
 
 # Own checks of the ECO's final database, apart from release 1.0's
+ECO_OWN_ROOT ?= build/own_clip
+
 eco-own-checks:
-	@$(MAKE) --no-print-directory own-checks FLOW_BUILD=$(ECO_FLOW) OWN_ROOT=build/own_clip \
+	@$(MAKE) --no-print-directory own-checks FLOW_BUILD=$(ECO_FLOW) OWN_ROOT=$(ECO_OWN_ROOT) \
 	    OWN_DESIGN=eco/design.json OWN_VT_DATABASES=$(ECO_FLOW)/6_final.odb
 
 # ECO stages on the release 1.0 final database, in a build folder of their own
@@ -96,3 +98,21 @@ eco-views: eco-final
 	        $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final_$$corner.spef flow/views.tcl $(ROUTE_COMMON) -- \
 	        $(ECO_ENV) VIEW_CORNER=$$corner VIEWS_DIR=$(ECO_VIEWS) $(OPENROAD) flow/views.tcl || exit 1; \
 	done
+
+# Release 1.1 hand-off folder, gathered by release 1.0's recipe from the
+# ECO's build. Its final database is also the one that holds the Vt mix, so
+# the report has no swap to compare.
+ECO_HANDOFF_DIR ?= build/handoff_1_1
+ECO_HANDOFF_WORK ?= build/eco/handoff_work
+ECO_SIGNOFF_OUT ?= build/signoff/blustery_tcn-clip
+ECO_HANDOFF = FLOW_BUILD=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) OWN_ROOT=$(ECO_OWN_ROOT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+    HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_HANDOFF_WORK) HANDOFF_SWAP= HANDOFF_RELEASE=1.1 \
+    HANDOFF_TARGET=eco-handoff
+
+.PHONY: eco-handoff eco-handoff-check
+
+eco-handoff:
+	@$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+
+eco-handoff-check:
+	@$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)

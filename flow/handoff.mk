@@ -3,10 +3,25 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
+OWN_ROOT ?= build/own
 ECO_TIMING_OUT ?= $(HANDOFF_WORK)/eco_timing
 HANDOFF_MODES = func shift
 FINAL_SPEF = $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/6_final_$(corner).spef)
-HANDOFF_VT = build/own/vt_leakage/6_2_eco.txt build/own/vt_leakage/6_final.txt
+
+# Release names and the command that writes the folder
+HANDOFF_RELEASE ?=
+HANDOFF_TARGET ?= handoff
+HANDOFF_TITLE = Vt and leakage of Blustery-TCN$(if $(HANDOFF_RELEASE), release $(HANDOFF_RELEASE))
+
+# The report compares the ECO database before the Vt swap with the final
+# one. A build without a swap stage sets HANDOFF_SWAP empty, and its report
+# covers the final database alone.
+HANDOFF_SWAP ?= yes
+HANDOFF_VT = $(if $(HANDOFF_SWAP),$(OWN_ROOT)/vt_leakage/6_2_eco.txt) $(OWN_ROOT)/vt_leakage/6_final.txt
+HANDOFF_ECO_TIMING = $(if $(HANDOFF_SWAP),$(ECO_TIMING_OUT)/report.json)
+HANDOFF_ECO_PARTS = $(if $(HANDOFF_SWAP),--eco-vt $(OWN_ROOT)/vt_leakage/6_2_eco.txt \
+    --eco-timing $(ECO_TIMING_OUT)/report.json --eco-seconds $(HANDOFF_WORK)/eco_timing_seconds.txt \
+    --eco-names-log $(FLOW_BUILD)/logs/handoff_eco_names.log --eco-named $(FLOW_BUILD)/6_2_eco_named.odb)
 
 # Built files that the folder takes, each as SOURCE:NAME
 HANDOFF_VIEWS = $(VIEWS_DIR)/$(DESIGN_NAME).lef \
@@ -23,9 +38,9 @@ HANDOFF_FILES = $(foreach pair,$(HANDOFF_BUILT) $(HANDOFF_WRITTEN),$(lastword $(
 
 # Vt shares and leakage of a database. The figures are kept when only the
 # mix misses its limits, so that the report shows the miss.
-build/own/vt_leakage/%.txt: $(FLOW_BUILD)/%.odb signoff/scripts/vt_leakage.tcl signoff/scripts/table.tcl
+$(OWN_ROOT)/vt_leakage/%.txt: $(FLOW_BUILD)/%.odb signoff/scripts/vt_leakage.tcl signoff/scripts/table.tcl
 	@rm -f $@
-	tclsh signoff/scripts/vt_leakage.tcl $< || test -f $@
+	OWN_ROOT=$(OWN_ROOT) tclsh signoff/scripts/vt_leakage.tcl $< || test -f $@
 
 # Name the ECO database's nets as the final stage does
 $(FLOW_BUILD)/6_2_eco_named.odb: $(FLOW_BUILD)/6_2_eco.odb flow/eco_names.tcl flow/net_names.tcl flow/stage_setup.tcl
@@ -51,7 +66,7 @@ $(ECO_TIMING_OUT)/report.json: $(FLOW_BUILD)/6_2_eco_named.odb $(CONFIG) signoff
 
 # Write each mode's SDC on the final database and read it back alone, then
 # write the report, gather the folder and list it
-handoff: $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/activity/run.log $(ECO_TIMING_OUT)/report.json $(HANDOFF_VT) \
+handoff: $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/activity/run.log $(HANDOFF_ECO_TIMING) $(HANDOFF_VT) \
         $(foreach pair,$(HANDOFF_BUILT),$(firstword $(subst :, ,$(pair))))
 	@for view in $(HANDOFF_VIEWS); do \
 	    [ $$view -nt $(FLOW_BUILD)/6_final.odb ] || { echo "[handoff] $$view is older than the final database"; exit 1; }; \
@@ -73,13 +88,12 @@ handoff: $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/activity/run.log $(ECO_TIMING
 	git diff-index --quiet HEAD -- || commit="$$commit, with uncommitted changes"; \
 	echo "$$commit" > $(HANDOFF_WORK)/commit.txt
 	@$(PYTHON) signoff/scripts/handoff_report.py --commit "$$(cat $(HANDOFF_WORK)/commit.txt)" \
-	    --eco-vt build/own/vt_leakage/6_2_eco.txt --final-vt build/own/vt_leakage/6_final.txt \
+	    --final-vt $(OWN_ROOT)/vt_leakage/6_final.txt \
 	    --signoff $(SIGNOFF_OUT)/report.json --workload-log $(SIGNOFF_OUT)/activity/run.log \
-	    --eco-timing $(ECO_TIMING_OUT)/report.json --eco-seconds $(HANDOFF_WORK)/eco_timing_seconds.txt \
-	    --eco-names-log $(FLOW_BUILD)/logs/handoff_eco_names.log \
 	    --final-database $(FLOW_BUILD)/6_final.odb --final-gds $(FLOW_BUILD)/6_final.gds \
-	    --eco-named $(FLOW_BUILD)/6_2_eco_named.odb --limits signoff/blustery_tcn.limits.toml \
+	    --limits signoff/blustery_tcn.limits.toml $(HANDOFF_ECO_PARTS) \
 	    --readback $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/readback_$(mode).txt) \
+	    --target "make $(HANDOFF_TARGET)" --title "$(HANDOFF_TITLE)" \
 	    --report $(HANDOFF_WORK)/$(DESIGN_NAME)_vt_leakage.rst --run-record $(HANDOFF_WORK)/sdc_readback.rst
 	@echo "[handoff] gathering $(HANDOFF_DIR)"
 	@rm -rf $(HANDOFF_DIR)
@@ -89,7 +103,7 @@ handoff: $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/activity/run.log $(ECO_TIMING
 	done
 	@verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	    $(SIGNOFF_OUT)/report.json) || exit 1; \
-	( echo "# $(DESIGN_NAME) hand-off, written by make handoff on $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	( echo "# $(DESIGN_NAME)$(if $(HANDOFF_RELEASE), release $(HANDOFF_RELEASE)) hand-off, written by make $(HANDOFF_TARGET) on $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  echo "# commit $$(cat $(HANDOFF_WORK)/commit.txt)"; \
 	  echo "# sign-off run $(SIGNOFF_OUT), verdict $$verdict"; \
 	  cd $(HANDOFF_DIR) && sha256sum $(sort $(HANDOFF_FILES)) ) > $(HANDOFF_DIR)/SHA256SUMS.tmp || exit 1; \

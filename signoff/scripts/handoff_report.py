@@ -128,68 +128,90 @@ def hop_times(path, start_ns, end_ns):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--eco-vt", required=True)
     parser.add_argument("--final-vt", required=True)
     parser.add_argument("--signoff", required=True)
-    parser.add_argument("--eco-timing", required=True)
     parser.add_argument("--final-database", required=True)
     parser.add_argument("--final-gds", required=True)
-    parser.add_argument("--eco-named", required=True)
-    parser.add_argument("--eco-names-log", required=True)
-    parser.add_argument("--eco-seconds", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--workload-log", required=True)
     parser.add_argument("--readback", nargs="+", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--run-record", required=True)
+    parser.add_argument("--target", default="make handoff")
+    parser.add_argument("--title", default="Vt and leakage of Blustery-TCN")
+    parser.add_argument("--eco-vt")
+    parser.add_argument("--eco-timing")
+    parser.add_argument("--eco-named")
+    parser.add_argument("--eco-names-log")
+    parser.add_argument("--eco-seconds")
     args = parser.parse_args()
 
-    # Read the Vt figures and the masters of both databases
-    eco, _ = read_figures(args.eco_vt)
-    final, final_verdicts = read_figures(args.final_vt)
-    eco_masters = read_masters(args.eco_vt.replace(".txt", ".cells"))
-    final_masters = read_masters(args.final_vt.replace(".txt", ".cells"))
-    print(f"[handoff_report] Vt figures of {eco['database']} and {final['database']}")
+    # Compare the ECO database before the Vt swap when all of its parts are
+    # named, or else report the final database alone
+    eco_parts = [args.eco_vt, args.eco_timing, args.eco_named, args.eco_names_log, args.eco_seconds]
+    if any(eco_parts) and not all(eco_parts):
+        raise Missing("the ECO database needs --eco-vt, --eco-timing, --eco-named, --eco-names-log and --eco-seconds")
+    swapped = all(eco_parts)
 
-    # Hold both sign-off runs to the databases that the hand-off takes
+    # Read the Vt figures and the masters of each database
+    final, final_verdicts = read_figures(args.final_vt)
+    final_masters = read_masters(args.final_vt.replace(".txt", ".cells"))
     signoff = json.load(open(args.signoff))
-    eco_run = json.load(open(args.eco_timing))
-    named_odb = args.eco_named
-    judged = ((signoff, args.final_database, "sign-off run"), (signoff, args.final_gds, "sign-off run"),
-              (eco_run, named_odb, "ECO timing run"))
+    judged = [(signoff, args.final_database, "sign-off run"), (signoff, args.final_gds, "sign-off run")]
+    if swapped:
+        eco, _ = read_figures(args.eco_vt)
+        eco_masters = read_masters(args.eco_vt.replace(".txt", ".cells"))
+        print(f"[handoff_report] Vt figures of {eco['database']} and {final['database']}")
+        eco_run = json.load(open(args.eco_timing))
+        named_odb = args.eco_named
+        judged.append((eco_run, named_odb, "ECO timing run"))
+    else:
+        print(f"[handoff_report] Vt figures of {final['database']}")
+
+    # Hold the sign-off runs to the databases that the hand-off takes
     for run, path, label in judged:
         if run["inputs"].get(path) != sha256(path):
             raise Missing(f"the {label} did not judge the {path} that is in the build now")
-    print("[handoff_report] both runs judged the database and GDS in the build")
+    if swapped:
+        print("[handoff_report] both runs judged the database and GDS in the build")
+    else:
+        print("[handoff_report] the sign-off run judged the database and GDS in the build")
 
     # Count the cells that the swap moved
-    if set(eco_masters) != set(final_masters):
-        added = len(set(final_masters) - set(eco_masters))
-        removed = len(set(eco_masters) - set(final_masters))
-        raise Missing(f"the swap added {added} and removed {removed} cells, so it did not keep every footprint")
-    moves = {}
-    for name, master in eco_masters.items():
-        if final_masters[name] != master:
-            if re.sub(r"_ASAP7_75t_(SL|L|R)$", "", master) != re.sub(r"_ASAP7_75t_(SL|L|R)$", "", final_masters[name]):
-                raise Missing(f"{name} changed from {master} to {final_masters[name]}, not only its Vt")
-            key = (flavour(master), flavour(final_masters[name]))
-            moves[key] = moves.get(key, 0) + 1
-    moved = sum(moves.values())
-    print(f"[handoff_report] the swap moved {moved} cells")
+    if swapped:
+        if set(eco_masters) != set(final_masters):
+            added = len(set(final_masters) - set(eco_masters))
+            removed = len(set(eco_masters) - set(final_masters))
+            raise Missing(f"the swap added {added} and removed {removed} cells, so it did not keep every footprint")
+        moves = {}
+        for name, master in eco_masters.items():
+            if final_masters[name] != master:
+                if re.sub(r"_ASAP7_75t_(SL|L|R)$", "", master) != re.sub(r"_ASAP7_75t_(SL|L|R)$", "", final_masters[name]):
+                    raise Missing(f"{name} changed from {master} to {final_masters[name]}, not only its Vt")
+                key = (flavour(master), flavour(final_masters[name]))
+                moves[key] = moves.get(key, 0) + 1
+        moved = sum(moves.values())
+        print(f"[handoff_report] the swap moved {moved} cells")
 
-    # Gather the timing of both databases
-    timing_rows = [["Item", "ECO stage", "Final"]]
+    # Gather the timing of each database
+    timing_rows = [["Item", "ECO stage", "Final"] if swapped else ["Item", "Final"]]
     for mode in MODES:
         for _, corner in CORNERS:
             for check in ("setup", "hold"):
                 name = f"{check}_slack_{mode}_{corner}_ns"
-                timing_rows.append([f"{mode} {check}, {corner} (ps)", f"{1000 * figure(eco_run, name):+.1f}",
-                                    f"{1000 * figure(signoff, name):+.1f}"])
+                row = [f"{mode} {check}, {corner} (ps)"]
+                if swapped:
+                    row.append(f"{1000 * figure(eco_run, name):+.1f}")
+                timing_rows.append(row + [f"{1000 * figure(signoff, name):+.1f}"])
     for check in TIMING_CHECKS:
-        timing_rows.append([f"check {check}", check_status(eco_run, check), check_status(signoff, check)])
-    eco_setup = 1000 * figure(eco_run, "setup_slack_ns")
-    eco_hold = 1000 * figure(eco_run, "hold_slack_ns")
+        row = [f"check {check}"]
+        if swapped:
+            row.append(check_status(eco_run, check))
+        timing_rows.append(row + [check_status(signoff, check)])
+    if swapped:
+        eco_setup = 1000 * figure(eco_run, "setup_slack_ns")
+        eco_hold = 1000 * figure(eco_run, "hold_slack_ns")
     final_setup = 1000 * figure(signoff, "setup_slack_ns")
     final_hold = 1000 * figure(signoff, "hold_slack_ns")
 
@@ -234,7 +256,8 @@ def main():
 
     # Lay out the Vt tables
     vt_rows = [["Database", "Vt", "Cells", "Share", "Area (um2)", "Area share", "TT leakage (uW)"]]
-    for label, figures in (("ECO stage", eco), ("final", final)):
+    databases = (("ECO stage", eco), ("final", final)) if swapped else (("final", final),)
+    for label, figures in databases:
         for vt in FLAVOURS:
             key = vt.lower()
             vt_rows.append([label, vt, f"{figures[key + '_cells']:,.0f}",
@@ -251,60 +274,87 @@ def main():
                  verdict_of(final_verdicts, "SLVT share")],
                 ["RVT", f"at least {final['min_rvt_pct']:.0f}%", f"{final_rvt:.1f}%",
                  verdict_of(final_verdicts, "RVT share")]]
-    move_rows = [["From", "To", "Cells"]]
-    move_rows += [[before, after, f"{count:,}"] for (before, after), count in sorted(moves.items())]
-    move_rows.append(["all", "", f"{moved:,}"])
+    if swapped:
+        move_rows = [["From", "To", "Cells"]]
+        move_rows += [[before, after, f"{count:,}"] for (before, after), count in sorted(moves.items())]
+        move_rows.append(["all", "", f"{moved:,}"])
 
     # Write the report
     date = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
-    leakage_drop = 100 * (1 - final["leakage_uw"] / eco["leakage_uw"])
-    eco_seconds = open(args.eco_seconds).read().strip()
-    renamed = re.search(r"^figure 6_2_eco_named renamed_nets (\d+)$", open(args.eco_names_log).read(), re.M)
-    if not renamed:
-        raise Missing(f"{args.eco_names_log} gives no count of renamed nets")
-    renamed = int(renamed.group(1))
     failed = [name for name, check in signoff["checks"].items() if check["status"] == "fail"]
     still_open = [name for name, check in signoff["checks"].items() if check["status"] == "open"]
     verdict = signoff["verdict"] + " with " + " and ".join(
         f"{', '.join(names)} {label}" for label, names in (("failed", failed), ("open", still_open)) if names)
     verdict = verdict.removesuffix(" with ")
-    blocks = [
-        "Vt and leakage of Blustery-TCN\n==============================",
-        f"""This report compares two routed databases of the block. The ECO stage
+    blocks = [f"{args.title}\n{'=' * len(args.title)}"]
+    if swapped:
+        leakage_drop = 100 * (1 - final["leakage_uw"] / eco["leakage_uw"])
+        eco_seconds = open(args.eco_seconds).read().strip()
+        renamed = re.search(r"^figure 6_2_eco_named renamed_nets (\d+)$", open(args.eco_names_log).read(), re.M)
+        if not renamed:
+            raise Missing(f"{args.eco_names_log} gives no count of renamed nets")
+        renamed = int(renamed.group(1))
+        blocks.append(f"""This report compares two routed databases of the block. The ECO stage
         (``6_2_eco.odb``) is the first database that closes timing, and the final
-        database (``6_final.odb``) follows it after the Vt swap. ``make handoff``
-        wrote the report on {date} at commit {args.commit}.""",
+        database (``6_final.odb``) follows it after the Vt swap. ``{args.target}``
+        wrote the report on {date} at commit {args.commit}.""")
+    else:
+        blocks.append(f"""This report covers one routed database of the block, the final
+        database (``6_final.odb``). No Vt swap follows timing closure in this
+        build, so the database that sign-off closes is also the one that must
+        hold the product's Vt mix, and there is no earlier database to compare.
+        ``{args.target}`` wrote the report on {date} at commit {args.commit}.""")
+    blocks += [
         "Vt shares\n---------",
         f"""The shares count the standard cells only. The {final['macros']:.0f} SRAMs, the
         tap cells and the fill and decap cells are left out. Leakage is the TT
         Liberty value of each cell at the default signal probabilities.""",
         table(vt_rows),
-        f"""The swap cut the TT standard-cell leakage by {leakage_drop:.1f}%, from
-        {eco['leakage_uw']:.1f} uW to {final['leakage_uw']:.1f} uW. The product's Vt mix
-        stands beside the final shares below.""",
-        table(mix_rows),
-        "Vt swap\n-------",
-        f"""The swap changed the Vt of {moved:,} of the {final['cells']:,.0f} standard cells.
-        Both databases hold the same instances, and every moved cell keeps its
-        function and drive, so every footprint is kept.""",
-        table(move_rows),
-        f"""The swap left {final_setup:+.1f} ps of setup slack (it had {eco_setup:+.1f} ps
-        before) and {final_hold:+.1f} ps of hold slack ({eco_hold:+.1f} ps before), the
-        worst over both modes and every corner.""",
-        "Timing of both databases\n------------------------",
-        f"""The sign-off command timed both databases in the same terms, in both modes
-        at the SS, TT and FF corners, on parasitics that it extracted itself. The
-        final database was timed by the full sign-off run, whose verdict was
-        {verdict}. The ECO stage was timed by a run of the timing group alone,
-        which took {eco_seconds}. Slack is the worst of the register and port
-        paths.""",
-        table(timing_rows),
-        f"""The ECO run timed a copy of ``6_2_eco.odb`` in which the {renamed} nets that
-        share an instance's name are renamed, as the final stage renames them
-        (``{named_odb}``). A written netlist cannot declare a net and an instance
-        of one name, so sign-off leaves such nets without parasitics and fails
-        its parasitics check on the database as it is. The copy changes no cell
-        and no wire.""",
+    ]
+    if swapped:
+        blocks += [
+            f"""The swap cut the TT standard-cell leakage by {leakage_drop:.1f}%, from
+            {eco['leakage_uw']:.1f} uW to {final['leakage_uw']:.1f} uW. The product's Vt mix
+            stands beside the final shares below.""",
+            table(mix_rows),
+            "Vt swap\n-------",
+            f"""The swap changed the Vt of {moved:,} of the {final['cells']:,.0f} standard cells.
+            Both databases hold the same instances, and every moved cell keeps its
+            function and drive, so every footprint is kept.""",
+            table(move_rows),
+            f"""The swap left {final_setup:+.1f} ps of setup slack (it had {eco_setup:+.1f} ps
+            before) and {final_hold:+.1f} ps of hold slack ({eco_hold:+.1f} ps before), the
+            worst over both modes and every corner.""",
+            "Timing of both databases\n------------------------",
+            f"""The sign-off command timed both databases in the same terms, in both modes
+            at the SS, TT and FF corners, on parasitics that it extracted itself. The
+            final database was timed by the full sign-off run, whose verdict was
+            {verdict}. The ECO stage was timed by a run of the timing group alone,
+            which took {eco_seconds}. Slack is the worst of the register and port
+            paths.""",
+            table(timing_rows),
+            f"""The ECO run timed a copy of ``6_2_eco.odb`` in which the {renamed} nets that
+            share an instance's name are renamed, as the final stage renames them
+            (``{named_odb}``). A written netlist cannot declare a net and an instance
+            of one name, so sign-off leaves such nets without parasitics and fails
+            its parasitics check on the database as it is. The copy changes no cell
+            and no wire.""",
+        ]
+    else:
+        blocks += [
+            f"""The TT standard-cell leakage of the final database is
+            {final['leakage_uw']:.1f} uW. The product's Vt mix stands beside its shares
+            below.""",
+            table(mix_rows),
+            "Timing of the final database\n----------------------------",
+            f"""The full sign-off run timed the final database in both modes at the SS,
+            TT and FF corners, on parasitics that it extracted itself, and its verdict
+            was {verdict}. Slack is the worst of the register and port paths. The
+            worst over both modes and every corner is {final_setup:+.1f} ps of setup slack
+            and {final_hold:+.1f} ps of hold slack.""",
+            table(timing_rows),
+        ]
+    blocks += [
         "Average power in use\n--------------------",
         f"""The product runs one hop a millisecond, and the workload of the sign-off
         run streams hops back to back. Its power window of {window_ns:,.0f} ns, from
@@ -327,12 +377,22 @@ def main():
         between hops.""",
         "What was run and what is an estimate\n------------------------------------",
         "The figures come from these runs, on the build that the hand-off takes:",
-        f"""- the script of ``make vt-leakage`` on ``6_2_eco.odb`` and ``6_final.odb``,
+    ]
+    signoff_folder = args.signoff.rsplit('/', 1)[0]
+    if swapped:
+        blocks.append(f"""- the script of ``make vt-leakage`` on ``6_2_eco.odb`` and ``6_final.odb``,
   for the Vt shares, areas and TT leakage
-- the full ``signoff run`` in ``{args.signoff.rsplit('/', 1)[0]}``, for the final
+- the full ``signoff run`` in ``{signoff_folder}``, for the final
   database's timing and the workload's power
 - ``signoff run -D database=6_2_eco_named --only timing`` in
-  ``{args.eco_timing.rsplit('/', 1)[0]}``, for the ECO stage's timing""",
+  ``{args.eco_timing.rsplit('/', 1)[0]}``, for the ECO stage's timing""")
+    else:
+        runs = ["the script of ``make vt-leakage`` on ``6_final.odb``, for the Vt shares, areas and TT leakage",
+                f"the full ``signoff run`` in ``{signoff_folder}``, for the final database's timing "
+                "and the workload's power"]
+        blocks.append("\n".join(textwrap.fill(item, width=76, initial_indent="- ", subsequent_indent="  ")
+                                for item in runs))
+    blocks.append(
         f"""The SRAMs have typical-only Liberty views. Their leakage and power in the
         table above, {100 * on_srams / average:.0f}% of the average, are estimates, and so is
         every slack of a path that starts or ends at an SRAM (sign-off derates
@@ -340,8 +400,7 @@ def main():
         a back-to-back workload to the product's hop rate and has no idle
         simulation. The leakage of the standard cells is the kit's TT Liberty at
         the default signal probabilities. Sign-off's workload gave
-        {1000 * cell_leakage_workload:.1f} uW for them.""",
-    ]
+        {1000 * cell_leakage_workload:.1f} uW for them.""")
     text = ""
     for block in blocks:
         if block.startswith(("=", "- ")) or "\n" in block and block.split("\n")[1][:1] in "=-":
