@@ -178,7 +178,7 @@ Findings
      - medium
      - A larger gate cell, or two gates of eight flops, chosen in the ECO and
        checked at TT.
-     - The ECO's sign-off run, run 022 (clock slew at TT), and its record in
+     - The ECO's sign-off run, run 023 (clock slew at TT), and its record in
        ``runs/``.
 
 Figures confirmed

@@ -594,26 +594,52 @@ off release 1.0. The changes to the RTL, the model and the testbench are patches
 in ``eco/`` (``rtl.patch``, ``model.patch`` and ``tb.patch``), which
 ``make eco-src`` applies to a copy of the sources in ``build/eco/src``.
 
-The ECO script starts from the release 1.0 final database and then:
+The ECO's added logic is written as one module, ``eco/clip_patch.v``, whose
+inputs are nets of the release 1.0 database: the QN outputs of the registers
+that the flags and the decode read, the old D nets of ``read_data_q[16:0]``,
+the core reset, a ``clk`` leaf and the scan enable. Yosys maps it to cells as
+release 1.0's synthesis does (``flow/clip_patch.ys.tcl``). Each read data bit
+ends in an OR2 of the SLVT flavour, since these D pins are the block's worst
+setup endpoints. The counter's gate is an ICGx3, which drives the 16 flops
+within the 60 ps clock slew at TT (R15). The stages in ``flow/eco.mk`` then
+work on the release 1.0 final database, in ``build/eco/flow``:
 
-1. adds the new cells in free sites near the logic that they join, the flags
-   beside the overlap-add and the counter, its gate and the mux input beside
-   ``u_control``
-2. hangs the counter's gate on a nearby ``clk`` leaf of the clock tree
-3. puts the 16 new flops into 16 different ``clk`` chains, which leaves the 24
-   chains within one flop of each other
-4. routes only what changed
-5. repairs setup on the register read path by Vt swap and by sizing the new
-   cells
-6. fills the free sites and writes GDS
+1. ``7_1_clip_cells`` (``flow/clip_cells.tcl``) adds the cells. Each register
+   output that the patch reads is taken through a buffer placed beside its
+   flop, or beside the flop's strongest buffer when the flop is within 30 ps
+   of failing, so that the existing net gains one pin and no wire. The core
+   reset comes from the net of its buffer tree nearest ``u_control`` among
+   those whose driver has 20 ps of setup slack, since the tree's first nets
+   lie on the reset's critical paths. The counter's gate hangs on the leaf of
+   ``u_control.done_q``. The new cells are placed at the mean of what they
+   join and legalized into free sites with every release 1.0 cell locked.
+   Each counter flop goes into its own chain, at the hop that adds the least
+   wire, with a buffer at each end of the long scan wire. Every chain that is
+   one flop short gets one, and one of the longest chains gets the last, so
+   that the 24 chains stay within one flop. Hops short of the 10 ps hold
+   margin at FF get buffers at their ends. The changed nets are then routed
+   globally, and the stage reports every endpoint that the change made worse,
+   on the same global-route estimate as release 1.0.
+2. ``7_2_clip_vt`` (``flow/clip_repair.tcl``) swaps cells on the worst path of
+   each such endpoint to a faster Vt until it is back at its release 1.0
+   slack or 5 ps. A swap keeps the footprint, so nothing moves and no route
+   changes.
+3. ``7_3_clip_route`` (``flow/clip_route.tcl``) routes the nets without wires
+   and fills the rows again.
+4. ``7_4_clip_vt`` repeats the Vt repair on an extraction of the routed wires
+   for every endpoint below 5 ps at SS, and takes back any swap that leaves a
+   hold path through the cell within 10 ps at FF.
+5. The final stage, GDS and the views are those of release 1.0, on the ECO's
+   build folder.
 
 The ECO is signed off with ``signoff/blustery_tcn_clip.toml`` at level
 ``blustery_tcn-clip``. It includes the same locked limits as release 1.0, and
 its synthesized netlist is that of the patched RTL, so the equivalence check
 proves the ECO netlist against the new RTL. Its ``[frozen]`` table starts from
-the release 1.0 final database and keeps the pins, the pin order, the outline,
-the logic of everything but the new registers, and the placement of every
-release 1.0 cell except fill.
+the release 1.0 final database and keeps the pins, the pin order, the outline
+and the placement of every release 1.0 cell. The logic is not frozen, since
+the ECO changes the next-state function of ``read_data_q``; the equivalence
+check covers it instead.
 
 The ECO has its own goals, set before its first run:
 

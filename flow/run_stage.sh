@@ -57,7 +57,10 @@ figures=0
 last_change=$start
 reason=""
 while kill -0 "$pid" 2>/dev/null; do
-    sleep "${STAGE_POLL:-15}"
+    for tick in $(seq "${STAGE_POLL:-15}"); do
+        sleep 1
+        kill -0 "$pid" 2>/dev/null || break 2
+    done
     now=$(date +%s)
     if [ -n "$progress" ]; then
         values=$(grep -oE "$progress" "$log" | grep -oE '[0-9]+' || true)
@@ -92,7 +95,8 @@ status=0
 wait "$pid" || status=$?
 
 # Report the time, the peak memory of its largest process and the verdict
-seconds=$(( $(date +%s) - start ))
+seconds=$(awk 'END { if (NF == 2) printf "%d", $1 + 0.5 }' "$usage" 2>/dev/null || true)
+[ -n "$seconds" ] || seconds=$(( $(date +%s) - start ))
 peak_mb=$(awk 'END { if (NF == 2) printf "%d", $2 / 1024; else print "unknown" }' "$usage" 2>/dev/null || echo unknown)
 printf '%s\t%s\t%s\t%s\n' "$stage" "$seconds" "$peak_mb" "$(date -u +%Y-%m-%dT%H:%M:%SZ)" >> "$build/stage_usage.tsv"
 if [ -n "$reason" ]; then
