@@ -327,6 +327,65 @@ has flops, true on the chains of 320 flops and inverted on those of 319. The
 four-state simulation of run 020 found no unknown control output after reset
 on the RTL and on the synthesized netlist.
 
+Release 1.1
+-----------
+
+Release 1.1's testbench is release 1.0's with ``eco/tb.patch`` applied, on
+the patched RTL and the patched model's cases (``make eco-src``, then ``make
+eco-bench``). It adds a twelfth run, ``clip``, and CLIP reads to the runs
+below. Every CLIP read is held to the model: its value must lie between
+COUNT after the hops that had finished when the request was raised and COUNT
+after the hops that had started by its acknowledge, modulo 65,536. A read
+acknowledged before the running hop has offered a sample must give exactly
+one value.
+
+=================  ===========================================================
+Run                CLIP checks
+=================  ===========================================================
+``workload``,      a read after every ``hop_done`` while the next hop runs,
+``arith``          and an exact read at the end
+``core_reset``     a read after every hop, and a read raised inside the reset,
+                   which must return 0
+``reg_reset``      six CLIP reads cut by a register-port reset, and four reads
+                   first after it
+``backpressure``   CLIP in the read loop
+``registers``      ``INFO.REVISION`` reads 1, a write to CLIP changes nothing,
+                   CLIP is not refused while the engine is enabled
+``clip``           48 hops one at a time with exact reads, 4,229 hops back to
+                   back with 9,861 reads across the wrap of COUNT (65,525
+                   after hop 4,249 and 5 after hop 4,250) and four
+                   register-port resets, two core resets in mid-frame with a
+                   read raised after or inside each, then the first phase
+                   again with an exact final count
+=================  ===========================================================
+
+The ``clip`` case is one layer that is both the window layer and the output
+layer, the shortest hop (about 94 cycles back to back). Its first phase has
+pairs with both samples clipped, each alone and neither, sums of pairs 8 to
+15 that overflow and are not counted, and sums exactly at -32,768 and 32,767.
+The generator fails unless each kind appears often enough, and checks the
+stream against the tensor-level computation of the network.
+
+The bench was seen to fail on bad inputs: a COUNT file one off at hop 20
+(``BENCH FAIL ... CLIP after hop 20 read 137, expected 136``), and a model
+that counts at most one sample a pair, which the generator's cross-check
+stopped and which made ``arith`` fail once the check was bypassed. Eleven
+faults planted in a scratch copy of the patched RTL were each caught: a gate
+not enabled by the reset, at most one count a cycle, pairs 8 to 15 counted,
+the odd flag stuck at 0, no clear on the reset, ``REVISION`` 0, CLIP also at
+0x0005, bit 15 lost, a write that clears COUNT, inverted flags, and CLIP
+refused while a hop runs. ``make eco-mutants`` caught 48 of the 50 drawn
+mutants. The two survivors are release 1.0's, in ``tcn_buffer_ports.v``, and
+none of the 50 fell in the new logic.
+
+The four-state simulation reads CLIP (and INFO) after the power-up reset and
+after the core reset in mid-traffic, and fails on any unknown bit of
+``reg_rdata`` (R13). On release 1.0 the address 0x0004 reads 0. It reads CLIP
+only before hops, because its traffic loads one weight row and its samples,
+and so the clip flags, are unknown. A copy of the patched RTL whose counter
+gate is enabled by the flags alone failed it (``FAIL reg_rdata: read of 0004
+in after core reset returned 0000xxxx``).
+
 What is not covered
 -------------------
 
@@ -342,6 +401,12 @@ What is not covered
 - The bench is two-state. Unknown values after reset are covered by the
   four-state reset simulation.
 - The acknowledge timing is checked only at a ``reg_clk`` of 5.0 ns.
+- In release 1.1 the ``workload``, ``short``, ``reload``, reset and ``spread``
+  cases never clip, so ``core_reset`` and ``reg_reset`` show only that COUNT
+  reads 0 and keeps 0 there. The reset checks with a nonzero count are in
+  the ``clip`` run. The exact reads during back-to-back hops rest on a pair
+  being offered within two cycles of being written, and ``spread``,
+  ``stall``, ``disable``, ``load_reset`` and ``reload`` make no CLIP read.
 - The bench's ``LANES`` constant must equal the design's. A build with the
   other lane count fails the ``INFO`` check.
 - An ``ENABLE`` clear on the very edge that takes a sixteenth sample depends on

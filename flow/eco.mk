@@ -116,3 +116,12 @@ eco-handoff:
 
 eco-handoff-check:
 	@$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)
+
+# Layout picture of the ECO's final database with the added cells marked
+ECO_MARK = u_control.clip_* u_control.u_clip_gate* clip_*
+
+build/pictures/clip_final.png: $(ECO_FLOW)/6_final.odb flow/layout_picture.tcl
+	mkdir -p build/pictures
+	FLOW_BUILD=$(ECO_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DATABASE=$< PICTURE=$@ \
+	    PICTURE_WIDTH=640 PICTURE_UNITS="" PICTURE_MARK="$(ECO_MARK)" QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash -exit flow/layout_picture.tcl

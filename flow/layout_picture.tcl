@@ -28,6 +28,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "registers by highlight group: $units"
 
+# Mark the cells whose names match PICTURE_MARK, such as those an ECO added,
+# in the group after the units, with the wires hidden so that they show
+if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+    gui::set_display_controls "Nets/*" visible false
+    set marked 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        foreach pattern $::env(PICTURE_MARK) {
+            if {[string match $pattern [string map {\\ {}} $name]]} {
+                gui::highlight_inst $name [llength $units]
+                incr marked
+                break
+            }
+        }
+    }
+    puts "marked $marked cells matching $::env(PICTURE_MARK)"
+}
+
 # Save the die area alone
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
