@@ -7,7 +7,7 @@ CONFIG := signoff/blustery_tcn.toml
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all ci check-lock cases check-cases model-test unit bench mutants early check-floorplan signoff signoff-base signoff-clip release clean
+.PHONY: all ci check-lock cases check-cases model-test unit bench mutants early check-floorplan signoff signoff-base signoff-clip release release-base release-clip clean
 
 all: bench place
 
@@ -84,10 +84,13 @@ signoff-clip: eco-views
 # Release bars of both levels on a recorded sign-off run: nothing may be
 # open, and the figures must lie within the record of runs/signoff.csv
 release:
-	status=0; \
-	$(SIGNOFF) run $(CONFIG) --release --out build/signoff_release || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) --release --out build/signoff_release_clip || status=1; \
-	exit $$status
+	$(MAKE) -k -j2 release-base release-clip
+
+release-base:
+	$(SIGNOFF) run $(CONFIG) --release --out build/signoff_release
+
+release-clip:
+	$(SIGNOFF) run $(ECO_CONFIG) --release --out build/signoff_release_clip
 
 clean:
 	rm -rf build/flow build/signoff build/signoff_release build/signoff_release_clip build/model build/tb build/own build/own_clip build/views build/handoff build/handoff_work build/handoff_1_1 build/eco
