@@ -39,29 +39,36 @@ units, with the ten macros outlined:
 
 ## Status
 
-Release 1.0 (tag `v1.0`) is the layout of run 020, built by commit a22550f;
-the tagged commit adds to it only the run's record, `runs/signoff.csv`, the
-documents and `make release`. The block is signed off: the recorded
-`signoff run` of run 020 gave SIGNOFF PASS with 28 groups passed, the rest
-having nothing to judge (`frozen`, `antenna`, `rebuilt`, `levels`, `faults`,
-and `record`, which that run wrote). `make release` on the same build then
-gave SIGNOFF PASS with the release bars (29 passed, `record` among them).
-The own checks passed (scan shift through all 24 chains, four-state reset,
-Vt shares and leakage, clock report), and `make handoff` gathered the
-hand-off folder and passed its checksum check. `signoff/pending` is empty.
+Two releases are kept. Release 1.0 is the layout of run 020, built by commit
+a22550f. Release 1.1 adds a counter of clipped output samples (register CLIP
+at 0x0004) as an ECO on release 1.0's final database, and is built by
+`make signoff` together with release 1.0 (runs 022 and 023, and the section
+"Release 1.1" below). A release is named here by the commit that its run
+built; the repository carries no tags.
+
+Release 1.0 is signed off: the recorded `signoff run` of run 020 gave
+SIGNOFF PASS with 28 groups passed, the rest having nothing to judge
+(`frozen`, `antenna`, `rebuilt`, `levels`, `faults`, and `record`, which that
+run wrote). `make release` on the same build then gave SIGNOFF PASS with the
+release bars (29 passed, `record` among them). The own checks passed (scan
+shift through all 24 chains, four-state reset, Vt shares and leakage, clock
+report), and `make handoff` gathered the hand-off folder and passed its
+checksum check.
 
 Run 020 is one `make signoff` from an empty build folder. It started in a
 clean clone at commit 29f697e, and during its detailed routing, before the
 ECO stage, the clone's checkout was moved to commit a22550f, which changes
 only the ECO stage's reading of the shift hold window (runs/019, fault 3)
 and files of the hand-off. Every stage before the ECO has the same inputs at
-both commits and repeats exactly at 8 threads (run 020's fill-stage
-extraction equals run 019's but for the checkout path in synthesized net
-names), so a run at a22550f gives this layout; such a run in one piece has
-not been made. The sign-off command's `--record` and `--release` cannot go
-in one run, so the `signoff run` inside that `make signoff` refused to
-start, and `signoff run --record`, `make handoff` and `make release`
-followed on the same build (runs/020).
+both commits and repeats exactly at 8 threads. The sign-off command's
+`--record` and `--release` cannot go in one run, so `signoff run --record`,
+`make handoff` and `make release` followed on the same build (runs/020).
+
+A rebuild of release 1.0 at commit 3cdf67f on another host of this kind
+(run 021) was cut off by the flow's own time-out in detailed routing, which
+that host ran about twice as slowly. Each long stage's time-out is now at
+least 2.5 times its time in run 020, and detailed routing goes on past it
+while its violation count falls (runs/021).
 
 ## Targets and results
 
@@ -143,15 +150,22 @@ installed with OpenROAD-flow-scripts.
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make mutants` | the bench with coverage and mutants |
 | `make place` | synthesis, floorplan, power grid, scan and placement, with timing reports |
-| `make final` | clock tree, routing, antennas, fill, ECO, Vt swap, final database and GDS |
+| `make final` | clock tree, routing, antennas, fill, timing ECO, Vt swap, final database and GDS of release 1.0 |
 | `make views` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC in `build/views` |
-| `make signoff` | `make final views`, the full `signoff run`, the own checks, then `make handoff` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make release` | the release bars, `signoff run --release`, on a build whose figures `runs/signoff.csv` records |
+| `make signoff` | both levels from an empty build folder: `make final views`, then release 1.0's `signoff run`, own checks and `make handoff` beside the release 1.1 ECO stages, then release 1.1's `signoff run`, own checks and `make eco-handoff` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make release` | the release bars of both levels, `signoff run --release`, on a build whose figures `runs/signoff.csv` records |
 | `make handoff` | gathers `build/handoff/`: GDS, LEF, Liberty of each corner, netlist, SPEF, each mode's SDC as the tool writes it, and the Vt and leakage report, with checksums and the commit |
+| `make eco-src` | applies the `eco/` patches to a copy of the sources in `build/eco/src` |
+| `make eco-bench` | `signoff run --only lock,design,bench` of release 1.1 |
+| `make eco-final` | the release 1.1 ECO stages on release 1.0's final database, in `build/eco/flow` |
+| `make eco-handoff` | gathers release 1.1's `build/handoff_1_1/`, as `make handoff` does |
+| `make eco-own-checks` | the own checks on release 1.1's final database |
 | `make check-floorplan` | holds the placed block to the floorplan and scan targets |
 | `make own-checks` | scan shift, four-state reset, Vt shares and leakage, clock report |
 | `make scan-hops` | hold buffers on the scan chains, by what each hop's flops share |
 | `make worst-paths RUN=NNN` | excerpts of the worst paths and of the global route congestion into `runs/NNN/` |
+| `make stage-test` | the stage runner's time-outs and progress watch |
+| `make route-probe`, `make padding-probe` | the router's first pass mapped against cell density, and a padded placement taken to global route (runs/021) |
 | `.ci/run` | what CI runs on every landing |
 
 Build results go to `build/`. Every result is rebuilt from the committed
