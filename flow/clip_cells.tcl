@@ -9,6 +9,11 @@ set reports $build/reports
 file mkdir $reports
 set_route_layers
 clear_clock_rules
+
+# Route globally with release 1.0's capacity margins, more on M2 where pins
+# crowd
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M2 $::env(M2_ADJUSTMENT)
 global_route -start_incremental
 
 # Time the release 1.0 layout on global routes, the reference for the change
@@ -463,6 +468,18 @@ foreach inst $added {
     $inst setLocation [expr {int($x) - $box / 2}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
 }
+
+# Keep ECO_PAD_SITES free sites on each side of every new cell. The new
+# cells gather where their anchors meet, and legalized shoulder to shoulder
+# they filled 94% of a 5 um square with 22 pins per um2, where detailed
+# routing could not finish (run 023, first ECO route: 248 violations left,
+# 179 of them there). With 6 sites no 5 um square that holds new cells
+# passes 68% or 18 pins per um2, as in the rest of the block.
+proc pad_cells {insts} {
+    set_placement_padding -instances [get_cells [lmap inst $insts {$inst getName}]] \
+        -left $::env(ECO_PAD_SITES) -right $::env(ECO_PAD_SITES)
+}
+pad_cells $added
 detailed_placement
 dict for {name state} $start_places {
     [$block findInst $name] setPlacementStatus [lindex $state 2]
@@ -556,6 +573,7 @@ foreach name $hops {
 puts "figure 7_1_clip_cells scan_hold_buffers [llength $hold_buffers]"
 
 # Legalize the hold buffers with every other cell locked
+pad_cells $hold_buffers
 set others {}
 foreach inst [$block getInsts] {
     if {$inst ni $hold_buffers && [$inst getPlacementStatus] ne "LOCKED"} {

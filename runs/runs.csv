@@ -20,3 +20,5 @@ run,date,commit,stage reached,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,note
 018,2026-12-21,620c732,detailed route (stopped),-13.6,,10.0,0,,,"clean run of the frozen layout with the locked 16-lane bounds; every stage up to global route repeats run 016 exactly (3,089 hold buffers); detailed route stopped by the out-of-memory handler beside run 019's; figures at global route"
 019,2026-12-21,ec31a0a,final database (early sign-off),2.3,0.0,-0.24,0,0,7598.3,"scan chains ordered by clock gate: 932 hold buffers at placement (3,089), 946 final; ECO faults RSZ-0074 and DRT-0222 fixed (5d338f5, bb45916, 29f697e); early sign-off of timing, crossings, structure, placement and clocks fails only hold/shift/TT -0.24 ps, from the ECO's shift window read without the root chain's wires (fixed in a22550f)"
 020,2026-12-21,a22550f,full layout and sign-off,3.63,0.0,1.3,0,0,7598.3,"make signoff from an empty build folder (clone at 29f697e, moved to a22550f before the ECO); scan chains by clock gate, ECO fixes; signoff run --record: SIGNOFF PASS, 28 groups; own checks pass; 946 hold buffers (3,227 in run 017)"
+021,2026-12-22,3cdf67f,detailed route (cut by time-out),-4.2,-9.8,10.1,0,,,"make signoff of release 1.0 on another host of this kind: every stage through global route repeats run 020 at 1.3 to 1.7 times its time; detailed route ended by STAGE_TIMEOUT=10800 in iteration 4 with 58 violations (87 after iteration 3); figures at global route; time-outs fixed in c93ec4c"
+022,2026-12-22,3c87aa5+,ECO at global route,-36.1,-1485.9,5.0,0,,,"release 1.1 ECO developed on run 020's final database, judged on global-route parasitics against release 1.0 on the same estimate (-37.2 ps, TNS -1810.9 ps); 412 cells added, none moved; 13 Vt swaps; figures of the last attempt"
