@@ -271,8 +271,9 @@ for {set bit 0} {$bit <= 16} {incr bit} {
 dict set anchors [$reset_net getName] [driver_point $reset_net]
 
 # Place each new cell at the mean of what it joins, its new neighbours moving
-# with it, over rounds until the places settle. Scan and clock nets are left
-# out, since the chains are chosen after placement.
+# with it, over rounds until the places settle. The chains are left out,
+# since they are chosen after placement, and so are the nets of the clk leaf
+# and the block's scan enable.
 set neighbours [dict create]
 set positions [dict create]
 set core [$block getCoreArea]
@@ -288,14 +289,14 @@ foreach inst $added {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         if {$net eq [dict get $boundary clock_leaf] || $net eq [dict get $boundary scan_enable]} continue
-        if {[[$iterm getMTerm] getName] in {SI CLK SE}} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} continue
         if {[dict exists $anchors [$net getName]]} {
             lappend list [list point [dict get $anchors [$net getName]]]
             continue
         }
         foreach other [$net getITerms] {
             set other_inst [$other getInst]
-            if {$other_inst ne $inst && [[$other getMTerm] getName] ni {SI SE}} {
+            if {$other_inst ne $inst && [[$other getMTerm] getName] ne "SI"} {
                 lappend list [list inst [$other_inst getName]]
             }
         }
@@ -319,6 +320,70 @@ for {set round 0} {$round < 100} {incr round} {
     }
     set positions $next
 }
+
+# Move each new cell's spot out of the crowded parts of the block, to the
+# nearest 5 um square within 20 um whose cells, with the new ones placed so
+# far, fill at most ECO_FILL of it. The anchors of the counter meet in one of
+# the block's densest parts (run 023, second ECO route: 188 violations left
+# around the counter flops, in squares already 64 to 78% full).
+set bin [ord::microns_to_dbu 5]
+set bin_area [expr {$bin * $bin}]
+set used [dict create]
+set new_names [dict create]
+foreach inst $added {
+    dict set new_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+            for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+                dict set used $x,$y $bin_area
+            }
+        }
+        continue
+    }
+    set key [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+    dict incr used $key [expr {[$box getDX] * [$box getDY]}]
+}
+set limit [expr {$::env(ECO_FILL) * $bin_area}]
+set relocated 0
+foreach inst $added {
+    set name [$inst getName]
+    lassign [dict get $positions $name] x y
+    set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    set home_x [expr {int($x) / $bin}]
+    set home_y [expr {int($y) / $bin}]
+    set best ""
+    if {[dict exists $taps $name]} {
+        set best [list $home_x $home_y]
+    }
+    for {set reach 0} {$best eq "" && $reach <= 4} {incr reach} {
+        for {set dx -$reach} {$dx <= $reach && $best eq ""} {incr dx} {
+            foreach dy [lsort -unique [list [expr {$reach - abs($dx)}] [expr {abs($dx) - $reach}]]] {
+                set key [expr {$home_x + $dx}],[expr {$home_y + $dy}]
+                set filled [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
+                if {$filled + $area <= $limit} {
+                    set best [list [expr {$home_x + $dx}] [expr {$home_y + $dy}]]
+                    break
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        set best [list $home_x $home_y]
+    }
+    lassign $best bin_x bin_y
+    dict incr used $bin_x,$bin_y $area
+    if {$bin_x != $home_x || $bin_y != $home_y} {
+        dict set positions $name [list [expr {($bin_x + 0.5) * $bin}] [expr {($bin_y + 0.5) * $bin}]]
+        incr relocated
+    }
+}
+puts "figure 7_1_clip_cells cells_moved_to_free_squares $relocated"
 
 # Read the release 1.0 chains
 set chains [dict create]

@@ -11,29 +11,55 @@ set_route_layers
 # a pin without an access point on a net that kept its wires, destroy that
 # net's wires too and route again: the incremental router computes access
 # points only for the pins of rerouted nets, yet may rip up a neighbour.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/7_3_clip_route_drc.rpt \
-        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-        error "route attempt $attempt stopped: $message"
-    }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 $slash-1]]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} [string range $pin 0 $slash-1]]]
-    }
-    set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
-    puts "route attempt $attempt: $pin has no access point, so net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+proc route_attempts {} {
+    global block reports
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $reports/7_3_clip_route_drc.rpt \
+            -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} return
+        if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+            error "route attempt $attempt stopped: $message"
+        }
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 $slash-1]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} [string range $pin 0 $slash-1]]]
+        }
+        set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+        puts "route attempt $attempt: $pin has no access point, so net [$net getName] is routed again"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
-set markers [$block findMarkerCategory DRC]
-set violations [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+
+# Route, and while violations are left, destroy the wires of the nets that
+# they name and route those again, for at most three rounds
+for {set round 1} {1} {incr round} {
+    route_attempts
+    set markers [$block findMarkerCategory DRC]
+    set violations [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+    puts "figure 7_3_clip_route round_${round}_violations $violations"
+    if {$violations == 0 || $round >= 3} break
+    set handle [open $reports/7_3_clip_route_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+    close $handle
+    set rerouted 0
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "round $round left $violations violations, so the wires of their $rerouted nets are routed again"
+}
 puts "figure 7_3_clip_route router_violations $violations"
+
+# Keep the routed database for diagnosis before any stop
+save_stage 7_3_clip_route_checked
 if {![design_is_routed -verbose]} {
     error "the ECO route left unrouted nets"
 }

@@ -49,8 +49,9 @@ eco-own-checks:
 
 # ECO stages on the release 1.0 final database, in a build folder of their own
 ECO_RUN_STAGE = FLOW_BUILD=$(ECO_FLOW) flow/run_stage.sh
-ECO_PAD_SITES ?= 6
-ECO_ENV = $(ROUTE_ENV) FLOW_BUILD=$(ECO_FLOW) FLOW_HOME=$(FLOW_HOME) ECO_PAD_SITES=$(ECO_PAD_SITES)
+ECO_PAD_SITES ?= 4
+ECO_FILL ?= 0.6
+ECO_ENV = $(ROUTE_ENV) FLOW_BUILD=$(ECO_FLOW) FLOW_HOME=$(FLOW_HOME) ECO_PAD_SITES=$(ECO_PAD_SITES) ECO_FILL=$(ECO_FILL)
 ECO_VIEWS ?= build/eco/views
 
 .PHONY: eco-place eco-final eco-views
