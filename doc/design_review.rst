@@ -178,8 +178,10 @@ Findings
      - medium
      - A larger gate cell, or two gates of eight flops, chosen in the ECO and
        checked at TT.
-     - The ECO's sign-off run, run 023 (clock slew at TT), and its record in
-       ``runs/``.
+     - The ECO's sign-off run (clock slew at TT) and its record in
+       ``runs/``. The gate is an ICGx3 (``eco/clip_patch.v``). Not yet
+       judged: the ECO of run 023 did not finish detailed routing, so no
+       sign-off run has timed it.
 
 Figures confirmed
 -----------------

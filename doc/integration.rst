@@ -656,3 +656,23 @@ What in the views is an estimate
 - Equivalence. The final netlist was proved equal to the synthesized one, and
   its registers to the RTL, with ``scan_en`` and ``scan_mode`` at 0 only. The
   scan paths are covered by the scan shift check alone.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one more register, CLIP at 0x0004, which
+counts the output samples that the overlap-add saturated (see
+:doc:`interface`). It is not signed off yet: in run 023 its ECO did not
+finish detailed routing (``runs/023_both_levels.rst``), so no release 1.1
+views exist, and the views to integrate are release 1.0's. Read ``INFO.REVISION`` first: it is 1 in release 1.1 and
+0 in release 1.0, where 0x0004 reads zero. Take the difference of two CLIP
+reads modulo 65,536 to get the samples clipped between them.
+
+The block's outline, pins, pin order, macros, supply grid and clocks are
+those of release 1.0, and every release 1.0 cell keeps its place, so a
+floorplan made for release 1.0 takes release 1.1 unchanged. The ECO adds
+cells in free sites and reroutes the nets that it changed. ``make eco-handoff`` gathers release 1.1's
+views in ``build/handoff_1_1/``, with the same files and names as release
+1.0's folder. Its Vt and leakage report covers the final database alone.
+Release 1.1 has no Vt swap after timing closure, so its final database is
+both the one that sign-off closed and the one that holds the Vt mix.

@@ -612,7 +612,10 @@ work on the release 1.0 final database, in ``build/eco/flow``:
    those whose driver has 20 ps of setup slack, since the tree's first nets
    lie on the reset's critical paths. The counter's gate hangs on the leaf of
    ``u_control.done_q``. The new cells are placed at the mean of what they
-   join and legalized into free sites with every release 1.0 cell locked.
+   join, then moved to the nearest 5 um square within 20 um that stays at
+   most 60% full (``ECO_FILL``), and legalized into free sites with four
+   free sites on each side (``ECO_PAD_SITES``) and every release 1.0 cell
+   locked.
    Each counter flop goes into its own chain, at the hop that adds the least
    wire, with a buffer at each end of the long scan wire. Every chain that is
    one flop short gets one, and one of the longest chains gets the last, so
@@ -624,8 +627,11 @@ work on the release 1.0 final database, in ``build/eco/flow``:
    each such endpoint to a faster Vt until it is back at its release 1.0
    slack or 5 ps. A swap keeps the footprint, so nothing moves and no route
    changes.
-3. ``7_3_clip_route`` (``flow/clip_route.tcl``) routes the nets without wires
-   and fills the rows again.
+3. ``7_3_clip_route`` (``flow/clip_route.tcl``) routes the nets without wires,
+   then destroys the wires of the nets that any violation left names and
+   routes them again, for at most three rounds, and fills the rows again.
+   In run 023 this stage did not finish: the new cells sit under release
+   1.0's M1 and M2 wires, which the incremental router did not move.
 4. ``7_4_clip_vt`` repeats the Vt repair on an extraction of the routed wires
    for every endpoint below 5 ps at SS, and takes back any swap that leaves a
    hold path through the cell within 10 ps at FF.

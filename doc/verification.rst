@@ -374,13 +374,14 @@ faults planted in a scratch copy of the patched RTL were each caught: a gate
 not enabled by the reset, at most one count a cycle, pairs 8 to 15 counted,
 the odd flag stuck at 0, no clear on the reset, ``REVISION`` 0, CLIP also at
 0x0005, bit 15 lost, a write that clears COUNT, inverted flags, and CLIP
-refused while a hop runs. ``make eco-mutants`` caught 48 of the 50 drawn
-mutants. The two survivors are release 1.0's, in ``tcn_buffer_ports.v``, and
+refused while a hop runs. ``make eco-mutants`` on the patches of commit
+5a09b5b caught 48 of the 50 drawn mutants, and coverage passed. The two survivors are release 1.0's, in ``tcn_buffer_ports.v``, and
 none of the 50 fell in the new logic.
 
 The four-state simulation reads CLIP (and INFO) after the power-up reset and
 after the core reset in mid-traffic, and fails on any unknown bit of
-``reg_rdata`` (R13). On release 1.0 the address 0x0004 reads 0. It reads CLIP
+``reg_rdata`` (R13). With ``OWN_DESIGN=eco/design.json`` it passed on the
+patched RTL and on its synthesized netlist at commit e6ca542. On release 1.0 the address 0x0004 reads 0. It reads CLIP
 only before hops, because its traffic loads one weight row and its samples,
 and so the clip flags, are unknown. A copy of the patched RTL whose counter
 gate is enabled by the flags alone failed it (``FAIL reg_rdata: read of 0004

@@ -22,3 +22,4 @@ run,date,commit,stage reached,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,note
 020,2026-12-21,a22550f,full layout and sign-off,3.63,0.0,1.3,0,0,7598.3,"make signoff from an empty build folder (clone at 29f697e, moved to a22550f before the ECO); scan chains by clock gate, ECO fixes; signoff run --record: SIGNOFF PASS, 28 groups; own checks pass; 946 hold buffers (3,227 in run 017)"
 021,2026-12-22,3cdf67f,detailed route (cut by time-out),-4.2,-9.8,10.1,0,,,"make signoff of release 1.0 on another host of this kind: every stage through global route repeats run 020 at 1.3 to 1.7 times its time; detailed route ended by STAGE_TIMEOUT=10800 in iteration 4 with 58 violations (87 after iteration 3); figures at global route; time-outs fixed in c93ec4c"
 022,2026-12-22,3c87aa5+,ECO at global route,-36.1,-1485.9,5.0,0,,,"release 1.1 ECO developed on run 020's final database, judged on global-route parasitics against release 1.0 on the same estimate (-37.2 ps, TNS -1810.9 ps); 412 cells added, none moved; 13 Vt swaps; figures of the last attempt"
+023,2026-12-22,40f166c,release 1.0 signed off; release 1.1 ECO in detailed route (stopped),3.63,0.0,1.3,0,,7598.3,"make signoff of both levels in one build folder: release 1.0 stages from empty at c93ec4c (1 h 59 min, detailed route 63 min, peak 32.4 GB), then three calls at 1a36194, f52a507, 40f166c with release 1.0 up to date; release 1.0 SIGNOFF PASS 28 passed in each, own checks and hand-off pass; the release 1.1 ECO route left 248, 188 and 240 violations against release 1.0 wires over the new cells; figures of release 1.0"
