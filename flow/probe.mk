@@ -32,3 +32,16 @@ padding-probe:
 	        $(ROUTE_ENV) FLOW_BUILD=$(PROBE_BUILD)/padded PAD_SITES=$(PAD_SITES) $(OPENROAD) $$script || exit 1; \
 	done
 	@grep -h '^figure' $(PROBE_BUILD)/padded/logs/5_1_global_route.log
+
+# The global route again with PROBE_M2 as M2's capacity margin, in a folder
+# of its own, for route-probe to take as PROBE_SOURCE
+PROBE_M2 ?= 0.45
+
+.PHONY: m2-probe
+m2-probe:
+	@mkdir -p $(PROBE_BUILD)/m2
+	@cp $(PROBE_SOURCE)/4_3_shift_hold.odb $(PROBE_BUILD)/m2/
+	@STAGE_TIMEOUT=3600 FLOW_BUILD=$(PROBE_BUILD)/m2 flow/run_stage.sh 5_1_global_route \
+	    $(PROBE_BUILD)/m2/5_1_global_route.odb $(PROBE_BUILD)/m2/4_3_shift_hold.odb flow/global_route.tcl $(ROUTE_COMMON) -- \
+	    $(ROUTE_ENV) FLOW_BUILD=$(PROBE_BUILD)/m2 M2_ADJUSTMENT=$(PROBE_M2) $(OPENROAD) flow/global_route.tcl
+	@grep -h '^figure' $(PROBE_BUILD)/m2/logs/5_1_global_route.log
