@@ -107,4 +107,6 @@ pin access, by a larger global-route margin on M2 where pins crowd, and
 give the logic in front of W4's and W5's pin edges room, by a partial
 placement blockage over the first 10 um of channel A and below the
 macros' south-west corners, so that the weight buses reach the pins on
-M3 and M4. Release 1.0 is not changed for either.
+M3 and M4. The margin's effect on the whole detailed route was not
+measured, and the blockage was not tried. Release 1.0 is not changed for
+either.

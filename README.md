@@ -214,7 +214,7 @@ installed with OpenROAD-flow-scripts.
 | `make scan-hops` | hold buffers on the scan chains, by what each hop's flops share |
 | `make worst-paths RUN=NNN` | excerpts of the worst paths and of the global route congestion into `runs/NNN/` |
 | `make stage-test` | the stage runner's time-outs and progress watch |
-| `make route-probe`, `make padding-probe` | the router's first pass mapped against cell density, and a padded placement taken to global route (runs/021) |
+| `make route-probe`, `make padding-probe`, `make m2-probe` | the router's first pass mapped against cell density, a padded placement taken to global route, and the global route again with another M2 margin (runs/021) |
 | `.ci/run` | what CI runs on every landing |
 
 Build results go to `build/`. Every result is rebuilt from the committed
