@@ -127,3 +127,12 @@ build/pictures/clip_final.png: $(ECO_FLOW)/6_final.odb flow/layout_picture.tcl
 	FLOW_BUILD=$(ECO_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DATABASE=$< PICTURE=$@ \
 	    PICTURE_WIDTH=640 PICTURE_UNITS="" PICTURE_MARK="$(ECO_MARK)" QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_splash -exit flow/layout_picture.tcl
+
+# The release 1.0 nets whose wires the ECO's new cells sit under, found by a
+# check of the placed ECO database before its route
+.PHONY: eco-overlaps
+eco-overlaps:
+	@STAGE_TIMEOUT=1800 $(ECO_RUN_STAGE) clip_overlaps $(ECO_FLOW)/reports/clip_overlaps_nets.txt \
+	    $(ECO_FLOW)/7_2_clip_vt.odb flow/clip_overlaps.tcl $(ROUTE_COMMON) -- \
+	    $(ECO_ENV) OVERLAP_INPUT=7_2_clip_vt $(OPENROAD) flow/clip_overlaps.tcl
+	@grep -h '^figure' $(ECO_FLOW)/logs/clip_overlaps.log

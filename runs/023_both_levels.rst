@@ -98,8 +98,11 @@ third call) started to fall again (1,303, 294, 257) but did not finish in
 this session.
 
 The next change is to reroute, with the change, every release 1.0 net that
-has a wire or via over a new cell's footprint on M1 or M2, found by a check
-of the placed ECO database before routing (``drt::check_drc``, as the fill
-stage does), and to put the new cells into sites that no M2 wire crosses
-where there is a choice. Release 1.1 has no final database in this run, so
+has a wire or via over a new cell's footprint, found by a check of the
+placed ECO database before routing. ``make eco-overlaps``
+(``flow/clip_overlaps.tcl``) makes that check with ``drt::check_drc``, as
+the fill stage does. On the third call's database it took 181 s and 31.2
+GB, found 632 markers, 91 of them on new cells, and named 44 release 1.0
+nets in those 91. Destroying the wires of those 44 nets before the ECO's
+route has not been tried. Release 1.1 has no final database in this run, so
 its sign-off, own checks and hand-off did not run.

@@ -173,7 +173,10 @@ Open or weak:
 
 - Release 1.1 is not signed off: the ECO's detailed route left 240
   violations against release 1.0's wires over the new cells (runs/023,
-  `signoff/pending`). The next step is written there.
+  `signoff/pending`). A check of the placed ECO database (`make
+  eco-overlaps`) names the 44 release 1.0 nets whose wires the new cells
+  sit under; rerouting those with the change is the next step, not yet
+  tried.
 - The M2 violations of release 1.0's first routing pass, and what a future
   base layout would change for them, are in runs/021.
 - The margins are thin: functional setup +3.6 ps at SS (the register read
