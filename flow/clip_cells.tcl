@@ -322,7 +322,7 @@ for {set round 0} {$round < 100} {incr round} {
 }
 
 # Move each new cell's spot out of the crowded parts of the block, to the
-# nearest 5 um square within 20 um whose cells, with the new ones placed so
+# nearest 5 um square within 40 um whose cells, with the new ones placed so
 # far, fill at most ECO_FILL of it. The anchors of the counter meet in one of
 # the block's densest parts (run 023, second ECO route: 188 violations left
 # around the counter flops, in squares already 64 to 78% full).
@@ -350,6 +350,40 @@ foreach inst [$block getInsts] {
     dict incr used $key [expr {[$box getDX] * [$box getDY]}]
 }
 set limit [expr {$::env(ECO_FILL) * $bin_area}]
+
+# A square in a channel narrower than ECO_CHANNEL um between two hard
+# placement blockages, the halos of two SRAMs, takes no new cell. The wires
+# of the SRAM pins that face such a channel fill its lower layers: the
+# counter placed in the channel between u_mem_c2 and u_mem_s (20 um wide) in
+# squares only 55 to 64% full left 87 of the 98 violations of run 024's
+# first ECO route, shorts on M2 with those wires among them.
+set channel_limit [ord::microns_to_dbu $::env(ECO_CHANNEL)]
+set blockage_boxes {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend blockage_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc in_channel {bin_x bin_y} {
+    global bin blockage_boxes channel_limit
+    set cx [expr {($bin_x + 0.5) * $bin}]
+    set cy [expr {($bin_y + 0.5) * $bin}]
+    lassign {1e18 1e18 1e18 1e18} left right below above
+    foreach box $blockage_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$cy >= $y0 && $cy <= $y1} {
+            if {$x1 <= $cx} {set left [expr {min($left, $cx - $x1)}]}
+            if {$x0 >= $cx} {set right [expr {min($right, $x0 - $cx)}]}
+        }
+        if {$cx >= $x0 && $cx <= $x1} {
+            if {$y1 <= $cy} {set below [expr {min($below, $cy - $y1)}]}
+            if {$y0 >= $cy} {set above [expr {min($above, $y0 - $cy)}]}
+        }
+    }
+    return [expr {$left + $right <= $channel_limit || $below + $above <= $channel_limit}]
+}
+set channels [dict create]
+set redirect [dict create]
 set relocated 0
 foreach inst $added {
     set name [$inst getName]
@@ -361,13 +395,22 @@ foreach inst $added {
     if {[dict exists $taps $name]} {
         set best [list $home_x $home_y]
     }
-    for {set reach 0} {$best eq "" && $reach <= 4} {incr reach} {
+    # Search from the square that took the last cell of the same home
+    # square, so that cells which meet in one spot stay together; the 16
+    # counter flops went 65 um apart, to both sides of u_mem_s, without this
+    lassign [expr {[dict exists $redirect $home_x,$home_y] ? [dict get $redirect $home_x,$home_y]
+        : [list $home_x $home_y]}] start_x start_y
+    for {set reach 0} {$best eq "" && $reach <= 8} {incr reach} {
         for {set dx -$reach} {$dx <= $reach && $best eq ""} {incr dx} {
             foreach dy [lsort -unique [list [expr {$reach - abs($dx)}] [expr {abs($dx) - $reach}]]] {
-                set key [expr {$home_x + $dx}],[expr {$home_y + $dy}]
+                set key [expr {$start_x + $dx}],[expr {$start_y + $dy}]
+                if {![dict exists $channels $key]} {
+                    dict set channels $key [in_channel [expr {$start_x + $dx}] [expr {$start_y + $dy}]]
+                }
+                if {[dict get $channels $key]} continue
                 set filled [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
                 if {$filled + $area <= $limit} {
-                    set best [list [expr {$home_x + $dx}] [expr {$home_y + $dy}]]
+                    set best [list [expr {$start_x + $dx}] [expr {$start_y + $dy}]]
                     break
                 }
             }
@@ -376,6 +419,7 @@ foreach inst $added {
     if {$best eq ""} {
         set best [list $home_x $home_y]
     }
+    dict set redirect $home_x,$home_y $best
     lassign $best bin_x bin_y
     dict incr used $bin_x,$bin_y $area
     if {$bin_x != $home_x || $bin_y != $home_y} {
@@ -384,6 +428,7 @@ foreach inst $added {
     }
 }
 puts "figure 7_1_clip_cells cells_moved_to_free_squares $relocated"
+puts "figure 7_1_clip_cells channel_squares_seen [llength [dict keys [dict filter $channels value 1]]]"
 
 # Read the release 1.0 chains
 set chains [dict create]
@@ -566,6 +611,42 @@ foreach inst $added {
 puts "figure 7_1_clip_cells release_cells_moved $moved"
 puts [format "figure 7_1_clip_cells max_legalize_um %.2f" [ord::dbu_to_microns [expr {int($displacement)}]]]
 
+# Hang the counter's gate on the leaf of the ungated clk register tree that
+# passes nearest its placed spot. Kept on u_control.done_q's leaf, the gate
+# moved out of the SRAM channel took a 70 um branch on that leaf, whose slew
+# at the gate's clock pin then read 82 ps at TT on the global-route estimate
+# (the limit is 60 ps).
+set gate [$block findInst u_control.u_clip_gate.u_icg]
+if {$gate eq "NULL"} {
+    error "no counter gate u_control.u_clip_gate.u_icg"
+}
+set gate_point [inst_centre $gate]
+set best_leaf ""
+set best_distance 1e18
+foreach net [$block getNets] {
+    if {![string match {clknet_*__leaf_clk_regs} [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $gate || [$iterm isOutputSignal]} continue
+        set distance [manhattan [inst_centre [$iterm getInst]] $gate_point]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best_leaf $net
+        }
+    }
+}
+if {$best_leaf eq ""} {
+    error "no leaf of the clk register tree found"
+}
+set gate_clock [$gate findITerm CLK]
+set first_leaf [$gate_clock getNet]
+if {$best_leaf ne $first_leaf} {
+    $gate_clock disconnect
+    $gate_clock connect $best_leaf
+    dict set boundary clock_leaf $best_leaf
+}
+puts [format "counter gate moved from leaf %s to leaf %s, %.1f um from its nearest register" \
+    [$first_leaf getName] [$best_leaf getName] [ord::dbu_to_microns [expr {int($best_distance)}]]]
+
 estimate_parasitics -placement
 # Find the hops into and out of each counter flop in the chain list
 set hops {}
@@ -604,6 +685,24 @@ proc hop_slack {name} {
     return [list $inst [sta::time_sta_ui [$path slack]]]
 }
 
+# A hold buffer goes to the end of its hop away from the counter: beside the
+# release 1.0 flop that the hop enters, or, on a hop into a counter flop,
+# beside the net's driver, the scan buffer at the release 1.0 flop that the
+# hop leaves. Placed at the counter flops, 58 of the 73 hold buffers of run
+# 023 crowded the channel between two SRAMs where the counter sits, and most
+# of the 98 violations that its next route left lay there.
+proc hold_spot {inst net} {
+    if {![string match {u_control.clip_count*} [string map {\\ {}} [$inst getName]]]} {
+        return [$inst getLocation]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    error "net [$net getName] into [$inst getName] has no driver"
+}
+
 # Put in, for each short hop, one buffer for every 12 ps that it lacks, and
 # time again after each pass
 for {set pass 1} {$pass <= 4} {incr pass} {
@@ -623,7 +722,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $output
             $iterm connect $output
-            $buffer setLocation {*}[$inst getLocation]
+            $buffer setLocation {*}[hold_spot $inst $net]
             $buffer setPlacementStatus PLACED
             lappend hold_buffers $buffer
         }

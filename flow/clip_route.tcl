@@ -7,6 +7,34 @@ set reports $build/reports
 file mkdir $reports
 set_route_layers
 
+# Destroy the wires of the release 1.0 nets that the check of the placed
+# database (flow/clip_overlaps.tcl) found over the new cells. The router
+# keeps a net that has wires as it is, so without this their violations stay
+# through every iteration (run 023: 240 left, 187 of them against release 1.0
+# wires over new cells).
+proc destroy_wires {names} {
+    global block
+    set destroyed 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {} \[ \\[ \] \\]} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "net $name is not in the database"
+        }
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+set handle [open $::env(OVERLAP_NETS)]
+set overlap_nets [split [string trim [read $handle]] \n]
+close $handle
+puts "figure 7_3_clip_route overlap_nets_rerouted [destroy_wires $overlap_nets]"
+
 # Route the nets without wires on their global routes. When the router finds
 # a pin without an access point on a net that kept its wires, destroy that
 # net's wires too and route again: the incremental router computes access
@@ -16,7 +44,7 @@ proc route_attempts {} {
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $reports/7_3_clip_route_drc.rpt \
-            -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+            -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1} message]
         set output [utl::teeStringEnd]
         if {!$failed} return
         if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
@@ -36,24 +64,25 @@ proc route_attempts {} {
 }
 
 # Route, and while violations are left, destroy the wires of the nets that
-# they name and route those again, for at most three rounds
+# they name and route those again, for at most four rounds. Each round ends
+# after ECO_ROUTE_ITERATIONS iterations, since the count that the router
+# cannot lower by rerouting its own nets stops falling by the fifth (run 023:
+# 240 from the 4th to the 35th iteration).
 for {set round 1} {1} {incr round} {
     route_attempts
     set markers [$block findMarkerCategory DRC]
     set violations [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
     puts "figure 7_3_clip_route round_${round}_violations $violations"
-    if {$violations == 0 || $round >= 3} break
+    if {$violations == 0 || $round >= 4} break
+    if {$round > 1 && $violations >= $previous} {
+        puts "round $round left no fewer violations than round [expr {$round - 1}], so rerouting ends"
+        break
+    }
+    set previous $violations
     set handle [open $reports/7_3_clip_route_drc.rpt]
     set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
     close $handle
-    set rerouted 0
-    foreach name $names {
-        set net [$block findNet [string range $name 4 end]]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
+    set rerouted [destroy_wires [lmap name $names {string range $name 4 end}]]
     puts "round $round left $violations violations, so the wires of their $rerouted nets are routed again"
 }
 puts "figure 7_3_clip_route router_violations $violations"
