@@ -179,9 +179,12 @@ Findings
      - A larger gate cell, or two gates of eight flops, chosen in the ECO and
        checked at TT.
      - The ECO's sign-off run (clock slew at TT) and its record in
-       ``runs/``. The gate is an ICGx3 (``eco/clip_patch.v``). Not yet
-       judged: the ECO of run 023 did not finish detailed routing, so no
-       sign-off run has timed it.
+       ``runs/``. The gate is an ICGx3 (``eco/clip_patch.v``), hung on the
+       ``clk_regs`` leaf nearest its placed spot. On the global-route
+       estimate of the placement that run 024 used, the slew at TT is 52.8
+       ps on that leaf and 56.1 ps on the gated net (``runs/024``). Not yet
+       judged at sign-off: the ECO of run 024 left 145 detailed-route
+       violations, so no sign-off run has timed it.
 
 Figures confirmed
 -----------------

@@ -610,28 +610,38 @@ work on the release 1.0 final database, in ``build/eco/flow``:
    of failing, so that the existing net gains one pin and no wire. The core
    reset comes from the net of its buffer tree nearest ``u_control`` among
    those whose driver has 20 ps of setup slack, since the tree's first nets
-   lie on the reset's critical paths. The counter's gate hangs on the leaf of
-   ``u_control.done_q``. The new cells are placed at the mean of what they
-   join, then moved to the nearest 5 um square within 20 um that stays at
-   most 60% full (``ECO_FILL``), and legalized into free sites with four
-   free sites on each side (``ECO_PAD_SITES``) and every release 1.0 cell
-   locked.
+   lie on the reset's critical paths. The new cells are placed at the mean of
+   what they join, then moved to the nearest 5 um square within 40 um that
+   stays at most 60% full (``ECO_FILL``) and that does not lie in a channel
+   narrower than 25 um between two SRAM halos (``ECO_CHANNEL``), since the
+   SRAM data nets fill those channels' wiring (run 024). Cells that start in
+   one square search from the square that took the one before, so that the
+   16 counter flops stay together. They are legalized into free sites with
+   four free sites on each side (``ECO_PAD_SITES``) and every release 1.0
+   cell locked. The counter's gate is then hung on the ``clk_regs`` leaf
+   with the sink nearest its placed spot.
    Each counter flop goes into its own chain, at the hop that adds the least
    wire, with a buffer at each end of the long scan wire. Every chain that is
    one flop short gets one, and one of the longest chains gets the last, so
    that the 24 chains stay within one flop. Hops short of the 10 ps hold
-   margin at FF get buffers at their ends. The changed nets are then routed
-   globally, and the stage reports every endpoint that the change made worse,
-   on the same global-route estimate as release 1.0.
+   margin at FF get buffers at their ends: a hop into a counter flop gets its
+   buffer at the far end, beside the net's driver, so that the buffers do
+   not crowd the counter. The changed nets are then routed globally, and the
+   stage reports every endpoint that the change made worse, on the same
+   global-route estimate as release 1.0.
 2. ``7_2_clip_vt`` (``flow/clip_repair.tcl``) swaps cells on the worst path of
    each such endpoint to a faster Vt until it is back at its release 1.0
    slack or 5 ps. A swap keeps the footprint, so nothing moves and no route
    changes.
-3. ``7_3_clip_route`` (``flow/clip_route.tcl``) routes the nets without wires,
-   then destroys the wires of the nets that any violation left names and
-   routes them again, for at most three rounds, and fills the rows again.
-   In run 023 this stage did not finish: the new cells sit under release
-   1.0's M1 and M2 wires, which the incremental router did not move.
+3. ``7_3_clip_route`` (``flow/clip_route.tcl``) first destroys the wires of
+   the release 1.0 nets that lie over the new cells, which ``make
+   eco-overlaps`` (``flow/clip_overlaps.tcl``) names from a check of the
+   placed database, since the incremental router keeps the wires of a net
+   that has them (run 023). It routes them with the nets without wires, in
+   rounds of ``ECO_ROUTE_ITERATIONS`` (8) iterations. While violations are
+   left, it destroys the wires of the nets that they name and routes them
+   again, for at most four rounds, and stops early when a round leaves no
+   fewer violations than the one before. It then fills the rows again.
 4. ``7_4_clip_vt`` repeats the Vt repair on an extraction of the routed wires
    for every endpoint below 5 ps at SS, and takes back any swap that leaves a
    hold path through the cell within 10 ps at FF.

@@ -23,3 +23,4 @@ run,date,commit,stage reached,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,note
 021,2026-12-22,3cdf67f,detailed route (cut by time-out),-4.2,-9.8,10.1,0,,,"make signoff of release 1.0 on another host of this kind: every stage through global route repeats run 020 at 1.3 to 1.7 times its time; detailed route ended by STAGE_TIMEOUT=10800 in iteration 4 with 58 violations (87 after iteration 3); figures at global route; time-outs fixed in c93ec4c"
 022,2026-12-22,3c87aa5+,ECO at global route,-36.1,-1485.9,5.0,0,,,"release 1.1 ECO developed on run 020's final database, judged on global-route parasitics against release 1.0 on the same estimate (-37.2 ps, TNS -1810.9 ps); 412 cells added, none moved; 13 Vt swaps; figures of the last attempt"
 023,2026-12-22,40f166c,release 1.0 signed off; release 1.1 ECO in detailed route (stopped),3.63,0.0,1.3,0,,7598.3,"make signoff of both levels in one build folder: release 1.0 stages from empty at c93ec4c (1 h 59 min, detailed route 63 min, peak 32.4 GB), then three calls at 1a36194, f52a507, 40f166c with release 1.0 up to date; release 1.0 SIGNOFF PASS 28 passed in each, own checks and hand-off pass; the release 1.1 ECO route left 248, 188 and 240 violations against release 1.0 wires over the new cells; figures of release 1.0"
+024,2026-12-22,b6393d6,release 1.0 signed off; release 1.1 ECO in detailed route (145 violations),3.63,0.0,1.3,0,,7598.3,"make signoff of both levels from an empty build folder on a new machine: release 1.0 in 1 h 40 min (detailed route 55 min, peak 32.4 GB), SIGNOFF PASS 28 passed with run 020's 16 recorded figures exactly, own checks and hand-off pass; ECO after rerouting the 33 release 1.0 nets over the new cells and keeping new cells out of the SRAM channel: 402 cells added, 0 moved, route left 145 violations in two rounds (run 023: 240); figures of release 1.0"

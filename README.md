@@ -39,8 +39,9 @@ units, with the ten macros outlined:
 
 ## Status
 
-Release 1.0 is the layout of run 020, built by commit a22550f, and run 023
-rebuilt it from an empty build folder and signed it off again. Release 1.1
+Release 1.0 is the layout of run 020, built by commit a22550f, and runs 023
+and 024 (commit b6393d6, on a new machine) rebuilt it from an empty build
+folder and signed it off again with the same recorded figures. Release 1.1
 adds a counter of clipped output samples (register CLIP at 0x0004) as an ECO
 on release 1.0's final database; `make signoff` builds it together with
 release 1.0, and it is not signed off yet (section "Release 1.1"). A release
@@ -71,15 +72,17 @@ that host ran about twice as slowly. Each long stage's time-out is now at
 least 2.5 times its time in run 020, and detailed routing goes on past it
 while its violation count falls (runs/021).
 
-On this machine (15 cores, 47 GB) release 1.0's flow took 1 h 59 min from an
-empty build folder at 8 threads in run 023, detailed routing 63 min of it,
-and its sign-off run about 30 min. The largest process took 25.6 GB in
-detailed routing and in the timing ECO, and 32.4 GB in the fill stage's
-check of the routed wires, so two such stages cannot run side by side. A
+On this machine (15 cores, 47 GB) release 1.0's flow took 1 h 40 min from an
+empty build folder at 8 threads in run 024 (1 h 59 min in run 023), detailed
+routing 55 min of it, and its sign-off run about 30 min. The largest process
+took 27.2 GB in detailed routing, 25.5 GB in the timing ECO and 32.4 GB in
+the fill stage's check of the routed wires, so two such stages cannot run
+side by side. A
 host of the same kind can take twice as long (run 021). `make signoff` runs
 release 1.0's sign-off, own checks and hand-off beside the release 1.1 ECO
-stages, which take about 10 min before detailed routing. Per-stage times and
-peaks are in `build/flow/stage_usage.tsv` and in runs/023.
+stages, which take about 6 min before their detailed routing (about 45 min
+in run 024, 30.4 GB in its overlap check). Per-stage times and peaks are in
+`build/flow/stage_usage.tsv` and in runs/023 and runs/024.
 
 ## Targets and results
 
@@ -115,31 +118,33 @@ Release 1.1 adds the CLIP register (0x0004, the count of output samples that
 the overlap-add saturated, modulo 65,536) and sets `INFO.REVISION` to 1. It
 is made as an ECO on release 1.0's final database: `rtl/`, the flow and
 release 1.0's configuration are unchanged, the RTL, model and bench changes
-are the patches in `eco/`, and the ECO stages of `flow/eco.mk` add 439 cells
+are the patches in `eco/`, and the ECO stages of `flow/eco.mk` add 402 cells
 to the release 1.0 database without moving any of its cells
 (doc/plan.rst, "Release 1.1 ECO"). Its configuration is
 `signoff/blustery_tcn_clip.toml` (level `blustery_tcn-clip`), with the same
 locked limits, a `[frozen]` table against release 1.0's final database and
 the ECO's own goals.
 
-Release 1.1 is not signed off. In run 023 its ECO stages placed the cells,
-stitched the chains and restored setup on the global-route estimate, but the
-ECO's detailed route did not finish: the incremental router kept 240
-violations between the new cells and release 1.0's M1 and M2 wires over
-them, and the round that reroutes those nets was stopped for want of time
-(runs/023). There is no release 1.1 final database, so its sign-off, own
-checks, hand-off and release bars have not run. The figures below are those
+Release 1.1 is not signed off. In run 024 (commit b6393d6) its ECO stages
+placed the cells, stitched the chains and restored setup on the global-route
+estimate, and the ECO's detailed route rerouted the release 1.0 nets over
+the new cells first, but it ended with 145 violations, 107 of them on M2,
+that a second round of rerouting gave back unchanged (runs/024; run 023 left
+240). There is no release 1.1 final database, so its sign-off, own checks,
+hand-off and release bars have not run. The figures below are those
 measured so far.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Bench of the patched design | 12 runs pass, COUNT against the model after every hop | 12 of 12 runs, the `clip` run carrying COUNT across its wrap (`make eco-bench` in CI) | CI | 40f166c |
+| Bench of the patched design | 12 runs pass, COUNT against the model after every hop | 12 of 12 runs, the `clip` run carrying COUNT across its wrap (`make eco-bench` in CI, 13 min in all) | CI | b6393d6 |
 | Mutants and coverage, patched design | 85% and 70% of mutants, 90% of lines and branches | 48 of 50 mutants caught, none drawn in the new logic; coverage passed (`make eco-mutants` on these patches) | doc/verification.rst | 5a09b5b |
 | Equivalence of the patch | ECO netlist equals the synthesized patched RTL | proved before routing (`signoff run --only equiv`, 6 of 6 items) | runs/022 | 3c87aa5 |
 | Four-state reset (R13) | CLIP known after each reset | known after the power-up and the core reset, on the patched RTL and its synthesized netlist (four-state check with `OWN_DESIGN=eco/design.json`) | doc/verification.rst | e6ca542 |
-| ECO goals | at most 500 cells added, none moved, at most 1,500 nets rerouted | 439 cells added, 0 moved at placement; nets rerouted not measured, the route did not finish | runs/023 | 40f166c |
-| Scan chains | 24 chains within one flop, each beginning and ending on `clk` | 16 counter flops in chains 8 to 23, which then hold 320 or 321 flops | runs/023 | 40f166c |
-| Setup at global route | release 1.0's slack or 5 ps at every endpoint that the change moved | met after 12 Vt swaps on release 1.0 cells, TNS -1,493 ps against release 1.0's -1,811 ps on the same estimate (not sign-off) | runs/023 | 40f166c |
+| ECO goals | at most 500 cells added, none moved, at most 1,500 nets rerouted | 402 cells added (36 hold buffers), 0 moved at placement; nets rerouted not measured, the route did not finish | runs/024 | b6393d6 |
+| Scan chains | 24 chains within one flop, each beginning and ending on `clk` | 16 counter flops in 16 chains, which then hold 320 or 321 flops | runs/024 | b6393d6 |
+| Setup at global route | release 1.0's slack or 5 ps at every endpoint that the change moved | met after 19 Vt swaps on release 1.0 cells: WNS -37.2 ps and TNS -1,610 ps against release 1.0's -37.2 ps and -1,811 ps on the same estimate (not sign-off); hold +7.9 ps FF | runs/024 | b6393d6 |
+| Counter gate clock slew (R15) | at most 60 ps at TT | 52.8 ps on its leaf, 56.1 ps on the gated net, on the global-route estimate of placement p60e, whose figures run 024 repeated (not sign-off) | runs/024 | b6393d6 |
+| ECO detailed route | no violation | 145 violations after two rounds (240 in run 023) | runs/024 | b6393d6 |
 
 ## RTL freeze
 
@@ -163,20 +168,22 @@ Closed: the specification, the reference model and its cases, the RTL at
 full size (frozen), the testbench with its mutant and coverage bars, the
 constraints of both modes, the flow from synthesis to GDS, the views and
 the hand-off folder, and release 1.0. The layout of run 020 passes every
-sign-off group, the release bars and the own checks, and run 023 rebuilt it
-from an empty build folder with the same result. The stage time-outs no
+sign-off group, the release bars and the own checks, and runs 023 and 024
+rebuilt it from an empty build folder with the same result. The stage time-outs no
 longer cut a run that converges (runs/021). Release 1.1's specification,
 patches, bench, model and cases are done, and its patched bench, mutants,
 four-state check and early sign-off pass.
 
 Open or weak:
 
-- Release 1.1 is not signed off: the ECO's detailed route left 240
-  violations against release 1.0's wires over the new cells (runs/023,
-  `signoff/pending`). A check of the placed ECO database (`make
-  eco-overlaps`) names the 44 release 1.0 nets whose wires the new cells
-  sit under; rerouting those with the change is the next step, not yet
-  tried.
+- Release 1.1 is not signed off: the ECO's detailed route left 145
+  violations in a few squares around new cells, none of them crowded, and
+  rerouting the nets that they name gave the same violations back (runs/024,
+  `signoff/pending`). The shapes at those violations have not been read in
+  the layout yet; that is the next step.
+- `flow/clip_route.tcl` handles only the first pin of a `DRT-1231` error
+  that names two, and `make signoff` runs a failed ECO route a second time
+  through `signoff-clip` (runs/024).
 - The M2 violations of release 1.0's first routing pass, and what a future
   base layout would change for them, are in runs/021.
 - The margins are thin: functional setup +3.6 ps at SS (the register read
