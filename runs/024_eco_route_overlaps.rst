@@ -173,7 +173,8 @@ um), which held 87 violations in route A, now hold 6; the largest cluster
 lies just above the channel's end.
 
 ``runs/024/clip_route_checked.png`` shows the checked database with the 402
-new cells marked, and ``runs/024/route_violations.txt`` the counts above.
+new cells marked, and ``runs/024/route_violations.txt`` the counts above,
+written by ``runs/024/count_violations.py`` from the reports of both rounds.
 
 Diagnosis
 ~~~~~~~~~
@@ -182,18 +183,41 @@ Rerouting the release 1.0 nets over the new cells took the ECO route from
 240 violations (run 023) to 145, and keeping new cells out of the SRAM
 channel removed most of that channel's cluster. What is left does not follow the
 density of the squares, and rerouting every net that a violation names
-gives the same violations back. They therefore come from geometry that the
-rerouting does not change: most likely the pins of new cells placed among
-release 1.0 wires on M2 and M3 that belong to nets not named in any
-violation, or the access points of small new cells packed 21 to a square.
-Which of these it is was not read in this session: the shapes at the
-violations have not been looked at in the layout.
+gives the same violations back. They therefore come from the router's fixed surroundings rather than from
+its choices: the incremental router keeps every net that has wires as it
+is, so a net whose wires were destroyed comes back the same way among the
+same fixed neighbours.
 
-The next steps are to read the first violations of each square in the
-layout (the routed wires, the new cells' pins and their access points),
-then to judge at placement either wider padding of the new cells in those
-squares, or spreading the counter's increment logic over more squares, and
-to route once more. Two faults of the scripts were seen and are not fixed
+The shapes at the first five violations of round 2 were read from
+``7_3_clip_route_checked.odb`` (the nets' pins within 0.5 um and their wire
+segments through the marker, by ``runs/024/pin_query.py``):
+
+- (97.74, 82.12) M2 short: the output pin of the new ``u_control.clip_329_``
+  (BUFx2) and the A1 pin of release 1.0's ``_59249_`` (AO21x1) four sites
+  to its right, neither with a wire through the marker: a pin access
+  conflict between neighbours.
+- (98.60, 82.03) M2 short: release 1.0 net ``_20817_`` runs on M2 along the
+  row edge (97.13 to 100.21 um at y 82.03) through the output pin of the
+  new ``u_control.clip_327_`` (BUFx4), whose net comes in on M3 and M4. The
+  check of the placed database did not name ``_20817_``, since its wire
+  touches no shape of the new cell; round 2 destroyed it and the router put
+  it back on the same track.
+- (123.08, 89.17) and (123.51, 23.40) M2 shorts between two release 1.0
+  nets at the pins of release 1.0 cells, after both were rerouted.
+- (132.26, 42.03) M2 short between the B1 and B2 pins of the new
+  ``u_control.clip_300_`` (AO33x2): the access wires of two of its own pins.
+
+So the violations are pin access conflicts on M2 at and beside the new
+cells, with release 1.0 wires that lie on the new cells' pin tracks and
+that no check names. This was read for 5 of the 145.
+
+The next steps are to free, before the route, every release 1.0 net with an
+M2 or M3 wire within the new cells' footprints and their padding, not only
+those that short a cell shape, and after each round every net with a wire
+within a small window of each violation, so that the router has room to
+move the neighbours; and to judge at placement wider padding of the new
+cells in the four squares above. Either is to be checked against the goal
+of at most 1,500 rerouted nets. Two faults of the scripts were seen and are not fixed
 yet:
 
 - ``flow/clip_route.tcl`` destroys the net of only the first pin that a

@@ -179,8 +179,11 @@ Open or weak:
 - Release 1.1 is not signed off: the ECO's detailed route left 145
   violations in a few squares around new cells, none of them crowded, and
   rerouting the nets that they name gave the same violations back (runs/024,
-  `signoff/pending`). The shapes at those violations have not been read in
-  the layout yet; that is the next step.
+  `signoff/pending`). The five read in the layout are M2 pin access
+  conflicts at and beside new cells, one with a release 1.0 wire on a new
+  cell's pin track that no check names. Freeing every release 1.0 net with
+  wires in the new cells' footprints, and around each violation, is the
+  next step.
 - `flow/clip_route.tcl` handles only the first pin of a `DRT-1231` error
   that names two, and `make signoff` runs a failed ECO route a second time
   through `signoff-clip` (runs/024).
