@@ -7,7 +7,7 @@ CONFIG := signoff/blustery_tcn.toml
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all ci check-lock cases check-cases model-test unit bench mutants early check-floorplan signoff signoff-base signoff-clip release release-base release-clip clean
+.PHONY: all ci check-lock cases check-cases model-test unit bench mutants early check-floorplan signoff signoff-base signoff-clip release release-base release-clip clean eco-views-done
 
 all: bench place
 
@@ -63,9 +63,20 @@ ci: model-test check-cases stage-test mutants eco-bench flow-ci early eco-early 
 signoff:
 	$(MAKE) final views
 	status=0; \
-	$(MAKE) -k -j2 signoff-base eco-views || status=1; \
-	$(MAKE) signoff-clip || status=1; \
+	rm -f build/eco/views.done; \
+	$(MAKE) -k -j2 signoff-base eco-views-done || status=1; \
+	if [ -f build/eco/views.done ]; then \
+	    $(MAKE) signoff-clip || status=1; \
+	else \
+	    echo "[signoff] the release 1.1 ECO stages failed, so blustery_tcn-clip is not signed off"; \
+	    status=1; \
+	fi; \
 	exit $$status
+
+# Marks that the ECO stages ended, so that a failed ECO route is not run again
+# by signoff-clip
+eco-views-done: eco-views
+	touch build/eco/views.done
 
 signoff-base:
 	status=0; \

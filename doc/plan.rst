@@ -634,14 +634,21 @@ work on the release 1.0 final database, in ``build/eco/flow``:
    slack or 5 ps. A swap keeps the footprint, so nothing moves and no route
    changes.
 3. ``7_3_clip_route`` (``flow/clip_route.tcl``) first destroys the wires of
-   the release 1.0 nets that lie over the new cells, which ``make
-   eco-overlaps`` (``flow/clip_overlaps.tcl``) names from a check of the
-   placed database, since the incremental router keeps the wires of a net
-   that has them (run 023). It routes them with the nets without wires, in
-   rounds of ``ECO_ROUTE_ITERATIONS`` (8) iterations. While violations are
-   left, it destroys the wires of the nets that they name and routes them
-   again, for at most four rounds, and stops early when a round leaves no
-   fewer violations than the one before. It then fills the rows again.
+   every release 1.0 net with a wire on M1, M2 or M3 over a new cell or its
+   four free sites on each side, since the incremental router keeps the
+   wires of a net that has them, and a wire left on a new cell's pin track
+   blocks that pin (runs 023 and 024). It routes them with the nets without
+   wires, in rounds of ``ECO_ROUTE_ITERATIONS`` (8) iterations. When the
+   router stops on pins without an access point (``DRT-1231``), it destroys
+   the wires of every net that the error names and starts the round again.
+   While violations are left, it destroys the wires of every net with a wire
+   on M1 to M3 within a window around each violation, 0.5 um after the first
+   round and 0.5 um wider after each further one (``ECO_ROUTE_WINDOW``), and
+   routes them again, for at most four rounds; the third or fourth round
+   ends the rerouting when it gains nothing. It then fills the rows again.
+   ``make eco-overlaps`` (``flow/clip_overlaps.tcl``), the design rule check
+   of the placed database that named the nets for run 024's route, stays as
+   a diagnosis and no longer runs in the flow.
 4. ``7_4_clip_vt`` repeats the Vt repair on an extraction of the routed wires
    for every endpoint below 5 ps at SS, and takes back any swap that leaves a
    hold path through the cell within 10 ps at FF.

@@ -78,19 +78,19 @@ eco-place: final eco-synth $(ECO_FLOW)/clip_patch_cells.v
 	    $(OPENROAD) flow/clip_repair.tcl
 	@grep -h '^figure' $(ECO_FLOW)/logs/7_1_clip_cells.log $(ECO_FLOW)/logs/7_2_clip_vt.log
 
-# Name the release 1.0 nets whose wires lie over the new cells, route them
-# again with the ECO's nets, repair setup on the extraction, then write the
-# final views
+# Route the ECO's nets with the release 1.0 nets whose wires lie over the new
+# cells, and after each round the nets around the violations left, repair
+# setup on the extraction, then write the final views
 ECO_ROUTE_ITERATIONS ?= 8
+ECO_ROUTE_WINDOW ?= 0.5
 
 eco-final: eco-place
-	@$(MAKE) --no-print-directory eco-overlaps
 	@# 40 min
 	@STAGE_TIMEOUT=7200 STAGE_PROGRESS='Number of violations = [0-9]+' $(ECO_RUN_STAGE) 7_3_clip_route \
-	    $(ECO_FLOW)/7_3_clip_route.odb $(ECO_FLOW)/7_2_clip_vt.odb $(ECO_FLOW)/reports/clip_overlaps_nets.txt \
+	    $(ECO_FLOW)/7_3_clip_route.odb $(ECO_FLOW)/7_2_clip_vt.odb \
 	    flow/clip_route.tcl $(ROUTE_COMMON) -- \
-	    $(ECO_ENV) ROUTE_INPUT=$(ECO_FLOW)/7_2_clip_vt.odb OVERLAP_NETS=$(ECO_FLOW)/reports/clip_overlaps_nets.txt \
-	    ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(OPENROAD) flow/clip_route.tcl
+	    $(ECO_ENV) ROUTE_INPUT=$(ECO_FLOW)/7_2_clip_vt.odb \
+	    ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_WINDOW=$(ECO_ROUTE_WINDOW) $(OPENROAD) flow/clip_route.tcl
 	@STAGE_TIMEOUT=1800 $(ECO_RUN_STAGE) 7_4_clip_vt $(ECO_FLOW)/6_3_vt_swap.odb \
 	    $(ECO_FLOW)/7_3_clip_route.odb flow/clip_repair.tcl $(ROUTE_COMMON) -- \
 	    $(ECO_ENV) REPAIR_STAGE=7_4_clip_vt REPAIR_INPUT=7_3_clip_route REPAIR_TARGET=$(ECO_MARGIN) \
@@ -137,8 +137,10 @@ build/pictures/clip_final.png: $(ECO_FLOW)/6_final.odb flow/layout_picture.tcl
 	    PICTURE_WIDTH=640 PICTURE_UNITS="" PICTURE_MARK="$(ECO_MARK)" QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_splash -exit flow/layout_picture.tcl
 
-# The release 1.0 nets whose wires the ECO's new cells sit under, found by a
-# check of the placed ECO database before its route (3 min, 31 GB in run 023)
+# Diagnosis: the release 1.0 nets whose wires short or crowd a shape of the
+# ECO's new cells, found by a design rule check of the placed ECO database
+# (3 min, 31 GB in run 023). The route frees a wider set by itself (every
+# wire on M1 to M3 over a new cell), so eco-final no longer runs this.
 .PHONY: eco-overlaps
 eco-overlaps:
 	@STAGE_TIMEOUT=1800 $(ECO_RUN_STAGE) clip_overlaps $(ECO_FLOW)/reports/clip_overlaps_nets.txt \
