@@ -634,10 +634,11 @@ work on the release 1.0 final database, in ``build/eco/flow``:
    slack or 5 ps. A swap keeps the footprint, so nothing moves and no route
    changes.
 3. ``7_3_clip_route`` (``flow/clip_route.tcl``) first destroys the wires of
-   every release 1.0 net with a wire on M1, M2 or M3 over a new cell or its
-   four free sites on each side, since the incremental router keeps the
-   wires of a net that has them, and a wire left on a new cell's pin track
-   blocks that pin (runs 023 and 024). It routes them with the nets without
+   every release 1.0 net with a wire on M2, the layer of the cells' pin
+   access, over a new cell or its four free sites on each side, since the
+   incremental router keeps the wires of a net that has them, and a wire
+   left on a new cell's pin track blocks that pin (runs 023 and 024). M1 to
+   M3 would free about twice as many nets, beyond the goal below (run 025). It routes them with the nets without
    wires, in rounds of ``ECO_ROUTE_ITERATIONS`` (8) iterations. When the
    router stops on pins without an access point (``DRT-1231``), it destroys
    the wires of every net that the error names and starts the round again.

@@ -39,12 +39,11 @@ proc wire_boxes {net} {
     return $boxes
 }
 
-# Index the wire shapes on the pin access layers (M1 to M3) of every routed
-# signal net in 5 um squares
-set access_layers {M1 M2 M3}
+# Index the wire shapes on the given layers of every routed signal net in
+# 5 um squares
 set bin [ord::microns_to_dbu 5]
-proc index_wires {} {
-    global block access_layers bin
+proc index_wires {access_layers} {
+    global block bin
     set index [dict create]
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -103,13 +102,15 @@ proc destroy_wires {nets} {
     return $destroyed
 }
 
-# Before the route, free every release 1.0 net with a wire on M1 to M3 over
-# a new cell or its padding. The router keeps a net that has wires as it is,
-# so such a wire stays on the new cell's pin tracks: run 024 freed only the
-# nets whose wires touched a shape of a new cell (eco-overlaps), and a
-# release 1.0 M2 wire through the output pin of the new clip_327_, which
-# touches no shape of that cell, came back on the same track after every
-# round.
+# Before the route, free every release 1.0 net with a wire on M2, the layer
+# of the cells' pin access, over a new cell or its padding. The router keeps
+# a net that has wires as it is, so such a wire stays on the new cell's pin
+# tracks: run 024 freed only the nets whose wires touched a shape of a new
+# cell (eco-overlaps), and a release 1.0 M2 wire through the output pin of
+# the new clip_327_, which touches no shape of that cell, came back on the
+# same track after every round. M1 to M3 would free 1,083 nets in run 025's trial
+# placement, beyond the goal of 1,500 rerouted nets with the 523 nets of
+# the change; M2 alone frees 525.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set pad [expr {$::env(ECO_PAD_SITES) * $site_width}]
 set new_boxes {}
@@ -121,8 +122,7 @@ foreach inst [$block getInsts] {
     lappend new_boxes [list [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]]
 }
 puts "figure 7_3_clip_route new_cells [llength $new_boxes]"
-set index [index_wires]
-set over [nets_in_boxes $index $new_boxes]
+set over [nets_in_boxes [index_wires M2] $new_boxes]
 puts "figure 7_3_clip_route nets_over_new_cells [destroy_wires $over]"
 
 # Route the nets without wires on their global routes. When the router finds
@@ -198,8 +198,7 @@ for {set round 1} {1} {incr round} {
         error "read no violation box from $reports/7_3_clip_route_drc.rpt, with $violations violations left"
     }
     puts "round $round: [llength $boxes] violation boxes read for $violations markers"
-    set index [index_wires]
-    set rerouted [destroy_wires [nets_in_boxes $index $boxes]]
+    set rerouted [destroy_wires [nets_in_boxes [index_wires {M1 M2 M3}] $boxes]]
     puts "round $round left $violations violations, so the wires of the $rerouted nets within\
         [format %.2f [expr {double($window) / $dbu}]] um of them are routed again"
 }
