@@ -647,6 +647,9 @@ work on the release 1.0 final database, in ``build/eco/flow``:
    round and 0.5 um wider after each further one (``ECO_ROUTE_WINDOW``), and
    routes them again, for at most four rounds; the third or fourth round
    ends the rerouting when it gains nothing. It then fills the rows again.
+   In run 025's trial the 0.5 um window named 893 nets around the 81
+   violations of round 1, too many for the goal below, so this choice of
+   nets is still open.
    ``make eco-overlaps`` (``flow/clip_overlaps.tcl``), the design rule check
    of the placed database that named the nets for run 024's route, stays as
    a diagnosis and no longer runs in the flow.

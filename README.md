@@ -41,7 +41,10 @@ units, with the ten macros outlined:
 
 Release 1.0 is the layout of run 020, built by commit a22550f, and runs 023
 and 024 (commit b6393d6, on a new machine) rebuilt it from an empty build
-folder and signed it off again with the same recorded figures. Release 1.1
+folder and signed it off again with the same recorded figures. Run 025
+(commit 5bb05a4, on a host about three times slower in detailed routing)
+repeated its router counts exactly through the fill stage and was then
+stopped, so that the changed release 1.1 route could be tried (runs/025). Release 1.1
 adds a counter of clipped output samples (register CLIP at 0x0004) as an ECO
 on release 1.0's final database; `make signoff` builds it together with
 release 1.0, and it is not signed off yet (section "Release 1.1"). A release
@@ -78,10 +81,14 @@ routing 55 min of it, and its sign-off run about 30 min. The largest process
 took 27.2 GB in detailed routing, 25.5 GB in the timing ECO and 32.4 GB in
 the fill stage's check of the routed wires, so two such stages cannot run
 side by side. A
-host of the same kind can take twice as long (run 021). `make signoff` runs
+host of the same kind can take twice as long overall and three times as long
+in detailed routing: 2 h 56 min in runs 021 and 025. Run 025 took 3 h 38
+min through the fill stage, so release 1.0's flow alone would take about
+4 h 45 min there (an estimate). `make signoff` runs
 release 1.0's sign-off, own checks and hand-off beside the release 1.1 ECO
 stages, which take about 6 min before their detailed routing (about 45 min
-in run 024, 30.4 GB in its overlap check). Per-stage times and peaks are in
+in run 024, where an overlap check of 30.4 GB came first; from commit
+7f5b46d the route finds the wires over the new cells itself). Per-stage times and peaks are in
 `build/flow/stage_usage.tsv` and in runs/023 and runs/024.
 
 ## Targets and results
@@ -130,7 +137,14 @@ placed the cells, stitched the chains and restored setup on the global-route
 estimate, and the ECO's detailed route rerouted the release 1.0 nets over
 the new cells first, but it ended with 145 violations, 107 of them on M2,
 that a second round of rerouting gave back unchanged (runs/024; run 023 left
-240). There is no release 1.1 final database, so its sign-off, own checks,
+240). Commits 7f5b46d and 65d7a2c free more release 1.0 nets before and
+during the route (every net with an M2 wire over a new cell or its padding,
+then every net with a wire near each violation left). Run 025 tried that
+route on a stand-in start, release 1.0's detail-routed database, on a slow
+host: its first round left 81 violations, and its second round, which freed
+893 more nets around them (too many for the ECO's goal), had not ended when
+the session closed (runs/025).
+There is no release 1.1 final database, so its sign-off, own checks,
 hand-off and release bars have not run. The figures below are those
 measured so far.
 
@@ -145,6 +159,7 @@ measured so far.
 | Setup at global route | release 1.0's slack or 5 ps at every endpoint that the change moved | met after 19 Vt swaps on release 1.0 cells: WNS -37.2 ps and TNS -1,610 ps against release 1.0's -37.2 ps and -1,811 ps on the same estimate (not sign-off); hold +7.9 ps FF | runs/024 | b6393d6 |
 | Counter gate clock slew (R15) | at most 60 ps at TT | 52.8 ps on its leaf, 56.1 ps on the gated net, on the global-route estimate of placement p60e, whose figures run 024 repeated (not sign-off) | runs/024 | b6393d6 |
 | ECO detailed route | no violation | 145 violations after two rounds (240 in run 023) | runs/024 | b6393d6 |
+| ECO detailed route, wider freeing, trial on the detail-routed release 1.0 database | no violation | 525 release 1.0 nets freed before routing; round 1 left 81 violations (145 in run 024), after a restart on DRT-1231 at `u_overlap_add.overlap[3][10]`/SI as in runs 023 and 024; round 2 freed 893 more nets, past the goal of 1,500 rerouted nets, and did not end (not a sign-off figure) | runs/025 | 65d7a2c |
 
 ## RTL freeze
 
@@ -177,16 +192,30 @@ four-state check and early sign-off pass.
 Open or weak:
 
 - Release 1.1 is not signed off: the ECO's detailed route left 145
-  violations in a few squares around new cells, none of them crowded, and
-  rerouting the nets that they name gave the same violations back (runs/024,
+  violations in run 024, in a few squares around new cells, and rerouting
+  the nets that they name gave the same violations back (runs/024,
   `signoff/pending`). The five read in the layout are M2 pin access
   conflicts at and beside new cells, one with a release 1.0 wire on a new
-  cell's pin track that no check names. Freeing every release 1.0 net with
-  wires in the new cells' footprints, and around each violation, is the
-  next step.
-- `flow/clip_route.tcl` handles only the first pin of a `DRT-1231` error
-  that names two, and `make signoff` runs a failed ECO route a second time
-  through `signoff-clip` (runs/024).
+  cell's pin track that no check named. Commits 7f5b46d and 65d7a2c free
+  every release 1.0 net with an M2 wire over a new cell or its padding
+  before the route (525 nets in run 025's trial, against 1,083 for M1 to
+  M3, which would pass the goal of 1,500 rerouted nets), and every net near
+  each violation after a round. Run 025's trial of it, on the
+  detail-routed release 1.0 database on a slow host, left 81 violations
+  after round 1 (145 in run 024); round 2's window of 0.5 um on M1 to M3
+  freed 893 more nets, too many for the goal, and had not ended when the
+  session closed. A narrower choice of nets after a round is next.
+- Each ECO route so far (runs 023, 024 and 025) stopped once on
+  `DRT-1231` at `u_overlap_add.overlap[3][10]`/SI, a release 1.0 pin, and
+  restarted the round; on the slow host that costs about 50 minutes. The
+  next step is to find such pins before the route and free their nets.
+- On a host as slow as run 025's, `make signoff` of both levels takes well
+  over the five hours that issue 13 allows: release 1.0's flow alone
+  would take about 4 h 45 min there (3 h 38 min measured through fill,
+  2 h 56 min of it in detailed routing; runs/025).
+- The fixes of `flow/clip_route.tcl` (every pin of a `DRT-1231` error) and
+  of `make signoff` (no second run of a failed ECO route) have not yet run
+  in a whole `make signoff`.
 - The M2 violations of release 1.0's first routing pass, and what a future
   base layout would change for them, are in runs/021.
 - The margins are thin: functional setup +3.6 ps at SS (the register read
