@@ -43,7 +43,7 @@ Release 1.0 is the layout of run 020, built by commit a22550f, and runs 023
 and 024 (commit b6393d6, on a new machine) rebuilt it from an empty build
 folder and signed it off again with the same recorded figures. Run 025
 (commit 5bb05a4, on a host about three times slower in detailed routing)
-repeated its router counts exactly through the fill stage and was then
+repeated its router counts exactly, ran through the fill stage and was then
 stopped, so that the changed release 1.1 route could be tried (runs/025). Release 1.1
 adds a counter of clipped output samples (register CLIP at 0x0004) as an ECO
 on release 1.0's final database; `make signoff` builds it together with
