@@ -626,8 +626,18 @@ work on the release 1.0 final database, in ``build/eco/flow``:
    that the 24 chains stay within one flop. Hops short of the 10 ps hold
    margin at FF get buffers at their ends: a hop into a counter flop gets its
    buffer at the far end, beside the net's driver, so that the buffers do
-   not crowd the counter. The changed nets are then routed globally, and the
-   stage reports every endpoint that the change made worse, on the same
+   not crowd the counter. Each new cell then moves, within five rows and
+   6 um (``ECO_SPOT_ROWS``, ``ECO_SPOT_UM``), to the free spot whose
+   footprint with its padding crosses the fewest M2 wires of release 1.0
+   nets that keep their routes, a net of more than 20 pins counting ten
+   times (``place_off_m2`` in ``flow/eco_wires.tcl``): such a wire lies on
+   the tracks of the new cell's pin access and must be routed again. On the
+   stand-in placement of run 026 (the detail-routed release 1.0 database)
+   this took the release 1.0 nets with M2 wires over the new cells from 311
+   to 205 (525 in run 025 before the move, with the unweighted count), with
+   release 1.0's timing unchanged and hold at FF from +9.8 to +7.8 ps on the
+   global-route estimate. The changed nets are then routed globally, and
+   the stage reports every endpoint that the change made worse, on the same
    global-route estimate as release 1.0.
 2. ``7_2_clip_vt`` (``flow/clip_repair.tcl``) swaps cells on the worst path of
    each such endpoint to a faster Vt until it is back at its release 1.0
@@ -638,18 +648,20 @@ work on the release 1.0 final database, in ``build/eco/flow``:
    access, over a new cell or its four free sites on each side, since the
    incremental router keeps the wires of a net that has them, and a wire
    left on a new cell's pin track blocks that pin (runs 023 and 024). M1 to
-   M3 would free about twice as many nets, beyond the goal below (run 025). It routes them with the nets without
-   wires, in rounds of ``ECO_ROUTE_ITERATIONS`` (8) iterations. When the
-   router stops on pins without an access point (``DRT-1231``), it destroys
-   the wires of every net that the error names and starts the round again.
-   While violations are left, it destroys the wires of every net with a wire
-   on M1 to M3 within a window around each violation, 0.5 um after the first
-   round and 0.5 um wider after each further one (``ECO_ROUTE_WINDOW``), and
-   routes them again, for at most four rounds; the third or fourth round
-   ends the rerouting when it gains nothing. It then fills the rows again.
-   In run 025's trial the 0.5 um window named 893 nets around the 81
-   violations of round 1, too many for the goal below, so this choice of
-   nets is still open.
+   M3 would free about twice as many nets (run 025). It routes them with the
+   nets without wires, in rounds of ``ECO_ROUTE_ITERATIONS`` (8) iterations.
+   When the router stops on pins without an access point (``DRT-1231``), it
+   destroys the wires of every net that the error names and starts the
+   round again. While violations are left, it destroys the wires of the
+   nets that each violation names and of every net with a wire on M1 to M3
+   within a window around it, 0.5 um after the first round and 0.5 um wider
+   after each further one (``ECO_ROUTE_WINDOW``), and routes them again, for
+   at most four rounds; the third or fourth round ends the rerouting when it
+   gains nothing. A window whose nets would take the nets routed again past
+   ``ECO_REROUTE_BUDGET`` (1,300, below the goal of 1,500 with room for the
+   router's own rip-ups) gives way to the named nets alone: in run 025's
+   trial the 0.5 um window named 893 nets around the 81 violations of round
+   1. It then fills the rows again.
    ``make eco-overlaps`` (``flow/clip_overlaps.tcl``), the design rule check
    of the placed database that named the nets for run 024's route, stays as
    a diagnosis and no longer runs in the flow.

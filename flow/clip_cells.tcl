@@ -1,6 +1,7 @@
 # Clipping counter cells on the release 1.0 database
 
 source flow/route_setup.tcl
+source flow/eco_wires.tcl
 read_corner_libraries {slow fast}
 read_db $::env(START_DATABASE)
 puts "opened $::env(START_DATABASE)"
@@ -766,6 +767,32 @@ foreach inst $added {
 foreach net $chain_nets {
     dict set touched [$net getName] $net
 }
+
+# Move the new cells off the M2 wires of the release 1.0 nets that keep
+# their routes. Legalized by their anchors alone, the 401 new cells of run
+# 025's trial had M2 wires of 525 such nets over them and their padding, all
+# of which had to be routed again; after their first round, 81 violations
+# were left, some on those nets far from any new cell (and four of them on
+# scan enable nets of 70 pins, which run across the block).
+set m2_index [index_wires $block M2 $touched]
+lassign [place_off_m2 $block $added $m2_index $::env(ECO_PAD_SITES) $::env(ECO_SPOT_ROWS) \
+    $::env(ECO_SPOT_UM)] spot_moved crossings_before crossings_after
+if {[catch {check_placement -verbose} message]} {
+    save_stage 7_1_clip_cells_spots
+    error "the new cells' spots off the M2 wires are not legal: $message"
+}
+puts "figure 7_1_clip_cells cells_moved_off_m2 $spot_moved"
+puts "figure 7_1_clip_cells m2_crossings_before $crossings_before"
+puts "figure 7_1_clip_cells m2_crossings_after $crossings_after"
+set boxes {}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set pad [expr {$::env(ECO_PAD_SITES) * $site_width}]
+foreach inst $added {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]]
+}
+puts "figure 7_1_clip_cells nets_over_new_cells [dict size [nets_in_boxes $m2_index $boxes]]"
+
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -1,101 +1,25 @@
 # Detailed routing of the clipping counter ECO
 
 source flow/route_setup.tcl
+source flow/eco_wires.tcl
 open_stage $::env(ROUTE_INPUT)
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 set_route_layers
 
-# Wire shapes of a net as {layers x0 y0 x1 y1}, a via under both its layers
-proc wire_boxes {net} {
-    set boxes {}
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return {}
-    }
-    set walker [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $walker begin $wire
-    while {[$walker getNextPath $path]} {
-        while {[$walker getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-            } else {
-                set layers [list [[$path_shape cget -layer] getName]]
-            }
-            lappend boxes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-    }
-    rename $walker ""
-    rename $path ""
-    rename $path_shape ""
-    return $boxes
-}
-
-# Index the wire shapes on the given layers of every routed signal net in
-# 5 um squares
-set bin [ord::microns_to_dbu 5]
-proc index_wires {access_layers} {
-    global block bin
-    set index [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        foreach box [wire_boxes $net] {
-            lassign $box layers x0 y0 x1 y1
-            set hit 0
-            foreach layer $layers {
-                if {$layer in $access_layers} {
-                    set hit 1
-                }
-            }
-            if {!$hit} continue
-            for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-                for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
-                    dict lappend index $x,$y [list $net $x0 $y0 $x1 $y1]
-                }
-            }
-        }
-    }
-    return $index
-}
-
-# Routed nets with a wire on M1 to M3 within any of the boxes
-proc nets_in_boxes {index boxes} {
-    global bin
-    set nets [dict create]
-    foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        for {set x [expr {$bx0 / $bin}]} {$x <= $bx1 / $bin} {incr x} {
-            for {set y [expr {$by0 / $bin}]} {$y <= $by1 / $bin} {incr y} {
-                if {![dict exists $index $x,$y]} continue
-                foreach entry [dict get $index $x,$y] {
-                    lassign $entry net x0 y0 x1 y1
-                    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-                        dict set nets [$net getName] $net
-                    }
-                }
-            }
-        }
-    }
-    return $nets
-}
-
-# Destroy the wires of the nets, and add them to the set of rerouted nets
+# Destroy the wires of the nets, and add those of release 1.0 to the set of
+# rerouted nets
 set freed [dict create]
 proc destroy_wires {nets} {
-    global freed
+    global freed change_nets
     set destroyed 0
     dict for {name net} $nets {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-            dict set freed $name 1
+            if {![dict exists $change_nets $name]} {
+                dict set freed $name 1
+            }
             incr destroyed
         }
     }
@@ -108,9 +32,8 @@ proc destroy_wires {nets} {
 # tracks: run 024 freed only the nets whose wires touched a shape of a new
 # cell (eco-overlaps), and a release 1.0 M2 wire through the output pin of
 # the new clip_327_, which touches no shape of that cell, came back on the
-# same track after every round. M1 to M3 would free 1,083 nets in run 025's trial
-# placement, beyond the goal of 1,500 rerouted nets with the 523 nets of
-# the change; M2 alone frees 525.
+# same track after every round. Stage 7_1 places the new cells off such
+# wires where it can (place_off_m2), so that few nets are left to free here.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set pad [expr {$::env(ECO_PAD_SITES) * $site_width}]
 set new_boxes {}
@@ -122,7 +45,15 @@ foreach inst [$block getInsts] {
     lappend new_boxes [list [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]]
 }
 puts "figure 7_3_clip_route new_cells [llength $new_boxes]"
-set over [nets_in_boxes [index_wires M2] $new_boxes]
+set change_nets [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set change_nets [$net getName] 1
+    }
+}
+set unrouted [dict size $change_nets]
+puts "figure 7_3_clip_route nets_of_the_change $unrouted"
+set over [nets_in_boxes [index_wires $block M2] $new_boxes]
 puts "figure 7_3_clip_route nets_over_new_cells [destroy_wires $over]"
 
 # Route the nets without wires on their global routes. When the router finds
@@ -161,17 +92,20 @@ proc route_attempts {} {
     }
 }
 
-# Route, and while violations are left, destroy the wires of every net with
-# a wire on M1 to M3 within a window around each violation, and route those
-# again, for at most four rounds. The window grows by ECO_ROUTE_WINDOW each
-# round, and the rounds end early when the third or fourth gains nothing.
-# Rerouting only the nets that the violations name gave the same 145
-# violations back in run 024, since their fixed neighbours stayed. Each round
-# ends after ECO_ROUTE_ITERATIONS iterations, since the count that the router
-# cannot lower by rerouting its own nets stops falling by the fifth (run 023:
-# 240 from the 4th to the 35th iteration).
+# Route, and while violations are left, destroy the wires of the nets that
+# each violation names and of every net with a wire on M1 to M3 within a
+# window around it, and route those again, for at most four rounds. The
+# window grows by ECO_ROUTE_WINDOW each round, and the rounds end early when
+# the third or fourth gains nothing. Rerouting only the nets that the
+# violations name gave the same 145 violations back in run 024, since their
+# fixed neighbours stayed. A window whose nets would take the rerouted nets
+# past ECO_REROUTE_BUDGET (run 025: 0.5 um named 893 nets) gives way to the
+# named nets alone. Each round ends after ECO_ROUTE_ITERATIONS iterations;
+# the router ends a round by itself once its last passes gain nothing (run
+# 025: 81 violations from the 3rd pass to the 5th).
 set window_step [ord::microns_to_dbu $::env(ECO_ROUTE_WINDOW)]
 set dbu [[$block getTech] getDbUnitsPerMicron]
+set budget $::env(ECO_REROUTE_BUDGET)
 for {set round 1} {1} {incr round} {
     route_attempts
     set markers [$block findMarkerCategory DRC]
@@ -189,17 +123,36 @@ for {set round 1} {1} {incr round} {
     close $handle
     set window [expr {$round * $window_step}]
     set boxes {}
-    foreach {match x0 y0 x1 y1} [regexp -all -inline \
-            {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    set named [dict create]
+    foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
+            {srcs:([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
         lappend boxes [list [expr {round($x0 * $dbu) - $window}] [expr {round($y0 * $dbu) - $window}] \
             [expr {round($x1 * $dbu) + $window}] [expr {round($y1 * $dbu) + $window}]]
+        foreach source $sources {
+            if {![string match net:* $source]} continue
+            set net [$block findNet [string range $source 4 end]]
+            if {$net ne "NULL"} {
+                dict set named [$net getName] $net
+            }
+        }
     }
-    if {[llength $boxes] == 0} {
-        error "read no violation box from $reports/7_3_clip_route_drc.rpt, with $violations violations left"
+    if {[llength $boxes] != $violations} {
+        error "read [llength $boxes] violations from $reports/7_3_clip_route_drc.rpt, for $violations markers"
     }
-    puts "round $round: [llength $boxes] violation boxes read for $violations markers"
-    set rerouted [destroy_wires [nets_in_boxes [index_wires {M1 M2 M3}] $boxes]]
-    puts "round $round left $violations violations, so the wires of the $rerouted nets within\
+    set around [dict merge $named [nets_in_boxes [index_wires $block {M1 M2 M3}] $boxes]]
+    set more 0
+    dict for {name net} $around {
+        if {![dict exists $freed $name] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            incr more
+        }
+    }
+    if {$unrouted + [dict size $freed] + $more > $budget} {
+        puts "round $round: the $more nets within [format %.2f [expr {double($window) / $dbu}]] um of\
+            the violations would pass the budget of $budget rerouted nets, so only the named nets are freed"
+        set around $named
+    }
+    set rerouted [destroy_wires $around]
+    puts "round $round left $violations violations, so the wires of $rerouted nets named by them or within\
         [format %.2f [expr {double($window) / $dbu}]] um of them are routed again"
 }
 puts "figure 7_3_clip_route router_violations $violations"

@@ -52,7 +52,12 @@ ECO_RUN_STAGE = FLOW_BUILD=$(ECO_FLOW) flow/run_stage.sh
 ECO_PAD_SITES ?= 4
 ECO_FILL ?= 0.6
 ECO_CHANNEL ?= 25
-ECO_ENV = $(ROUTE_ENV) FLOW_BUILD=$(ECO_FLOW) FLOW_HOME=$(FLOW_HOME) ECO_PAD_SITES=$(ECO_PAD_SITES) ECO_FILL=$(ECO_FILL) ECO_CHANNEL=$(ECO_CHANNEL)
+# New cells move at most ECO_SPOT_ROWS rows and ECO_SPOT_UM um off the M2
+# wires of release 1.0 nets (place_off_m2 in flow/eco_wires.tcl)
+ECO_SPOT_ROWS ?= 5
+ECO_SPOT_UM ?= 6
+ECO_ENV = $(ROUTE_ENV) FLOW_BUILD=$(ECO_FLOW) FLOW_HOME=$(FLOW_HOME) ECO_PAD_SITES=$(ECO_PAD_SITES) ECO_FILL=$(ECO_FILL) ECO_CHANNEL=$(ECO_CHANNEL) \
+    ECO_SPOT_ROWS=$(ECO_SPOT_ROWS) ECO_SPOT_UM=$(ECO_SPOT_UM)
 ECO_VIEWS ?= build/eco/views
 
 .PHONY: eco-place eco-final eco-views
@@ -67,7 +72,7 @@ eco-place: final eco-synth $(ECO_FLOW)/clip_patch_cells.v
 	@# 5 min
 	@STAGE_TIMEOUT=1800 $(ECO_RUN_STAGE) 7_1_clip_cells $(ECO_FLOW)/7_1_clip_cells.odb \
 	    $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt $(ECO_FLOW)/clip_patch_cells.v \
-	    flow/clip_cells.tcl $(ROUTE_COMMON) -- \
+	    flow/clip_cells.tcl flow/eco_wires.tcl $(ROUTE_COMMON) -- \
 	    $(ECO_ENV) START_DATABASE=$(FLOW_BUILD)/6_final.odb START_CHAINS=$(FLOW_BUILD)/scan_chains.txt \
 	    PATCH_NETLIST=$(ECO_FLOW)/clip_patch_cells.v $(OPENROAD) flow/clip_cells.tcl
 	@# 2 min
@@ -83,14 +88,19 @@ eco-place: final eco-synth $(ECO_FLOW)/clip_patch_cells.v
 # setup on the extraction, then write the final views
 ECO_ROUTE_ITERATIONS ?= 8
 ECO_ROUTE_WINDOW ?= 0.5
+# Release 1.0 nets that the route may free, with the change's own, below the
+# goal of 1,500 rerouted nets (doc/plan.rst) with room for the router's own
+# rip-ups
+ECO_REROUTE_BUDGET ?= 1300
 
 eco-final: eco-place
 	@# 40 min
 	@STAGE_TIMEOUT=7200 STAGE_PROGRESS='Number of violations = [0-9]+' $(ECO_RUN_STAGE) 7_3_clip_route \
 	    $(ECO_FLOW)/7_3_clip_route.odb $(ECO_FLOW)/7_2_clip_vt.odb \
-	    flow/clip_route.tcl $(ROUTE_COMMON) -- \
+	    flow/clip_route.tcl flow/eco_wires.tcl $(ROUTE_COMMON) -- \
 	    $(ECO_ENV) ROUTE_INPUT=$(ECO_FLOW)/7_2_clip_vt.odb \
-	    ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_WINDOW=$(ECO_ROUTE_WINDOW) $(OPENROAD) flow/clip_route.tcl
+	    ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_WINDOW=$(ECO_ROUTE_WINDOW) \
+	    ECO_REROUTE_BUDGET=$(ECO_REROUTE_BUDGET) $(OPENROAD) flow/clip_route.tcl
 	@STAGE_TIMEOUT=1800 $(ECO_RUN_STAGE) 7_4_clip_vt $(ECO_FLOW)/6_3_vt_swap.odb \
 	    $(ECO_FLOW)/7_3_clip_route.odb flow/clip_repair.tcl $(ROUTE_COMMON) -- \
 	    $(ECO_ENV) REPAIR_STAGE=7_4_clip_vt REPAIR_INPUT=7_3_clip_route REPAIR_TARGET=$(ECO_MARGIN) \
