@@ -93,9 +93,12 @@ ECO_ROUTE_WINDOW ?= 0.5
 # rip-ups
 ECO_REROUTE_BUDGET ?= 1300
 
+# The route's first round took 95 min in run 025's trial on a slow host,
+# with one restart after DRT-1231, and a later round about 45 min; four
+# rounds fit the time-out, which past its end still lets a falling count go on
 eco-final: eco-place
-	@# 40 min
-	@STAGE_TIMEOUT=7200 STAGE_PROGRESS='Number of violations = [0-9]+' $(ECO_RUN_STAGE) 7_3_clip_route \
+	@# 1 to 3 h
+	@STAGE_TIMEOUT=14400 STAGE_PROGRESS='Number of violations = [0-9]+' $(ECO_RUN_STAGE) 7_3_clip_route \
 	    $(ECO_FLOW)/7_3_clip_route.odb $(ECO_FLOW)/7_2_clip_vt.odb \
 	    flow/clip_route.tcl flow/eco_wires.tcl $(ROUTE_COMMON) -- \
 	    $(ECO_ENV) ROUTE_INPUT=$(ECO_FLOW)/7_2_clip_vt.odb \
