@@ -128,12 +128,17 @@ for {set round 1} {1} {incr round} {
             {srcs:([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
         lappend boxes [list [expr {round($x0 * $dbu) - $window}] [expr {round($y0 * $dbu) - $window}] \
             [expr {round($x1 * $dbu) + $window}] [expr {round($y1 * $dbu) + $window}]]
-        foreach source $sources {
+        foreach source [split [string trim $sources]] {
             if {![string match net:* $source]} continue
-            set net [$block findNet [string range $source 4 end]]
-            if {$net ne "NULL"} {
-                dict set named [$net getName] $net
+            set name [string range $source 4 end]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [regsub -all {(?:\\)?([][])} $name {\\\1}]]
             }
+            if {$net eq "NULL"} {
+                error "round $round: no net $name, named by a violation"
+            }
+            dict set named [$net getName] $net
         }
     }
     if {[llength $boxes] != $violations} {
