@@ -184,8 +184,8 @@ Findings
        estimate of the placement that run 024 used, the slew at TT is 52.8
        ps on that leaf and 56.1 ps on the gated net (``runs/024``). Not yet
        judged at sign-off: the ECO of run 024 left 145 detailed-route
-       violations, and run 025's trial of a wider route had not ended, so
-       no sign-off run has timed it.
+       violations, run 025's trial of a wider route had not ended, and run
+       026's route left 64, so no sign-off run has timed it.
 
 Figures confirmed
 -----------------

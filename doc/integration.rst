@@ -663,8 +663,9 @@ Release 1.1
 Release 1.1 is release 1.0 with one more register, CLIP at 0x0004, which
 counts the output samples that the overlap-add saturated (see
 :doc:`interface`). It is not signed off yet: in run 024 its ECO's detailed
-route left 145 violations (``runs/024_eco_route_overlaps.rst``), and run 025's
-trial of a wider route had not ended (``runs/025_slow_host_eco_route_trial.rst``), so no release 1.1
+route left 145 violations (``runs/024_eco_route_overlaps.rst``), run 025's
+trial of a wider route had not ended (``runs/025_slow_host_eco_route_trial.rst``),
+and run 026's left 64 (``runs/026_slow_host_both_levels.rst``), so no release 1.1
 views exist, and the views to integrate are release 1.0's. Read ``INFO.REVISION`` first: it is 1 in release 1.1 and
 0 in release 1.0, where 0x0004 reads zero. Take the difference of two CLIP
 reads modulo 65,536 to get the samples clipped between them.

@@ -661,7 +661,15 @@ work on the release 1.0 final database, in ``build/eco/flow``:
    ``ECO_REROUTE_BUDGET`` (1,300, below the goal of 1,500 with room for the
    router's own rip-ups) gives way to the named nets alone: in run 025's
    trial the 0.5 um window named 893 nets around the 81 violations of round
-   1. It then fills the rows again.
+   1, and 575 around the 64 of run 026. Before the route it also frees the
+   nets of the two release 1.0 pins that the router has found without an
+   access point in every ECO route so far (``u_overlap_add.overlap[3][10]``
+   /SI and ``overlap[7][19]``/SE), which saves the restart. It then fills
+   the rows again. In run 026 the route left 64 violations after its first
+   round, and rerouting the 45 nets that they name gave the same 64 back,
+   so this stage does not yet end clean; the next step is to move the new
+   cells at such violations (``place_off_m2`` with ``must_move``) and route
+   their nets again.
    ``make eco-overlaps`` (``flow/clip_overlaps.tcl``), the design rule check
    of the placed database that named the nets for run 024's route, stays as
    a diagnosis and no longer runs in the flow.

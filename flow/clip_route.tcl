@@ -56,6 +56,42 @@ puts "figure 7_3_clip_route nets_of_the_change $unrouted"
 set over [nets_in_boxes [index_wires $block M2] $new_boxes]
 puts "figure 7_3_clip_route nets_over_new_cells [destroy_wires $over]"
 
+# The net on a pin named as the router names it, instance/pin
+proc pin_net {pin} {
+    global block
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $slash-1]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 $slash-1]]]
+    }
+    if {$inst eq "NULL"} {
+        error "no instance for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin $slash+1 end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "pin $pin has no net"
+    }
+    return [$iterm getNet]
+}
+
+# Free too the nets of the release 1.0 pins that the router found without an
+# access point (DRT-1231) in the first round of every ECO route so far, after
+# its second pass: u_overlap_add.overlap[3][10]/SI in runs 023 to 026, and
+# u_overlap_add.overlap[7][19]/SE in run 026. The router computes access
+# points only for the pins of nets that it routes, so such a pin stops the
+# round when a repair pass rips up its net, and the restart cost 45 to 50
+# minutes on run 025's and 026's host.
+set access_pins {
+    {u_overlap_add.overlap\[3\]\[10\]$_DFF_P_/SI}
+    {u_overlap_add.overlap\[7\]\[19\]$_DFF_P_/SE}
+}
+set access_nets [dict create]
+foreach pin $access_pins {
+    set net [pin_net $pin]
+    dict set access_nets [$net getName] $net
+}
+puts "figure 7_3_clip_route nets_of_access_pins [destroy_wires $access_nets]"
+
 # Route the nets without wires on their global routes. When the router finds
 # pins without an access point on nets that kept their wires, destroy those
 # nets' wires too and route again: the incremental router computes access
@@ -76,15 +112,7 @@ proc route_attempts {} {
         set nets [dict create]
         foreach words $pins {
             set pin [lindex [split $words] 1]
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 $slash-1]]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} [string range $pin 0 $slash-1]]]
-            }
-            if {$inst eq "NULL"} {
-                error "route attempt $attempt: no instance for pin $pin"
-            }
-            set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+            set net [pin_net $pin]
             puts "route attempt $attempt: $pin has no access point, so net [$net getName] is routed again"
             dict set nets [$net getName] $net
         }

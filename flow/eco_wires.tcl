@@ -91,9 +91,10 @@ proc nets_in_boxes {index boxes} {
 # pins' access, and the router keeps such a wire where it is: every one of
 # them costs a release 1.0 net that must be routed again. The spot keeps the
 # padding of the legalizer: pad_sites free sites between a new cell and any
-# other cell, twice that between two new cells. Returns the count of the new
-# cells moved and the M2 wire crossings before and after.
-proc place_off_m2 {block cells m2_index pad_sites reach_rows reach_um} {
+# other cell, twice that between two new cells. With must_move, each cell
+# leaves its spot for the best other one. Returns the count of the new cells
+# moved and the M2 wire crossings before and after.
+proc place_off_m2 {block cells m2_index pad_sites reach_rows reach_um {must_move 0}} {
     set bin [wire_bin]
     set rows [$block getRows]
     set site [[lindex $rows 0] getSite]
@@ -234,7 +235,7 @@ proc place_off_m2 {block cells m2_index pad_sites reach_rows reach_um} {
         incr before $here
         # Take the cell's own padded footprint out while it looks for a spot
         mark_columns taken $y [expr {$x - $pad}] [expr {[$box xMax] + $pad}] -1
-        set best [list $here 0 $column $y]
+        set best [expr {$must_move ? [list 1e18 1e18 $column $y] : [list $here 0 $column $y]}]
         for {set step -$reach_rows} {$step <= $reach_rows} {incr step} {
             set level [expr {$y + $step * $row_height}]
             if {![dict exists $taken $level]} continue
@@ -245,6 +246,7 @@ proc place_off_m2 {block cells m2_index pad_sites reach_rows reach_um} {
                 # A spot needs its padded footprint free, and 2 x pad_sites
                 # more towards other new cells, which are marked padded
                 if {[window_sum $line [expr {$candidate - $pad_sites}] [expr {$candidate + $width + $pad_sites}]] > 0} continue
+                if {$must_move && $candidate == $column && $level == $y} continue
                 set cost [window_sum $counts [expr {$candidate - $pad_sites}] [expr {$candidate + $width + $pad_sites}]]
                 set distance [expr {abs($candidate - $column) * $site_width + abs($level - $y)}]
                 if {$cost < [lindex $best 0] || ($cost == [lindex $best 0] && $distance < [lindex $best 1])} {
@@ -253,6 +255,9 @@ proc place_off_m2 {block cells m2_index pad_sites reach_rows reach_um} {
             }
         }
         lassign $best cost distance candidate level
+        if {$cost >= 1e18} {
+            set cost $here
+        }
         incr after $cost
         if {$candidate != $column || $level != $y} {
             $inst setOrient [dict get $orient $level]

@@ -1,0 +1,182 @@
+Both levels on the slow host: release 1.0 signed off, release 1.1 ECO with new cells placed off the M2 wires (run 026)
+=====================================================================================================================
+
+Run 026 continued run 025's build folder (``/work/r12``, release 1.0 through
+the fill stage at commit 5bb05a4, whose stages are unchanged since) on the
+same host (15 cores, 47 GB, Intel Xeon at 2.0 GHz): ``make final views
+FLOW_THREADS=8`` at 00:18 UTC, then ``make signoff FLOW_THREADS=8
+SIGNOFF_FLAGS=--record`` at 01:26 UTC at commit db1ed32, which found every
+release 1.0 stage up to date and ran release 1.0's sign-off, own checks and
+hand-off beside the release 1.1 ECO stages. Stamps follow the content of
+each stage's inputs, so the stages that run 025 had built were not run
+again.
+
+Release 1.0
+-----------
+
+=====================  ==========  ==============
+Stage                  Time (s)    Peak memory
+                                   (GB)
+=====================  ==========  ==============
+timing ECO (6_2_eco)        2,762            26.0
+Vt swap                       575             2.1
+final                         234             2.9
+GDS                            14             0.7
+views (three corners)         211             1.4
+=====================  ==========  ==============
+
+The timing ECO's route went 638, 58, 26, 4, 4 and 0 violations (the last
+two passes are the router's "guides tiles" and "stubborn tiles" passes).
+With run 025's stages through fill (3 h 38 min), release 1.0's flow took
+4 h 41 min on this host from an empty build folder, against 1 h 40 min in
+run 024, which confirms run 025's estimate of 4 h 45 min.
+
+``signoff run signoff/blustery_tcn.toml --record`` gave ``SIGNOFF PASS
+blustery_tcn: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record`` in 53 min (01:26 to 02:19 UTC, beside the ECO stages), and
+``--record`` left ``runs/signoff.csv`` unchanged: the 16 recorded figures
+equal run 020's, as in runs 023 and 024. The own checks passed (scan shift
+through all 24 chains, four-state reset, Vt shares and leakage, clock
+report), and ``make handoff`` gathered ``build/handoff`` and passed its
+checksum check (12 files) at 02:52 UTC.
+
+Release 1.1 ECO
+---------------
+
+Commit 766c648 moves each new cell off the M2 wires of release 1.0 nets
+that keep their routes (``place_off_m2`` in ``flow/eco_wires.tcl``), and its
+route frees, after a round, the nets that each violation names with those in
+a window, the window giving way to the named nets alone past a budget of
+1,300 rerouted nets.
+
+Stand-in trials on the detail-routed release 1.0 database (``5_2``), stage
+7_1 only, FLOW_THREADS 4 (``/var/cache/blustery_tcn/dev/proxy2`` to
+``proxy5``), release 1.0 nets with an M2 wire over a new cell or its
+padding:
+
+==========================================  ============  ===========
+Placement                                   Nets over     FF hold on
+                                            new cells     GR estimate
+==========================================  ============  ===========
+legalized at the anchors (run 025)                   525       +10.1 ps
+moved within 3 rows and 3 um                         282        +9.9 ps
+moved within 5 rows and 6 um                         226        +7.2 ps
+same, nets over 20 pins counted ten times            205        +7.8 ps
+==========================================  ============  ===========
+
+The last is the setting of ``flow/eco.mk`` (``ECO_SPOT_ROWS`` 5,
+``ECO_SPOT_UM`` 6). A trial route of it on the stand-in was killed by the
+kernel's out-of-memory killer in its first pass (26 GB beside release 1.0's
+sign-off); its count at 80% of that pass was 1,839, against 2,465 for run
+025's placement at the same point.
+
+On release 1.0's final database (``build/eco/flow``):
+
+- ``7_1_clip_cells`` (299 s, 2.8 GB): 402 cells added, 36 of them hold
+  buffers on the new scan hops, 0 release 1.0 cells moved; 311 new cells
+  moved off M2 wires, their weighted M2 crossings from 25,282 to 3,572; 205
+  release 1.0 nets with an M2 wire over a new cell or its padding; 524 nets
+  to route; chains of 320 and 321 flops. On the global-route estimate,
+  setup WNS -37.2 ps and TNS -1,993.0 ps at SS against release 1.0's
+  -37.2 ps and -1,810.9 ps on the same estimate, hold +7.9 ps at FF.
+- ``7_2_clip_vt`` (158 s, 1.9 GB): 20 Vt swaps on release 1.0 cells, none
+  taken back for hold; setup WNS -36.1 ps, TNS -1,489.7 ps, 169 endpoints
+  below 0 on this estimate (release 1.0: 186), hold +7.9 ps at FF; no
+  endpoint left short of its release 1.0 slack or 5 ps.
+- ``7_3_clip_route`` (8 threads): 205 release 1.0 nets freed before the
+  route (run 025: 525), with the 524 nets of the change. Round 1, attempt 1:
+  pin access 6.3 min, 2,407 violations after the first pass (22.1 min), 115
+  after the second (19.5 min), then ``DRT-1231`` in the third pass on
+  ``u_overlap_add.overlap[3][10]``/SI (as in runs 023 to 025) and
+  ``u_overlap_add.overlap[7][19]``/SE, whose nets ``_00811_`` and
+  ``net7401`` (a scan enable of 60 pins) were freed for attempt 2; the
+  first attempt cost 50 min. Attempt 2: 2,521, 179, 120 and 66 violations
+  in the optimization passes, then 64, 64 and 64 in the router's "guides
+  tiles" and "stubborn tiles" passes (38 min). Round 1 thus ended at 64
+  violations (run 025's trial: 81; run 024: 145).
+- Round 2: the 0.5 um window held 575 nets, which would have passed the
+  budget of 1,300 rerouted nets, so only the 45 nets that the violations
+  name were freed. It went 471, 119, 98, 66, 66 and 64 (29.5 min), and its
+  report of the 64 violations is the same as round 1's, line for line.
+- Round 3: the 1.5 um window held more still, so the same 45 nets were
+  freed. It went 465, and then again to 64, the same report once more, and
+  the stage ended the rounds, as it does when a third round gains nothing.
+  It kept the routed database as ``7_3_clip_route_checked.odb`` and
+  stopped with "the ECO route left 64 violations". The stage took 10,024 s
+  (2 h 47 min) at a peak of 24.9 GB; the rounds took about 98, 35 and 34 min (the first with its restart).
+  221 release 1.0 nets were freed in all (205 before the route, 2 after
+  ``DRT-1231``, 14 named by the violations), besides the 524 nets of the
+  change.
+
+``make signoff`` then ended at 04:21 UTC, 2 h 55 min after it started,
+with exit status 2 and the line "[signoff] the release 1.1 ECO stages
+failed, so blustery_tcn-clip is not signed off": release 1.0's sign-off,
+own checks and hand-off had passed, and the failed ECO route was not run a
+second time through ``signoff-clip`` (the change of 7f5b46d, exercised here
+for the first time).
+
+The 64 violations
+-----------------
+
+``runs/026/markers.txt`` (from ``runs/026/markers.tcl``) gives each
+violation of round 1 (``runs/026/round1_drc.rpt``) with the nearest new cell
+and whether each net it names joins a new cell. Of the 64:
+
+- 31 lie within 0.5 um of a new cell.
+- 8 lie between two pins of one new cell (``clip_287_``, ``clip_305_``,
+  ``clip_264_``), both nets new: end-of-line keep-outs and a short between
+  the M2 landings of two access points of the same cell. Freeing and
+  routing both nets again in rounds 2 and 3 gave them back in the same
+  places, so the router's choice of access points for that cell at that
+  spot is the cause, not a release 1.0 wire. A small ORFS design (gcd) gave
+  the same kind of violation, between the pins A1 and A2 of one AO221x1,
+  after its nets were freed and routed again three times (development
+  trial, not committed).
+- 13 lie between a new net and the VDD or VSS stripes on M3 and M4 and
+  their V3 cuts, beside ``clip_366_``, ``clip_333_``, ``clip_348_`` and the
+  counter flop ``clip_count[4]``.
+- 9 are the router's "Recheck" marks, 8 of them on the scan enable nets
+  ``net7400``, ``net7403`` and ``net7347`` (60 to 70 pins), which the route
+  had freed or which the change touches.
+- 8 are cut spacing on V3 to V5, five of them on the new net ``net6766``
+  9 to 11 um from any new cell.
+- The rest lie between two release 1.0 nets that the route freed, up to
+  8.5 um from a new cell.
+
+Why more rounds of the same kind do not help: after its first three or
+four optimization passes the router (``detailed_route`` of OpenROAD 26Q2)
+switches to "guides tiles" and "stubborn tiles" passes once few violations
+are left; in this stage those took 0 to 25 s and cleared two violations at
+most, and the router then ended each call before ``-droute_end_iter`` (8).
+Trials on the small ORFS design gcd (development folders, not committed)
+showed the same, and that the single-step interface (``detailed_route
+-single_step_dr`` with ``drt::detailed_route_step_drt``) gives "guides
+tiles" passes for the repair modes too, while its rip-up-all mode routed
+232 of gcd's unchanged nets again, so it is no way round for an ECO.
+
+Changes after the run
+---------------------
+
+Commit 3 after db1ed32 (below) changes the route stage, which has not run
+since:
+
+- the nets of the two pins that the router found without an access point
+  (``u_overlap_add.overlap[3][10]``/SI in runs 023 to 026, and
+  ``overlap[7][19]``/SE) are freed before the route, which would have saved
+  run 026's 50 min restart;
+- ``place_off_m2`` takes ``must_move``, which moves each given cell to the
+  best other spot, for a trial of moving the new cells at the violations.
+
+What is open
+------------
+
+- Release 1.1's ECO route does not end clean, so release 1.1 has no final
+  database, no sign-off run, own checks, hand-off or release bars
+  (``signoff/pending``, row ``eco_route``).
+- The change after db1ed32 that frees the nets of the two pins without an
+  access point before the route, and ``place_off_m2``'s ``must_move``,
+  have not run in the flow.
+- ``make signoff`` of both levels does not fit five hours on this host:
+  release 1.0's flow alone took 4 h 41 min.
+- The ECO's nets rerouted have no sign-off count yet; the route freed
+  221 release 1.0 nets besides the 524 of the change.

@@ -41,15 +41,17 @@ units, with the ten macros outlined:
 
 Release 1.0 is the layout of run 020, built by commit a22550f, and runs 023
 and 024 (commit b6393d6, on a new machine) rebuilt it from an empty build
-folder and signed it off again with the same recorded figures. Run 025
-(commit 5bb05a4, on a host about three times slower in detailed routing)
-repeated its router counts exactly, ran through the fill stage and was then
-stopped, so that the changed release 1.1 route could be tried (runs/025). Release 1.1
-adds a counter of clipped output samples (register CLIP at 0x0004) as an ECO
-on release 1.0's final database; `make signoff` builds it together with
-release 1.0, and it is not signed off yet (section "Release 1.1"). A release
-is named here by the commit that its run built, and the repository carries
-no tags.
+folder and signed it off again with the same recorded figures. Runs 025 and
+026 (commits 5bb05a4 to db1ed32, whose release 1.0 stages are the same, on a
+host about three times slower in detailed routing) rebuilt it once more
+from an empty build folder in 4 h 41 min, and run 026's `make signoff` gave
+SIGNOFF PASS again with the same recorded figures, with its own checks and
+hand-off passing (runs/026). Release 1.1 adds a counter of clipped output
+samples (register CLIP at 0x0004) as an ECO on release 1.0's final
+database; `make signoff` builds it together with release 1.0, and it is not
+signed off yet: its detailed route leaves 64 violations (section "Release
+1.1"). A release is named here by the commit that its run built, and the
+repository carries no tags.
 
 Release 1.0 is signed off: the recorded `signoff run` of run 020 gave
 SIGNOFF PASS with 28 groups passed, the rest having nothing to judge
@@ -77,25 +79,30 @@ while its violation count falls (runs/021).
 
 On this machine (15 cores, 47 GB) release 1.0's flow took 1 h 40 min from an
 empty build folder at 8 threads in run 024 (1 h 59 min in run 023), detailed
-routing 55 min of it, and its sign-off run about 30 min. The largest process
+routing 55 min of it, and its sign-off run about 30 min (53 min in run 026,
+on the slow host, beside the ECO stages). The largest process
 took 27.2 GB in detailed routing, 25.5 GB in the timing ECO and 32.4 GB in
 the fill stage's check of the routed wires, so two such stages cannot run
 side by side. A
 host of the same kind can take twice as long overall and three times as long
-in detailed routing: 2 h 56 min in runs 021 and 025. Run 025 took 3 h 38
-min through the fill stage, so release 1.0's flow alone would take about
-4 h 45 min there (an estimate). `make signoff` runs
+in detailed routing: 2 h 56 min in runs 021 and 025. Runs 025 and 026 took
+4 h 41 min for release 1.0's flow on such a host (3 h 38 min through the
+fill stage, then 46 min for the timing ECO). `make signoff` runs
 release 1.0's sign-off, own checks and hand-off beside the release 1.1 ECO
-stages, which take about 6 min before their detailed routing (about 45 min
-in run 024, where an overlap check of 30.4 GB came first; from commit
-7f5b46d the route finds the wires over the new cells itself). Per-stage times and peaks are in
-`build/flow/stage_usage.tsv` and in runs/023 and runs/024.
+stages, which take about 6 min before their detailed routing (8 min on the
+slow host in run 026), whose three rounds took 98, 35 and 34 min there and peaked
+at 24.9 GB. The ECO route and the sign-off run beside it need about 24.9 GB
+and up to 15 GB: a third large process (run 026's stand-in trial route)
+was ended by the kernel's out-of-memory killer. Per-stage times and peaks
+are in `build/flow/stage_usage.tsv` and in runs/023, runs/024 and runs/026.
 
 ## Targets and results
 
 Figures marked "sign-off" come from the full `signoff run --record` of run
 020, whose recorded figures are in `runs/signoff.csv`. The others are the
-flow's own timing or the project's own checks of the same run.
+flow's own timing or the project's own checks of the same run. Runs 024 and
+026 signed the rebuilt layout off with `--record`, and the recorded figures
+came out equal to run 020's (runs/026: `runs/signoff.csv` unchanged).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -134,19 +141,17 @@ the ECO's own goals.
 
 Release 1.1 is not signed off. In run 024 (commit b6393d6) its ECO stages
 placed the cells, stitched the chains and restored setup on the global-route
-estimate, and the ECO's detailed route rerouted the release 1.0 nets over
-the new cells first, but it ended with 145 violations, 107 of them on M2,
-that a second round of rerouting gave back unchanged (runs/024; run 023 left
-240). Commits 7f5b46d and 65d7a2c free more release 1.0 nets before and
-during the route (every net with an M2 wire over a new cell or its padding,
-then every net with a wire near each violation left). Run 025 tried that
-route on a stand-in start, release 1.0's detail-routed database, on a slow
-host: its first round left 81 violations, and its second round, which freed
-893 more nets around them (too many for the ECO's goal), had not ended when
-the session closed (runs/025).
-There is no release 1.1 final database, so its sign-off, own checks,
-hand-off and release bars have not run. The figures below are those
-measured so far.
+estimate, but the ECO's detailed route ended with 145 violations (run 023:
+240; runs/024). Run 025 freed more release 1.0 nets before and during the
+route and left 81 after its first round, on a stand-in start (runs/025).
+Run 026 (commit db1ed32) moves the new cells off the M2 wires of release 1.0
+nets, which cut the release 1.0 nets that the route must free first from 525
+to 205, and ran the ECO on release 1.0's final database: its first round
+ended at 64 violations, and rerouting the 45 nets that they name gave the
+same 64 back, line for line, in the second and third rounds (runs/026).
+Their kinds are in "What is closed and what is open". There is no release
+1.1 final database, so its sign-off, own checks, hand-off and release bars
+have not run. The figures below are those measured so far.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -154,12 +159,13 @@ measured so far.
 | Mutants and coverage, patched design | 85% and 70% of mutants, 90% of lines and branches | 48 of 50 mutants caught, none drawn in the new logic; coverage passed (`make eco-mutants` on these patches) | doc/verification.rst | 5a09b5b |
 | Equivalence of the patch | ECO netlist equals the synthesized patched RTL | proved before routing (`signoff run --only equiv`, 6 of 6 items) | runs/022 | 3c87aa5 |
 | Four-state reset (R13) | CLIP known after each reset | known after the power-up and the core reset, on the patched RTL and its synthesized netlist (four-state check with `OWN_DESIGN=eco/design.json`) | doc/verification.rst | e6ca542 |
-| ECO goals | at most 500 cells added, none moved, at most 1,500 nets rerouted | 402 cells added (36 hold buffers), 0 moved at placement; nets rerouted not measured, the route did not finish | runs/024 | b6393d6 |
-| Scan chains | 24 chains within one flop, each beginning and ending on `clk` | 16 counter flops in 16 chains, which then hold 320 or 321 flops | runs/024 | b6393d6 |
-| Setup at global route | release 1.0's slack or 5 ps at every endpoint that the change moved | met after 19 Vt swaps on release 1.0 cells: WNS -37.2 ps and TNS -1,610 ps against release 1.0's -37.2 ps and -1,811 ps on the same estimate (not sign-off); hold +7.9 ps FF | runs/024 | b6393d6 |
+| ECO goals | at most 500 cells added, none moved, at most 1,500 nets rerouted | 402 cells added (36 hold buffers), 0 moved at placement; 524 nets of the change and 221 release 1.0 nets freed by the route (not sign-off's count, which needs a final database) | runs/026 | db1ed32 |
+| Scan chains | 24 chains within one flop, each beginning and ending on `clk` | 16 counter flops in 16 chains, which then hold 320 or 321 flops | runs/026 | db1ed32 |
+| Setup at global route | release 1.0's slack or 5 ps at every endpoint that the change moved | met after 20 Vt swaps on release 1.0 cells: WNS -36.1 ps and TNS -1,490 ps against release 1.0's -37.2 ps and -1,811 ps on the same estimate (not sign-off); hold +7.9 ps FF | runs/026 | db1ed32 |
 | Counter gate clock slew (R15) | at most 60 ps at TT | 52.8 ps on its leaf, 56.1 ps on the gated net, on the global-route estimate of placement p60e, whose figures run 024 repeated (not sign-off) | runs/024 | b6393d6 |
 | ECO detailed route | no violation | 145 violations after two rounds (240 in run 023) | runs/024 | b6393d6 |
 | ECO detailed route, wider freeing, trial on the detail-routed release 1.0 database | no violation | 525 release 1.0 nets freed before routing; round 1 left 81 violations (145 in run 024), after a restart on DRT-1231 at `u_overlap_add.overlap[3][10]`/SI as in runs 023 and 024; round 2 freed 893 more nets, past the goal of 1,500 rerouted nets, and did not end (not a sign-off figure) | runs/025 | 65d7a2c |
+| ECO detailed route, new cells off M2 wires, on release 1.0's final database | no violation | 205 release 1.0 nets freed before routing; round 1 left 64 violations after a restart on DRT-1231 at `u_overlap_add.overlap[3][10]`/SI and `overlap[7][19]`/SE; rounds 2 and 3, with the 45 named nets freed, gave the same 64 back | runs/026 | db1ed32 |
 
 ## RTL freeze
 
@@ -183,39 +189,37 @@ Closed: the specification, the reference model and its cases, the RTL at
 full size (frozen), the testbench with its mutant and coverage bars, the
 constraints of both modes, the flow from synthesis to GDS, the views and
 the hand-off folder, and release 1.0. The layout of run 020 passes every
-sign-off group, the release bars and the own checks, and runs 023 and 024
-rebuilt it from an empty build folder with the same result. The stage time-outs no
+sign-off group, the release bars and the own checks, and runs 023, 024 and
+026 rebuilt it from an empty build folder with the same result. The stage time-outs no
 longer cut a run that converges (runs/021). Release 1.1's specification,
 patches, bench, model and cases are done, and its patched bench, mutants,
 four-state check and early sign-off pass.
 
 Open or weak:
 
-- Release 1.1 is not signed off: the ECO's detailed route left 145
-  violations in run 024, in a few squares around new cells, and rerouting
-  the nets that they name gave the same violations back (runs/024,
-  `signoff/pending`). The five read in the layout are M2 pin access
-  conflicts at and beside new cells, one with a release 1.0 wire on a new
-  cell's pin track that no check named. Commits 7f5b46d and 65d7a2c free
-  every release 1.0 net with an M2 wire over a new cell or its padding
-  before the route (525 nets in run 025's trial, against 1,083 for M1 to
-  M3, which would pass the goal of 1,500 rerouted nets), and every net near
-  each violation after a round. Run 025's trial of it, on the
-  detail-routed release 1.0 database on a slow host, left 81 violations
-  after round 1 (145 in run 024); round 2's window of 0.5 um on M1 to M3
-  freed 893 more nets, too many for the goal, and had not ended when the
-  session closed. A narrower choice of nets after a round is next.
-- Each ECO route so far (runs 023, 024 and 025) stopped once on
-  `DRT-1231` at `u_overlap_add.overlap[3][10]`/SI, a release 1.0 pin, and
-  restarted the round; on the slow host that costs about 50 minutes. The
-  next step is to find such pins before the route and free their nets.
-- On a host as slow as run 025's, `make signoff` of both levels takes well
-  over the five hours that issue 13 allows: release 1.0's flow alone
-  would take about 4 h 45 min there (3 h 38 min measured through fill,
-  2 h 56 min of it in detailed routing; runs/025).
-- The fixes of `flow/clip_route.tcl` (every pin of a `DRT-1231` error) and
-  of `make signoff` (no second run of a failed ECO route) have not yet run
-  in a whole `make signoff`.
+- Release 1.1 is not signed off: its ECO's detailed route leaves 64
+  violations that rerouting the nets they name gives back unchanged (run
+  026, `signoff/pending`). Of the 64, 31 lie within 0.5 um of a new cell.
+  Eight are between two pins of one new cell (`clip_287_`, `clip_305_`,
+  `clip_264_`), a conflict of the router's own access points that
+  rerouting both nets does not change; 13 are between new nets and the
+  VDD or VSS stripes on M3 and M4, near `clip_366_`, `clip_333_`,
+  `clip_348_` and the counter flop `clip_count[4]`; nine are the router's
+  "Recheck" marks on three scan enable nets of 60 to 70 pins; eight are cut
+  spacing on V3 to V5; the rest are between release 1.0 nets that the
+  route freed. The next step, not yet run, is to move the new cells at such
+  violations to another spot (`place_off_m2` with `must_move`, in
+  `flow/eco_wires.tcl`) and route their nets again, from the routed
+  database that the stage keeps (`7_3_clip_route_checked.odb`).
+- The ECO route stops once in its first round on `DRT-1231` at
+  `u_overlap_add.overlap[3][10]`/SI (runs 023 to 026) and, in run 026,
+  `overlap[7][19]`/SE; the restart costs about 50 min on the slow host.
+  The route now frees those two pins' nets before it starts (commit after
+  db1ed32); that has not run yet.
+- On a host as slow as run 025's and 026's, `make signoff` of both levels
+  takes well over the five hours that issue 13 allows: release 1.0's flow
+  alone took 4 h 41 min there, its sign-off 53 min, and the ECO route's
+  rounds 98, 35 and 34 min (runs/025, runs/026).
 - The M2 violations of release 1.0's first routing pass, and what a future
   base layout would change for them, are in runs/021.
 - The margins are thin: functional setup +3.6 ps at SS (the register read
