@@ -157,7 +157,7 @@ tiles" passes for the repair modes too, while its rip-up-all mode routed
 Changes after the run
 ---------------------
 
-Commit 3 after db1ed32 (below) changes the route stage, which has not run
+Commit 11f7bf0 changes the route stage, which has not run
 since:
 
 - the nets of the two pins that the router found without an access point

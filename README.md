@@ -214,8 +214,8 @@ Open or weak:
 - The ECO route stops once in its first round on `DRT-1231` at
   `u_overlap_add.overlap[3][10]`/SI (runs 023 to 026) and, in run 026,
   `overlap[7][19]`/SE; the restart costs about 50 min on the slow host.
-  The route now frees those two pins' nets before it starts (commit after
-  db1ed32); that has not run yet.
+  The route now frees those two pins' nets before it starts (commit
+  11f7bf0); that has not run yet.
 - On a host as slow as run 025's and 026's, `make signoff` of both levels
   takes well over the five hours that issue 13 allows: release 1.0's flow
   alone took 4 h 41 min there, its sign-off 53 min, and the ECO route's
