@@ -652,24 +652,25 @@ work on the release 1.0 final database, in ``build/eco/flow``:
    nets without wires, in rounds of ``ECO_ROUTE_ITERATIONS`` (8) iterations.
    When the router stops on pins without an access point (``DRT-1231``), it
    destroys the wires of every net that the error names and starts the
-   round again. While violations are left, it destroys the wires of the
-   nets that each violation names and of every net with a wire on M1 to M3
-   within a window around it, 0.5 um after the first round and 0.5 um wider
-   after each further one (``ECO_ROUTE_WINDOW``), and routes them again, for
-   at most four rounds; the third or fourth round ends the rerouting when it
-   gains nothing. A window whose nets would take the nets routed again past
-   ``ECO_REROUTE_BUDGET`` (1,300, below the goal of 1,500 with room for the
-   router's own rip-ups) gives way to the named nets alone: in run 025's
-   trial the 0.5 um window named 893 nets around the 81 violations of round
-   1, and 575 around the 64 of run 026. Before the route it also frees the
-   nets of the two release 1.0 pins that the router has found without an
-   access point in every ECO route so far (``u_overlap_add.overlap[3][10]``
-   /SI and ``overlap[7][19]``/SE), which saves the restart. It then fills
-   the rows again. In run 026 the route left 64 violations after its first
-   round, and rerouting the 45 nets that they name gave the same 64 back,
-   so this stage does not yet end clean; the next step is to move the new
-   cells at such violations (``place_off_m2`` with ``must_move``) and route
-   their nets again.
+   round again. Before the route it also frees the nets of the two release
+   1.0 pins that the router has found without an access point in every ECO
+   route so far (``u_overlap_add.overlap[3][10]``/SI and
+   ``overlap[7][19]``/SE), which saves that restart. While violations are
+   left, it moves every new cell within 0.5 um of a violation
+   (``ECO_NUDGE_REACH``) to its best other free spot within two rows and
+   3 um (``place_off_m2`` with ``must_move``), destroys the wires of that
+   cell's nets and of the nets that the violations name, routes them on new
+   global routes, and routes again, for at most four rounds; the third or
+   fourth round ends the rerouting when it gains nothing. It then fills the
+   rows again. In run 026 the route left 64 violations after its first
+   round, and rerouting only the 45 nets that they name gave the same 64
+   back twice; eight lay between two pins of one new cell. Moving the 21 new
+   cells near them (20 moved, 9 of them by one site) and rerouting their nets
+   with the named ones routed clean in one call, a trial on run 026's
+   routed database (``runs/026``); the stage as written here has not run
+   yet. The earlier choice, every release 1.0 net within a window around
+   each violation, was past the goal of rerouted nets each time (893 nets
+   in run 025, 575 in run 026).
    ``make eco-overlaps`` (``flow/clip_overlaps.tcl``), the design rule check
    of the placed database that named the nets for run 024's route, stays as
    a diagnosis and no longer runs in the flow.

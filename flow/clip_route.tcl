@@ -37,10 +37,12 @@ proc destroy_wires {nets} {
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set pad [expr {$::env(ECO_PAD_SITES) * $site_width}]
 set new_boxes {}
+set new_cells {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {![string match u_control.clip_* $name] && ![string match u_control.u_clip_gate* $name]
             && ![string match clip_* $name]} continue
+    lappend new_cells $inst
     set box [$inst getBBox]
     lappend new_boxes [list [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]]
 }
@@ -120,20 +122,24 @@ proc route_attempts {} {
     }
 }
 
-# Route, and while violations are left, destroy the wires of the nets that
-# each violation names and of every net with a wire on M1 to M3 within a
-# window around it, and route those again, for at most four rounds. The
-# window grows by ECO_ROUTE_WINDOW each round, and the rounds end early when
-# the third or fourth gains nothing. Rerouting only the nets that the
-# violations name gave the same 145 violations back in run 024, since their
-# fixed neighbours stayed. A window whose nets would take the rerouted nets
-# past ECO_REROUTE_BUDGET (run 025: 0.5 um named 893 nets) gives way to the
-# named nets alone. Each round ends after ECO_ROUTE_ITERATIONS iterations;
-# the router ends a round by itself once its last passes gain nothing (run
-# 025: 81 violations from the 3rd pass to the 5th).
-set window_step [ord::microns_to_dbu $::env(ECO_ROUTE_WINDOW)]
+# Route, and while violations are left, move every new cell within
+# ECO_NUDGE_REACH of a violation to its best other free spot (place_off_m2,
+# at most ECO_NUDGE_ROWS rows and ECO_NUDGE_UM um away), destroy the wires
+# of its nets and of the nets that the violations name, and route those
+# again, for at most four rounds; the third or fourth round ends the
+# rerouting when it gains nothing. In run 026 rerouting the 45 named nets
+# alone gave the same 64 violations back twice, line for line: eight lay
+# between two pins of one new cell, a conflict of the access points that
+# the router chose for that cell at that spot. Moving the 21 new cells
+# within 0.5 um of those violations (20 moved, 9 of them by one site) and
+# rerouting their nets with the named ones routed clean in one call (trial
+# on run 026's routed database, runs/026). The window of release 1.0 wires
+# around each violation that this stage freed before was always past the
+# goal of rerouted nets (575 nets around run 026's 64 violations). Each
+# round ends after ECO_ROUTE_ITERATIONS iterations; the router ends a round
+# by itself once its last passes gain nothing.
 set dbu [[$block getTech] getDbUnitsPerMicron]
-set budget $::env(ECO_REROUTE_BUDGET)
+set reach [ord::microns_to_dbu $::env(ECO_NUDGE_REACH)]
 for {set round 1} {1} {incr round} {
     route_attempts
     set markers [$block findMarkerCategory DRC]
@@ -149,13 +155,12 @@ for {set round 1} {1} {incr round} {
     set handle [open $reports/7_3_clip_route_drc.rpt]
     set text [read $handle]
     close $handle
-    set window [expr {$round * $window_step}]
     set boxes {}
     set named [dict create]
     foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
             {srcs:([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
-        lappend boxes [list [expr {round($x0 * $dbu) - $window}] [expr {round($y0 * $dbu) - $window}] \
-            [expr {round($x1 * $dbu) + $window}] [expr {round($y1 * $dbu) + $window}]]
+        lappend boxes [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
         foreach source [split [string trim $sources]] {
             if {![string match net:* $source]} continue
             set name [string range $source 4 end]
@@ -172,21 +177,44 @@ for {set round 1} {1} {incr round} {
     if {[llength $boxes] != $violations} {
         error "read [llength $boxes] violations from $reports/7_3_clip_route_drc.rpt, for $violations markers"
     }
-    set around [dict merge $named [nets_in_boxes [index_wires $block {M1 M2 M3}] $boxes]]
-    set more 0
-    dict for {name net} $around {
-        if {![dict exists $freed $name] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            incr more
+
+    # The new cells within reach of a violation, and their nets
+    set near [dict create]
+    foreach inst $new_cells {
+        set box [$inst getBBox]
+        foreach violation $boxes {
+            lassign $violation vx0 vy0 vx1 vy1
+            if {[$box xMin] - $vx1 <= $reach && $vx0 - [$box xMax] <= $reach
+                    && [$box yMin] - $vy1 <= $reach && $vy0 - [$box yMax] <= $reach} {
+                dict set near [$inst getName] $inst
+                break
+            }
         }
     }
-    if {$unrouted + [dict size $freed] + $more > $budget} {
-        puts "round $round: the $more nets within [format %.2f [expr {double($window) / $dbu}]] um of\
-            the violations would pass the budget of $budget rerouted nets, so only the named nets are freed"
-        set around $named
+    set cell_nets [dict create]
+    dict for {name inst} $near {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set cell_nets [$net getName] $net
+            }
+        }
     }
-    set rerouted [destroy_wires $around]
-    puts "round $round left $violations violations, so the wires of $rerouted nets named by them or within\
-        [format %.2f [expr {double($window) / $dbu}]] um of them are routed again"
+
+    # Move them, and route their nets and the named nets on new global routes
+    global_route -start_incremental
+    lassign [place_off_m2 $block [dict values $near] [index_wires $block M2 $cell_nets] \
+        $::env(ECO_PAD_SITES) $::env(ECO_NUDGE_ROWS) $::env(ECO_NUDGE_UM) 1] moved
+    if {[catch {check_placement -verbose} message]} {
+        save_stage 7_3_clip_route_spots
+        error "round $round: the new cells' other spots are not legal: $message"
+    }
+    set rerouted [destroy_wires [dict merge $cell_nets $named]]
+    global_route -end_incremental
+    puts "figure 7_3_clip_route round_${round}_cells_moved $moved"
+    puts "round $round left $violations violations, so $moved of the [dict size $near] new cells within\
+        $::env(ECO_NUDGE_REACH) um of them moved, and the wires of $rerouted nets, theirs and those that the\
+        violations name, are routed again"
 }
 puts "figure 7_3_clip_route router_violations $violations"
 puts "figure 7_3_clip_route release_nets_freed [dict size $freed]"

@@ -84,26 +84,28 @@ eco-place: final eco-synth $(ECO_FLOW)/clip_patch_cells.v
 	@grep -h '^figure' $(ECO_FLOW)/logs/7_1_clip_cells.log $(ECO_FLOW)/logs/7_2_clip_vt.log
 
 # Route the ECO's nets with the release 1.0 nets whose wires lie over the new
-# cells, and after each round the nets around the violations left, repair
-# setup on the extraction, then write the final views
+# cells, and after each round move the new cells at the violations left and
+# route their nets and the named ones again; repair setup on the
+# extraction, then write the final views
 ECO_ROUTE_ITERATIONS ?= 8
-ECO_ROUTE_WINDOW ?= 0.5
-# Release 1.0 nets that the route may free, with the change's own, below the
-# goal of 1,500 rerouted nets (doc/plan.rst) with room for the router's own
-# rip-ups
-ECO_REROUTE_BUDGET ?= 1300
+# After a round, the new cells within ECO_NUDGE_REACH um of a violation move
+# at most ECO_NUDGE_ROWS rows and ECO_NUDGE_UM um to their best other spot
+ECO_NUDGE_REACH ?= 0.5
+ECO_NUDGE_ROWS ?= 2
+ECO_NUDGE_UM ?= 3
 
-# The route's first round took 95 min in run 025's trial on a slow host,
-# with one restart after DRT-1231, and a later round about 45 min; four
-# rounds fit the time-out, which past its end still lets a falling count go on
+# On a slow host the route's first round took 95 min in run 025's trial and
+# 98 min in run 026, each with one restart after DRT-1231, and a later round
+# 35 min (run 026); four rounds fit the time-out, which past its end still
+# lets a falling count go on
 eco-final: eco-place
 	@# 1 to 3 h
 	@STAGE_TIMEOUT=14400 STAGE_PROGRESS='Number of violations = [0-9]+' $(ECO_RUN_STAGE) 7_3_clip_route \
 	    $(ECO_FLOW)/7_3_clip_route.odb $(ECO_FLOW)/7_2_clip_vt.odb \
 	    flow/clip_route.tcl flow/eco_wires.tcl $(ROUTE_COMMON) -- \
 	    $(ECO_ENV) ROUTE_INPUT=$(ECO_FLOW)/7_2_clip_vt.odb \
-	    ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_WINDOW=$(ECO_ROUTE_WINDOW) \
-	    ECO_REROUTE_BUDGET=$(ECO_REROUTE_BUDGET) $(OPENROAD) flow/clip_route.tcl
+	    ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_NUDGE_REACH=$(ECO_NUDGE_REACH) \
+	    ECO_NUDGE_ROWS=$(ECO_NUDGE_ROWS) ECO_NUDGE_UM=$(ECO_NUDGE_UM) $(OPENROAD) flow/clip_route.tcl
 	@STAGE_TIMEOUT=1800 $(ECO_RUN_STAGE) 7_4_clip_vt $(ECO_FLOW)/6_3_vt_swap.odb \
 	    $(ECO_FLOW)/7_3_clip_route.odb flow/clip_repair.tcl $(ROUTE_COMMON) -- \
 	    $(ECO_ENV) REPAIR_STAGE=7_4_clip_vt REPAIR_INPUT=7_3_clip_route REPAIR_TARGET=$(ECO_MARGIN) \

@@ -103,7 +103,8 @@ On release 1.0's final database (``build/eco/flow``):
   the stage ended the rounds, as it does when a third round gains nothing.
   It kept the routed database as ``7_3_clip_route_checked.odb`` and
   stopped with "the ECO route left 64 violations". The stage took 10,024 s
-  (2 h 47 min) at a peak of 24.9 GB; the rounds took about 98, 35 and 34 min (the first with its restart).
+  (2 h 47 min) at a peak of 24.9 GB; the rounds took about 98, 35 and 34
+  min, the first with its restart.
   221 release 1.0 nets were freed in all (205 before the route, 2 after
   ``DRT-1231``, 14 named by the violations), besides the 524 nets of the
   change.
@@ -154,18 +155,44 @@ showed the same, and that the single-step interface (``detailed_route
 tiles" passes for the repair modes too, while its rip-up-all mode routed
 232 of gcd's unchanged nets again, so it is no way round for an ECO.
 
+Trial: moving the new cells at the violations
+---------------------------------------------
+
+Since rerouting the named nets changed nothing, and eight violations lay
+between two pins of one new cell, a trial moved the new cells instead
+(``runs/026/nudge_trial.tcl``, log excerpt ``runs/026/nudge_trial.txt``).
+On the stage's routed database (``7_3_clip_route_checked.odb``, 64
+violations) it took the 21 new cells within 0.5 um of a violation, moved
+each with ``place_off_m2`` and ``must_move`` to its best other free spot
+within two rows and 3 um (20 moved: 9 by one site, the others up to 2.8 um;
+the other spots cross more release 1.0 M2 wire, 904 weighted crossings
+against 255, whose nets were not freed), destroyed the wires of their nets
+and of the 45 named nets (110 nets), routed them globally again and called
+``detailed_route`` once, at 14 threads. The router went 660, 70 and 64 in
+its optimization passes, then 2 and 2 in "guides tiles" and 0 in "stubborn
+tiles": **no violation left**, in 22.6 min of routing (27.8 min in all,
+26.6 GB). The clean database stays in the run's scratch folder
+(``/var/cache/blustery_tcn/dev/nudge/nudge.odb``) and was not taken further:
+it is the product of a trial script, not of ``make``, so it was neither
+repaired on its extraction nor signed off.
+
 Changes after the run
 ---------------------
 
-Commit 11f7bf0 changes the route stage, which has not run
-since:
+Commits 11f7bf0 and the one after it change the route stage, which has not
+run since:
 
 - the nets of the two pins that the router found without an access point
   (``u_overlap_add.overlap[3][10]``/SI in runs 023 to 026, and
   ``overlap[7][19]``/SE) are freed before the route, which would have saved
   run 026's 50 min restart;
-- ``place_off_m2`` takes ``must_move``, which moves each given cell to the
-  best other spot, for a trial of moving the new cells at the violations.
+- after each round, the stage does what the trial did: it moves the new
+  cells within 0.5 um of a violation (``ECO_NUDGE_REACH``, ``ECO_NUDGE_ROWS``
+  2, ``ECO_NUDGE_UM`` 3), frees their nets and the named nets, and routes
+  them on new global routes. The window of release 1.0 nets around each
+  violation is gone: it was past the goal of rerouted nets in runs 025 and
+  026. Unlike the trial, the stage starts the global route's incremental
+  session after a detailed route in the same session, which has not run.
 
 What is open
 ------------
@@ -173,9 +200,9 @@ What is open
 - Release 1.1's ECO route does not end clean, so release 1.1 has no final
   database, no sign-off run, own checks, hand-off or release bars
   (``signoff/pending``, row ``eco_route``).
-- The change after db1ed32 that frees the nets of the two pins without an
-  access point before the route, and ``place_off_m2``'s ``must_move``,
-  have not run in the flow.
+- The route stage with the moves of the trial and the freed access pin
+  nets has not run in the flow; the next ``make signoff`` on this build
+  folder starts again at ``7_3_clip_route``.
 - ``make signoff`` of both levels does not fit five hours on this host:
   release 1.0's flow alone took 4 h 41 min.
 - The ECO's nets rerouted have no sign-off count yet; the route freed

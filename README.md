@@ -149,9 +149,14 @@ nets, which cut the release 1.0 nets that the route must free first from 525
 to 205, and ran the ECO on release 1.0's final database: its first round
 ended at 64 violations, and rerouting the 45 nets that they name gave the
 same 64 back, line for line, in the second and third rounds (runs/026).
-Their kinds are in "What is closed and what is open". There is no release
-1.1 final database, so its sign-off, own checks, hand-off and release bars
-have not run. The figures below are those measured so far.
+A trial on that routed database then moved the 21 new cells within 0.5 um
+of the violations to other free spots (20 moved, 9 of them by one site)
+and routed their nets and the named ones again: no violation was left,
+in one router call of 23 min. The route stage now does the same after each
+round (commit after 11f7bf0), which has not run in the flow yet. There is
+no release 1.1 final database made by `make`, so its sign-off, own checks,
+hand-off and release bars have not run. The figures below are those
+measured so far.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -166,6 +171,7 @@ have not run. The figures below are those measured so far.
 | ECO detailed route | no violation | 145 violations after two rounds (240 in run 023) | runs/024 | b6393d6 |
 | ECO detailed route, wider freeing, trial on the detail-routed release 1.0 database | no violation | 525 release 1.0 nets freed before routing; round 1 left 81 violations (145 in run 024), after a restart on DRT-1231 at `u_overlap_add.overlap[3][10]`/SI as in runs 023 and 024; round 2 freed 893 more nets, past the goal of 1,500 rerouted nets, and did not end (not a sign-off figure) | runs/025 | 65d7a2c |
 | ECO detailed route, new cells off M2 wires, on release 1.0's final database | no violation | 205 release 1.0 nets freed before routing; round 1 left 64 violations after a restart on DRT-1231 at `u_overlap_add.overlap[3][10]`/SI and `overlap[7][19]`/SE; rounds 2 and 3, with the 45 named nets freed, gave the same 64 back | runs/026 | db1ed32 |
+| ECO detailed route, trial moving the new cells at those 64 violations | no violation | 0 violations after one router call (660, 70, 64, 2, 2, 0), 110 nets rerouted in it; a trial script on the stage's database, not yet the flow | runs/026 | 11f7bf0 |
 
 ## RTL freeze
 
@@ -197,20 +203,20 @@ four-state check and early sign-off pass.
 
 Open or weak:
 
-- Release 1.1 is not signed off: its ECO's detailed route leaves 64
-  violations that rerouting the nets they name gives back unchanged (run
-  026, `signoff/pending`). Of the 64, 31 lie within 0.5 um of a new cell.
-  Eight are between two pins of one new cell (`clip_287_`, `clip_305_`,
-  `clip_264_`), a conflict of the router's own access points that
-  rerouting both nets does not change; 13 are between new nets and the
-  VDD or VSS stripes on M3 and M4, near `clip_366_`, `clip_333_`,
-  `clip_348_` and the counter flop `clip_count[4]`; nine are the router's
-  "Recheck" marks on three scan enable nets of 60 to 70 pins; eight are cut
-  spacing on V3 to V5; the rest are between release 1.0 nets that the
-  route freed. The next step, not yet run, is to move the new cells at such
-  violations to another spot (`place_off_m2` with `must_move`, in
-  `flow/eco_wires.tcl`) and route their nets again, from the routed
-  database that the stage keeps (`7_3_clip_route_checked.odb`).
+- Release 1.1 is not signed off: in run 026 its ECO's detailed route left
+  64 violations that rerouting the nets they name gave back unchanged
+  (`signoff/pending`). Of the 64, 31 lie within 0.5 um of a new cell; eight
+  are between two pins of one new cell (`clip_287_`, `clip_305_`,
+  `clip_264_`), 13 between new nets and the VDD or VSS stripes on M3 and
+  M4, nine are the router's "Recheck" marks, most on scan enable nets of
+  60 to 70 pins, eight are cut spacing on V3 to V5, and the rest lie
+  between release 1.0 nets that the route freed (runs/026/markers.txt).
+  Moving the 21 new cells near them and rerouting their nets with the
+  named ones routed clean in a trial (runs/026). The route stage now does
+  that after each round; it has not run in the flow, and the next `make
+  signoff` on run 026's build folder starts again at `7_3_clip_route`
+  (about 1 h 30 min on the slow host), then the ECO's repair, final stage,
+  views and sign-off.
 - The ECO route stops once in its first round on `DRT-1231` at
   `u_overlap_add.overlap[3][10]`/SI (runs 023 to 026) and, in run 026,
   `overlap[7][19]`/SE; the restart costs about 50 min on the slow host.
