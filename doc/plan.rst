@@ -667,8 +667,9 @@ work on the release 1.0 final database, in ``build/eco/flow``:
    back twice; eight lay between two pins of one new cell. Moving the 21 new
    cells near them (20 moved, 9 of them by one site) and rerouting their nets
    with the named ones routed clean in one call, a trial on run 026's
-   routed database (``runs/026``); the stage as written here has not run
-   yet. The earlier choice, every release 1.0 net within a window around
+   routed database (``runs/026``). At commit 8f9ee5b the stage routed
+   clean in its first round (run 026, at 14 threads), so the moves have not
+   yet run in the flow. The earlier choice, every release 1.0 net within a window around
    each violation, was past the goal of rerouted nets each time (893 nets
    in run 025, 575 in run 026).
    ``make eco-overlaps`` (``flow/clip_overlaps.tcl``), the design rule check
@@ -676,7 +677,10 @@ work on the release 1.0 final database, in ``build/eco/flow``:
    a diagnosis and no longer runs in the flow.
 4. ``7_4_clip_vt`` repeats the Vt repair on an extraction of the routed wires
    for every endpoint below 5 ps at SS, and takes back any swap that leaves a
-   hold path through the cell within 10 ps at FF.
+   hold path through the cell within 10 ps at FF. It repairs no hold miss:
+   in run 026 the routed ECO missed hold by 0.2 ps at FF on two write data
+   pins of SRAM C0 (+1.3 ps in release 1.0), which a hold repair in the ECO
+   must still mend.
 5. The final stage, GDS and the views are those of release 1.0, on the ECO's
    build folder.
 

@@ -194,16 +194,70 @@ run since:
   026. Unlike the trial, the stage starts the global route's incremental
   session after a detailed route in the same session, which has not run.
 
+The ECO stages again, at 8f9ee5b
+--------------------------------
+
+With 8f9ee5b checked out in the build folder, ``make eco-final
+FLOW_THREADS=14`` ran at 05:00 UTC, with nothing else large running, so as
+to judge the changed route stage in the flow. ``7_1_clip_cells`` and
+``7_2_clip_vt`` ran again, since ``flow/eco_wires.tcl`` had changed, and
+gave the same figures as above.
+
+- ``7_3_clip_route`` (1,810 s, 26.4 GB): 205 release 1.0 nets freed for the
+  M2 wires over the new cells and 2 for the pins without an access point,
+  then one round of 2,457, 115 and 56 violations in the optimization
+  passes and 2, 2 and 0 in "guides tiles" and "stubborn tiles": **no
+  violation**, without a restart and without the moves of the new cells,
+  which therefore have still not run in the flow. 207 release 1.0 nets were
+  freed in all. This route ran at 14 threads, and the router's result
+  depends on the thread count, so a ``make signoff`` at 8 threads routes
+  differently; whether it ends clean in its first round is not known.
+- ``7_4_clip_vt`` (187 s): 7 Vt swaps; on the flow's extraction setup +5.4
+  ps at SS, hold +22.9 ps SS, +11.3 ps TT and **-0.2 ps at FF** on two
+  endpoints, the write data of SRAM C0 from
+  ``u_buffer_ports.g_memory[0].data_q[23]`` and ``[31]`` (-0.2 and -0.1
+  ps), the path with release 1.0's thinnest hold margin (+1.3 ps at FF in
+  run 020's sign-off). The hold miss was there before the swaps (two
+  endpoints at the stage's input too).
+- ``6_final`` (187 s) and ``6_gds`` (17 s) ended; the final report gives
+  the same setup and hold.
+
+``signoff run signoff/blustery_tcn_clip.toml --only
+frozen,goals,routing,parasitics,slack`` on that database (05:40 UTC, output
+folder ``build/signoff_clip_partial``) gave, by the session's close:
+
+- ``frozen``: PASS, 4 of 4 (pins, pin order, outline, placement of every
+  release 1.0 cell).
+- ``parasitics``: FAIL, "51 of 54304 loaded nets have no or partial
+  parasitics" at each corner. Sign-off's timing run reports
+  ``STA-1648 instance u_control.clip_read_bit\[9\].merge:A not found`` and
+  ``STA-1650 net u_control.clip_read_bit\[9\].merge not found`` for the
+  SPEF: the 17 read data merge cells and their output nets, whose names the
+  ECO takes from the patch netlist (``clip_read_bit[k].merge``), do not
+  match between the written netlist and the SPEF, while the release 1.0
+  names with brackets and the counter flops' do. A naming fix in
+  ``flow/clip_cells.tcl`` (no bracket followed by a dot in a new name) is
+  the next step; it has not been made.
+- ``slack``: FAIL, 34 of 36: hold at FF -0.17 ps in both modes,
+  ``u_buffer_ports.g_memory[0].data_q[23]`` to ``u_mem_c0.u_macro/wd_in[23]``,
+  2 endpoints, as the flow's extraction showed; every other item passed,
+  setup included. With 51 nets unannotated these figures are not final.
+- ``routing`` and ``goals`` (nets rerouted among them) had not ended at the
+  close.
+
 What is open
 ------------
 
-- Release 1.1's ECO route does not end clean, so release 1.1 has no final
-  database, no sign-off run, own checks, hand-off or release bars
-  (``signoff/pending``, row ``eco_route``).
-- The route stage with the moves of the trial and the freed access pin
-  nets has not run in the flow; the next ``make signoff`` on this build
-  folder starts again at ``7_3_clip_route``.
+- Release 1.1 has no full sign-off run, own checks, hand-off or release
+  bars (``signoff/pending``, row ``eco_route``). Its final database of
+  8f9ee5b misses hold by 0.17 ps at FF on two SRAM C0 write data pins, and
+  51 nets on the new read data merge cells get no parasitics in sign-off's
+  timing because of their names.
+- The moves of new cells after a round have run only as a trial, not in
+  the flow; the flow's route at 14 threads needed none. At 8 threads, the
+  thread count of ``make signoff``, the route has not run at 8f9ee5b.
 - ``make signoff`` of both levels does not fit five hours on this host:
   release 1.0's flow alone took 4 h 41 min.
-- The ECO's nets rerouted have no sign-off count yet; the route freed
-  221 release 1.0 nets besides the 524 of the change.
+- Nets rerouted have no sign-off count yet (``goals`` had not ended); the
+  route freed 207 release 1.0 nets besides the 525 without wires of the
+  change.

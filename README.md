@@ -153,9 +153,20 @@ A trial on that routed database then moved the 21 new cells within 0.5 um
 of the violations to other free spots (20 moved, 9 of them by one site)
 and routed their nets and the named ones again: no violation was left,
 in one router call of 23 min. The route stage now does the same after each
-round (commit after 11f7bf0), which has not run in the flow yet. There is
-no release 1.1 final database made by `make`, so its sign-off, own checks,
-hand-off and release bars have not run. The figures below are those
+round, and frees before the route the nets of the two release 1.0 pins
+that the router found without an access point in every run (commit
+8f9ee5b). `make eco-final FLOW_THREADS=14` at 8f9ee5b then routed the ECO
+clean in its first round (30 min, 207 release 1.0 nets freed), so the
+moves did not run, and made release 1.1's final database and GDS. On the
+flow's extraction its setup is +5.4 ps at SS, but hold misses by 0.2 ps at
+FF on two write data pins of SRAM C0, release 1.0's thinnest hold path
+(+1.3 ps in run 020). A partial sign-off run of it passed `frozen` (no
+release 1.0 cell moved), gave the same hold miss (-0.17 ps at FF), and
+failed `parasitics`: 51 nets on the 17 new read data merge cells
+(`clip_read_bit[k].merge`) have no parasitics, since sign-off's timing run
+finds those names in the netlist but not in the SPEF (runs/026). Release
+1.1's full sign-off, own
+checks, hand-off and release bars have not run. The figures below are those
 measured so far.
 
 | Target | Specification | Measured | Run | Commit |
@@ -172,6 +183,8 @@ measured so far.
 | ECO detailed route, wider freeing, trial on the detail-routed release 1.0 database | no violation | 525 release 1.0 nets freed before routing; round 1 left 81 violations (145 in run 024), after a restart on DRT-1231 at `u_overlap_add.overlap[3][10]`/SI as in runs 023 and 024; round 2 freed 893 more nets, past the goal of 1,500 rerouted nets, and did not end (not a sign-off figure) | runs/025 | 65d7a2c |
 | ECO detailed route, new cells off M2 wires, on release 1.0's final database | no violation | 205 release 1.0 nets freed before routing; round 1 left 64 violations after a restart on DRT-1231 at `u_overlap_add.overlap[3][10]`/SI and `overlap[7][19]`/SE; rounds 2 and 3, with the 45 named nets freed, gave the same 64 back | runs/026 | db1ed32 |
 | ECO detailed route, trial moving the new cells at those 64 violations | no violation | 0 violations after one router call (660, 70, 64, 2, 2, 0), 110 nets rerouted in it; a trial script on the stage's database, not yet the flow | runs/026 | 11f7bf0 |
+| ECO detailed route in the flow | no violation | 0 after the first round (2,457, 115, 56, 2, 2, 0) at 14 threads, 205 + 2 release 1.0 nets freed before it | runs/026 | 8f9ee5b |
+| ECO timing on the flow's extraction | WNS >= 0 | setup +5.4 ps SS after 7 Vt swaps; hold +22.9 ps SS, +11.3 ps TT, -0.2 ps FF (two SRAM C0 write data pins) | runs/026 | 8f9ee5b |
 
 ## RTL freeze
 
@@ -203,25 +216,27 @@ four-state check and early sign-off pass.
 
 Open or weak:
 
-- Release 1.1 is not signed off: in run 026 its ECO's detailed route left
+- Release 1.1 is not signed off. In run 026 at db1ed32 its ECO route left
   64 violations that rerouting the nets they name gave back unchanged
-  (`signoff/pending`). Of the 64, 31 lie within 0.5 um of a new cell; eight
-  are between two pins of one new cell (`clip_287_`, `clip_305_`,
-  `clip_264_`), 13 between new nets and the VDD or VSS stripes on M3 and
-  M4, nine are the router's "Recheck" marks, most on scan enable nets of
-  60 to 70 pins, eight are cut spacing on V3 to V5, and the rest lie
-  between release 1.0 nets that the route freed (runs/026/markers.txt).
-  Moving the 21 new cells near them and rerouting their nets with the
-  named ones routed clean in a trial (runs/026). The route stage now does
-  that after each round; it has not run in the flow, and the next `make
-  signoff` on run 026's build folder starts again at `7_3_clip_route`
-  (about 1 h 30 min on the slow host), then the ECO's repair, final stage,
-  views and sign-off.
-- The ECO route stops once in its first round on `DRT-1231` at
-  `u_overlap_add.overlap[3][10]`/SI (runs 023 to 026) and, in run 026,
-  `overlap[7][19]`/SE; the restart costs about 50 min on the slow host.
-  The route now frees those two pins' nets before it starts (commit
-  11f7bf0); that has not run yet.
+  (runs/026/markers.txt: eight between two pins of one new cell, 13
+  against the VDD or VSS stripes, nine "Recheck" marks); moving the new
+  cells near them routed clean in a trial, and the stage now does so after
+  each round. At 8f9ee5b and 14 threads the route ended clean in its first
+  round, so those moves have not yet run in the flow, and a run at 8
+  threads routes differently. Release 1.1's final database then misses hold
+  by 0.2 ps at FF on two write data pins of SRAM C0 (-0.17 ps in a partial
+  sign-off run), and 51 nets on the new read data merge cells get no
+  parasitics in sign-off's timing, a naming mismatch between netlist and
+  SPEF for `clip_read_bit[k].merge` (`signoff/pending`). The next steps:
+  new cell names without a bracket before a dot, a hold repair on those two
+  paths in the ECO (a delay cell on each, as release 1.0's SRAM hold
+  buffers are), then the sign-off, own checks, hand-off and release bars of
+  both levels in one `make signoff`.
+- The ECO route stopped once in its first round on `DRT-1231` at
+  `u_overlap_add.overlap[3][10]`/SI in runs 023 to 026 and, in run 026,
+  `overlap[7][19]`/SE, a restart of about 50 min on the slow host. The
+  route now frees those two pins' nets before it starts, and at 8f9ee5b it
+  did not stop; other pins may still need it on another placement.
 - On a host as slow as run 025's and 026's, `make signoff` of both levels
   takes well over the five hours that issue 13 allows: release 1.0's flow
   alone took 4 h 41 min there, its sign-off 53 min, and the ECO route's
