@@ -222,6 +222,13 @@ gave the same figures as above.
 - ``6_final`` (187 s) and ``6_gds`` (17 s) ended; the final report gives
   the same setup and hold.
 
+``runs/026/clip_final.png`` (``make build/pictures/clip_final.png``, from
+``flow/layout_picture.tcl``) shows that final database, north up, with the
+402 added cells in green and the macros outlined: the read data merge
+cells, taps and counter north of C2 and S, the clipping flags and their
+taps around the overlap-add in the south strip, and the scan hop buffers
+scattered along the chains.
+
 ``signoff run signoff/blustery_tcn_clip.toml --only
 frozen,goals,routing,parasitics,slack`` on that database (05:40 UTC, output
 folder ``build/signoff_clip_partial``) gave, by the session's close:
