@@ -224,8 +224,8 @@ gave the same figures as above.
 
 ``runs/026/clip_final.png`` (``make build/pictures/clip_final.png``, from
 ``flow/layout_picture.tcl``) shows that final database, north up, with the
-402 added cells in green and the macros outlined: the read data merge
-cells, taps and counter north of C2 and S, the clipping flags and their
+402 added cells in green and the macros outlined: the counter flops and
+their logic north of C2 and S (about 112 to 125 um east, 86 to 99 um north), the clipping flags and their
 taps around the overlap-add in the south strip, and the scan hop buffers
 scattered along the chains.
 
