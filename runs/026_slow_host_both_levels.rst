@@ -249,8 +249,15 @@ folder ``build/signoff_clip_partial``) gave, by the session's close:
   ``u_buffer_ports.g_memory[0].data_q[23]`` to ``u_mem_c0.u_macro/wd_in[23]``,
   2 endpoints, as the flow's extraction showed; every other item passed,
   setup included. With 51 nets unannotated these figures are not final.
-- ``routing`` and ``goals`` (nets rerouted among them) had not ended at the
-  close.
+- ``routing``: PASS, 6 of 6: no router marker, no open or short.
+- ``goals``: 3 of 6 passed, the ECO's own: 402 cells added (at most 500),
+  0 moved (0), 727 nets rerouted (at most 1,500); 27 cells resized (the Vt
+  swaps), none removed. The other three goals are the locked ones that need
+  the figures of groups this run left out (bench and size), so they gave
+  errors here.
+- Figures of the run: setup +4.1 ps at SS (func), hold -0.17 ps at FF, wire
+  529,170 um. The verdict line: ``SIGNOFF FAIL blustery_tcn-clip (not
+  signed off): 2 passed; failed: parasitics, slack, goals``.
 
 What is open
 ------------
@@ -265,6 +272,5 @@ What is open
   thread count of ``make signoff``, the route has not run at 8f9ee5b.
 - ``make signoff`` of both levels does not fit five hours on this host:
   release 1.0's flow alone took 4 h 41 min.
-- Nets rerouted have no sign-off count yet (``goals`` had not ended); the
-  route freed 207 release 1.0 nets besides the 525 without wires of the
-  change.
+- Nets rerouted: 727 by sign-off's count on the database of 8f9ee5b,
+  within the goal of 1,500; a route at 8 threads may differ.

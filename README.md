@@ -161,7 +161,9 @@ moves did not run, and made release 1.1's final database and GDS. On the
 flow's extraction its setup is +5.4 ps at SS, but hold misses by 0.2 ps at
 FF on two write data pins of SRAM C0, release 1.0's thinnest hold path
 (+1.3 ps in run 020). A partial sign-off run of it passed `frozen` (no
-release 1.0 cell moved), gave the same hold miss (-0.17 ps at FF), and
+release 1.0 cell moved) and `routing` (no marker, open or short), met the
+ECO's goals (402 cells added, 0 moved, 727 nets rerouted), gave setup +4.1
+ps at SS and the same hold miss (-0.17 ps at FF), and
 failed `parasitics`: 51 nets on the 17 new read data merge cells
 (`clip_read_bit[k].merge`) have no parasitics, since sign-off's timing run
 finds those names in the netlist but not in the SPEF (runs/026). Release
@@ -175,7 +177,7 @@ measured so far.
 | Mutants and coverage, patched design | 85% and 70% of mutants, 90% of lines and branches | 48 of 50 mutants caught, none drawn in the new logic; coverage passed (`make eco-mutants` on these patches) | doc/verification.rst | 5a09b5b |
 | Equivalence of the patch | ECO netlist equals the synthesized patched RTL | proved before routing (`signoff run --only equiv`, 6 of 6 items) | runs/022 | 3c87aa5 |
 | Four-state reset (R13) | CLIP known after each reset | known after the power-up and the core reset, on the patched RTL and its synthesized netlist (four-state check with `OWN_DESIGN=eco/design.json`) | doc/verification.rst | e6ca542 |
-| ECO goals | at most 500 cells added, none moved, at most 1,500 nets rerouted | 402 cells added (36 hold buffers), 0 moved at placement; 524 nets of the change and 221 release 1.0 nets freed by the route (not sign-off's count, which needs a final database) | runs/026 | db1ed32 |
+| ECO goals | at most 500 cells added, none moved, at most 1,500 nets rerouted | 402 cells added (36 hold buffers), 0 moved, 727 nets rerouted, 27 resized (partial sign-off run, `--only frozen,goals,routing,parasitics,slack`) | runs/026 | 8f9ee5b |
 | Scan chains | 24 chains within one flop, each beginning and ending on `clk` | 16 counter flops in 16 chains, which then hold 320 or 321 flops | runs/026 | db1ed32 |
 | Setup at global route | release 1.0's slack or 5 ps at every endpoint that the change moved | met after 20 Vt swaps on release 1.0 cells: WNS -36.1 ps and TNS -1,490 ps against release 1.0's -37.2 ps and -1,811 ps on the same estimate (not sign-off); hold +7.9 ps FF | runs/026 | db1ed32 |
 | Counter gate clock slew (R15) | at most 60 ps at TT | 52.8 ps on its leaf, 56.1 ps on the gated net, on the global-route estimate of placement p60e, whose figures run 024 repeated (not sign-off) | runs/024 | b6393d6 |
