@@ -231,7 +231,7 @@ scattered along the chains.
 
 ``signoff run signoff/blustery_tcn_clip.toml --only
 frozen,goals,routing,parasitics,slack`` on that database (05:40 UTC, output
-folder ``build/signoff_clip_partial``) gave, by the session's close:
+folder ``build/signoff_clip_partial``, output in ``runs/026/clip_partial_signoff.txt``) gave:
 
 - ``frozen``: PASS, 4 of 4 (pins, pin order, outline, placement of every
   release 1.0 cell).
