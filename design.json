@@ -67,7 +67,8 @@
       "+test=reload",
       "+test=disable",
       "+test=arith",
-      "+test=spread"
+      "+test=spread",
+      "+test=clip"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,7 +9,7 @@ import random
 import sys
 import time
 
-from tcn_model import CTRL, DESC, WINDOW, TcnModel, rhe, sat
+from tcn_model import CLIP, CTRL, DESC, WINDOW, TcnModel, rhe, sat
 from tcn_network import (Layer, NetworkRun, calibrate, layer_statistics, load_writes, short_network,
                          speech, standard_network)
 
@@ -21,11 +21,13 @@ def apply(model, writes):
         model.reg_write(addr, data)
 
 
+# Output samples, and COUNT of the CLIP register after every hop
 def run(model, samples):
-    output = []
+    output, counts = [], []
     for i in range(0, len(samples), 16):
         output += model.run_hop(samples[i:i + 16])
-    return output
+        counts.append(model.reg_read(CLIP))
+    return output, counts
 
 
 def report(name, layers, samples):
@@ -53,13 +55,14 @@ def workload(seed):
     model = TcnModel()
     apply(model, writes)
     model.reg_write(CTRL, 1)
-    expect = run(model, samples)
+    expect, clip = run(model, samples)
 
     # Check against the tensor-level computation
-    frames = NetworkRun(layers, samples).outputs(WORKLOAD_HOPS)
-    if sum(frames, []) != expect:
+    direct = NetworkRun(layers, samples)
+    frames = direct.outputs(WORKLOAD_HOPS)
+    if sum(frames, []) != expect or direct.counts != clip:
         raise SystemExit("workload: descriptor model and network computation differ")
-    return dict(load=writes, pcm_in=samples, expect=expect)
+    return dict(load=writes, pcm_in=samples, expect=expect, clip=clip)
 
 
 def short(seed):
@@ -69,7 +72,8 @@ def short(seed):
     model = TcnModel()
     apply(model, writes)
     model.reg_write(CTRL, 1)
-    return dict(load=writes, pcm_in=samples, expect=run(model, samples))
+    expect, clip = run(model, samples)
+    return dict(load=writes, pcm_in=samples, expect=expect, clip=clip)
 
 
 def reload(seed, last_old=7):
@@ -83,13 +87,13 @@ def reload(seed, last_old=7):
     model = TcnModel()
     apply(model, writes)
     model.reg_write(CTRL, 1)
-    expect = run(model, samples[:split])
+    expect, clip = run(model, samples[:split])
     model.reg_write(CTRL, 0)
     apply(model, writes2)
     model.reg_write(CTRL, 1)
-    expect2 = run(model, samples[split:])
-    return dict(load=writes, pcm_in=samples[:split], expect=expect,
-                load2=writes2, pcm_in2=samples[split:], expect2=expect2, event=last_old)
+    expect2, clip2 = run(model, samples[split:])
+    return dict(load=writes, pcm_in=samples[:split], expect=expect, clip=clip,
+                load2=writes2, pcm_in2=samples[split:], expect2=expect2, clip2=clip2, event=last_old)
 
 
 def reset(seed, last_before=7):
@@ -102,12 +106,12 @@ def reset(seed, last_before=7):
     model = TcnModel()
     apply(model, writes)
     model.reg_write(CTRL, 1)
-    expect = run(model, samples[:split])
+    expect, clip = run(model, samples[:split])
     model.core_reset()
     model.reg_write(CTRL, 1)
-    expect2 = run(model, samples[split:])
-    return dict(load=writes, pcm_in=samples[:split], expect=expect,
-                pcm_in2=samples[split:], expect2=expect2, event=last_before)
+    expect2, clip2 = run(model, samples[split:])
+    return dict(load=writes, pcm_in=samples[:split], expect=expect, clip=clip,
+                pcm_in2=samples[split:], expect2=expect2, clip2=clip2, event=last_before)
 
 
 ARITH_HOPS = 24
@@ -355,19 +359,22 @@ def arith(seed):
     model = TcnModel()
     apply(model, writes)
     model.reg_write(CTRL, 1)
-    expect = run(model, samples)
+    expect, clip = run(model, samples)
 
     # Check against the tensor-level computation
     run_direct = NetworkRun(layers, samples)
-    overlap, frames = [0] * 16, []
+    overlap, frames, counts = [0] * 16, [], [0]
     for n in range(ARITH_HOPS):
         e0 = run_direct.apply("E0", run_direct.frame(n))
         o = run_direct.apply("OUT", e0[32:] + run_direct.apply("RES", e0[:32], e0[:32]))
-        frames += [sat(o[i] + overlap[i], 16) for i in range(16)]
+        sums = [o[i] + overlap[i] for i in range(16)]
+        frames += [sat(v, 16) for v in sums]
+        counts.append((counts[-1] + sum(1 for v in sums if not -32768 <= v <= 32767)) & 0xFFFF)
         overlap = o[16:]
-    if frames != expect:
+    if frames != expect or counts[1:] != clip:
         raise SystemExit("arith: descriptor model and network computation differ")
-    return dict(load=writes, pcm_in=samples, expect=expect)
+    print(f"  {clip[-1]} clipped output samples")
+    return dict(load=writes, pcm_in=samples, expect=expect, clip=clip)
 
 
 # Layers at the first, a middle and the last entry, with a skip path through S
@@ -403,10 +410,10 @@ def spread(seed, last_before=7):
     model = TcnModel()
     apply(model, writes)
     model.reg_write(CTRL, 1)
-    expect = run(model, samples[:split])
+    expect, clip = run(model, samples[:split])
     model.core_reset()
     model.reg_write(CTRL, 1)
-    expect2 = run(model, samples[split:])
+    expect2, clip2 = run(model, samples[split:])
 
     # Check that each bit of the skip base shows in the output
     entry = SPREAD_ENTRIES[1]
@@ -415,14 +422,147 @@ def spread(seed, last_before=7):
         apply(moved, writes)
         moved.reg_write(DESC + 4 * entry + 3, moved.reg_read(DESC + 4 * entry + 3) ^ (1 << (18 + bit)))
         moved.reg_write(CTRL, 1)
-        if run(moved, samples[:split]) == expect:
+        if run(moved, samples[:split])[0] == expect:
             raise SystemExit(f"spread: skip base bit {bit} of entry {entry} does not change the output")
-    return dict(load=writes, pcm_in=samples[:split], expect=expect,
-                pcm_in2=samples[split:], expect2=expect2, event=last_before)
+    return dict(load=writes, pcm_in=samples[:split], expect=expect, clip=clip,
+                pcm_in2=samples[split:], expect2=expect2, clip2=clip2, event=last_before)
+
+
+# Window layer that is also the WIDE layer, the shortest hop that gives a frame
+CLIP_HOPS = 48
+CLIP_WRAP = 1 << 16
+CLIP_PAST_WRAP = 400
+CLIP_LEVELS = (("full", 3), ("big", 3), ("mid", 4), ("small", 2), ("random", 2))
+
+
+def clip_network(rng):
+    layer = Layer("OUT", dict(window=1, wide=1), 32, 32)
+    layer.randomize(rng)
+
+    # Drive output i and overlap value 16+i from sample i, with a little of the previous hop
+    gains = [1] * 16 + [rng.choice((1, 1, 1, -1)) for _ in range(16)]
+    for l in range(32):
+        i = l % 16
+        sign = rng.choice((-1, 1))
+        layer.weights[l] = [0] * 32
+        layer.weights[l][16 + i] = 127 * sign
+        for tap in rng.sample(range(16), 3):
+            layer.weights[l][tap] = rng.choice((-1, 1))
+
+        # Saturate output i from half scale and overlap value 16+i from 0.7 of full scale
+        peak = sat(rhe(32767 * WINDOW[16 + i], 23), 8)
+        target = 32767 / (127 * (0.5 if l < 16 else 0.7) * peak)
+        shift = max(0, min(31, int(math.floor(math.log2(32767 / target)))))
+        layer.shift_base = 0
+        layer.offsets[l] = shift
+        layer.scales[l] = sign * gains[l] * max(1, min(32767, round(target * (1 << shift))))
+    return [layer], gains
+
+
+def clip_level(rng, kind, sign):
+    if kind == "full":
+        return 32767 if sign > 0 else -32768
+    if kind == "big":
+        return sign * rng.randrange(26000, 32768)
+    if kind == "mid":
+        return sign * rng.randrange(9000, 16000)
+    if kind == "small":
+        return sign * rng.randrange(0, 3000)
+    return rng.randrange(-32768, 32768)
+
+
+# Hops of whole-frame patterns, then hops that mix levels sample by sample
+def clip_samples(rng, hops):
+    up, down, silent = [1] * 16, [-1] * 16, [0] * 16
+    even_odd = [(-1, 1)[i & 1] for i in range(16)]
+    patterns = [up, up, down, down, [-v for v in even_odd], up, silent, silent, down, up, even_odd, silent]
+    samples = []
+    for n in range(hops):
+        if n < len(patterns):
+            samples += [clip_level(rng, "full", v) if v else 0 for v in patterns[n]]
+            continue
+        kinds = [k for k, weight in CLIP_LEVELS for _ in range(weight)]
+        samples += [clip_level(rng, rng.choice(kinds), rng.choice((-1, 1))) for _ in range(16)]
+    return samples
+
+
+# Near full scale with signs that make almost every output sum clip, until COUNT wraps
+def clip_wrap(rng, gains, model):
+    signs = [rng.choice((-1, 1)) for _ in range(16)]
+    samples, expect, counts = [], [], []
+    total = model.reg_read(CLIP)
+    while total < CLIP_WRAP + CLIP_PAST_WRAP:
+        for i in range(16):
+            signs[i] *= gains[16 + i]
+            if rng.random() < 0.03:
+                signs[i] = -signs[i]
+        hop = [clip_level(rng, "big", v) for v in signs]
+        before = model.reg_read(CLIP)
+        output, count = run(model, hop)
+        samples += hop
+        expect += output
+        counts += count
+        total += (count[0] - before) & 0xFFFF
+    return samples, expect, counts
+
+
+def clip_statistics(layers, samples, hops):
+    run_direct = NetworkRun(layers, samples)
+    overlap = [0] * 16
+    pairs = dict(both=0, even=0, odd=0, neither=0)
+    with_first, with_overlap, exact_limit = 0, 0, 0
+    for n in range(hops):
+        o = run_direct.apply("OUT", run_direct.frame(n))
+        sums = [o[i] + overlap[i] for i in range(16)]
+        for k in range(8):
+            flags = [sums[2 * k + j] != sat(sums[2 * k + j], 16) for j in (0, 1)]
+            pairs[("neither", "even", "odd", "both")[flags[0] + 2 * flags[1]]] += 1
+
+        # Second-half values that overflow when added to the first half or the overlap, with no clip counted
+        for i in range(16):
+            if sums[i] == sat(sums[i], 16):
+                with_first += o[16 + i] + o[i] != sat(o[16 + i] + o[i], 16)
+                with_overlap += o[16 + i] + overlap[i] != sat(o[16 + i] + overlap[i], 16)
+        exact_limit += sum(1 for v in sums if v in (32767, -32768))
+        overlap = o[16:]
+    return pairs, with_first, with_overlap, exact_limit
+
+
+def clip(seed):
+    rng = random.Random(seed)
+    layers, gains = clip_network(rng)
+    samples = clip_samples(rng, CLIP_HOPS)
+    writes = load_writes(layers, rng)
+    model = TcnModel()
+    apply(model, writes)
+    model.reg_write(CTRL, 1)
+    expect, clip_counts = run(model, samples)
+    pairs, with_first, with_overlap, exact_limit = clip_statistics(layers, samples, CLIP_HOPS)
+    print(f"clip: {clip_counts[-1]} clipped output samples in {CLIP_HOPS} hops")
+    print(f"  output pairs: both clipped {pairs['both']}, even only {pairs['even']}, odd only {pairs['odd']}, "
+          f"neither {pairs['neither']}")
+    print(f"  unclipped samples whose o[16+i] overflows with o[i] {with_first}, with v[i] {with_overlap}")
+    print(f"  sums exactly at -32768 or 32767: {exact_limit}")
+    if min(pairs.values()) < 8 or min(with_first, with_overlap, exact_limit) < 16:
+        raise SystemExit("clip: the case lacks a clipping pattern that it must hold")
+
+    # Continue the stream until COUNT wraps
+    samples2, expect2, clip2 = clip_wrap(rng, gains, model)
+    wrap_hop = next(h for h in range(1, len(clip2)) if clip2[h] < clip2[h - 1])
+
+    # Check both phases against the tensor-level computation
+    run_direct = NetworkRun(layers, samples + samples2)
+    frames = run_direct.outputs(CLIP_HOPS + len(clip2), lambda n: run_direct.apply("OUT", run_direct.frame(n)))
+    if sum(frames, []) != expect + expect2 or run_direct.counts != clip_counts + clip2:
+        raise SystemExit("clip: descriptor model and network computation differ")
+    print(f"clip: COUNT wraps in hop {CLIP_HOPS + wrap_hop}, and phase two of {len(clip2)} hops ends at "
+          f"COUNT {clip2[-1]}")
+    return dict(load=writes, pcm_in=samples, expect=expect, clip=clip_counts,
+                pcm_in2=samples2, expect2=expect2, clip2=clip2, event=CLIP_HOPS - 1)
 
 
 CASES = (("workload", workload, 1), ("short", short, 2), ("reload", reload, 3), ("reset", reset, 5),
-         ("arith", arith, 7), ("spread", spread, 11))
+         ("arith", arith, 7), ("spread", spread, 11), ("clip", clip, 13))
 
 
 def write_lines(path, lines):
@@ -440,7 +580,7 @@ def write_case(directory, seed, case):
     for key in ("load", "load2"):
         if case.get(key):
             write_lines(os.path.join(directory, f"{key}.hex"), [f"{a:04x}{d:08x}" for a, d in case[key]])
-    for key in ("pcm_in", "expect", "pcm_in2", "expect2"):
+    for key in ("pcm_in", "expect", "clip", "pcm_in2", "expect2", "clip2"):
         if case.get(key):
             write_lines(os.path.join(directory, f"{key}.hex"), [f"{v & 0xFFFF:04x}" for v in case[key]])
     print(f"wrote {directory}: load {counts[0]}, pcm_in {counts[1]}, expect {counts[2]}, "

@@ -4,11 +4,13 @@ import math
 
 ROWS = 1536
 ENTRIES = 16
+REVISION = 1
 
 CTRL = 0x0000
 STATUS = 0x0001
 HOP_COUNT = 0x0002
 INFO = 0x0003
+CLIP = 0x0004
 DESC = 0x0100
 PARAM = 0x2000
 WEIGHT = 0x4000
@@ -77,6 +79,10 @@ def sat(v, bits):
     return max(-top - 1, min(top, v))
 
 
+def clip_count(sums):
+    return sum(1 for v in sums if v != sat(v, 16))
+
+
 def signed(v, bits):
     v &= (1 << bits) - 1
     return v - (1 << bits) if v >> (bits - 1) else v
@@ -140,6 +146,7 @@ class TcnModel:
         self.older = [[0] * 16, [0] * 16]
         self.newer = [[0] * 16, [0] * 16]
         self.overlap = [0] * 16
+        self.clipped = 0
         for mem in (MEM_C0, MEM_C1, MEM_C2):
             self.memories[mem] = [0] * 256
         self.memories[MEM_S][SKIP_WORDS:] = [0] * (256 - SKIP_WORDS)
@@ -177,7 +184,9 @@ class TcnModel:
         if addr == HOP_COUNT:
             return self.hop & 0xFFFFFFFF
         if addr == INFO:
-            return self.lanes | ENTRIES << 8
+            return self.lanes | ENTRIES << 8 | REVISION << 16
+        if addr == CLIP:
+            return self.clipped
         if config == "desc":
             return self.descriptors[(addr >> 2) & 15][addr & 3]
         if config and not self.idle(running):
@@ -230,9 +239,11 @@ class TcnModel:
         if len(frames) != 1:
             raise ConfigError(f"hop {n} ran {len(frames)} WIDE groups, not one")
 
-        # Overlap-add
+        # Overlap-add, counting the output sums that saturate
         o = frames[0]
-        output = [sat(o[i] + self.overlap[i], 16) for i in range(16)]
+        sums = [o[i] + self.overlap[i] for i in range(16)]
+        output = [sat(v, 16) for v in sums]
+        self.clipped = (self.clipped + clip_count(sums)) & 0xFFFF
         self.overlap = o[16:]
         self.hop += 1
         return output

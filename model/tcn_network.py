@@ -281,11 +281,16 @@ class NetworkRun:
         s = n - 3
         return self.apply("OUT", self.d1(s >> 1, s & 1))
 
-    def outputs(self, hops):
+    # Output frames, and the clip count after every hop in self.counts
+    def outputs(self, hops, out=None):
         frames, overlap = [], [0] * 16
+        self.counts, count = [], 0
         for n in range(hops):
-            o = self.out(n)
-            frames.append([sat(o[i] + overlap[i], 16) for i in range(16)])
+            o = (out or self.out)(n)
+            sums = [o[i] + overlap[i] for i in range(16)]
+            frames.append([sat(v, 16) for v in sums])
+            count = (count + sum(1 for v in sums if v != sat(v, 16))) & 0xFFFF
+            self.counts.append(count)
             overlap = o[16:]
         return frames
 

@@ -6,8 +6,8 @@ import random
 import sys
 from fractions import Fraction
 
-from tcn_model import (CTRL, DESC, HOP_COUNT, INFO, MEM_C2, MEM_S, PARAM, STATUS, WEIGHT, WINDOW,
-                       TcnModel, decode, encode, requantize, rhe, window_bytes)
+from tcn_model import (CLIP, CTRL, DESC, HOP_COUNT, INFO, MEM_C2, MEM_S, PARAM, STATUS, WEIGHT, WINDOW,
+                       TcnModel, clip_count, decode, encode, requantize, rhe, window_bytes)
 from tcn_network import NetworkRun, calibrate, load_writes, speech, standard_network
 
 failures = []
@@ -98,7 +98,8 @@ def test_registers():
     model.reg_write(PARAM + 6, 0, running=True)
     check("write refused while a hop runs",
           model.reg_read(STATUS, running=True) == 0xA and model.reg_read(PARAM + 6) == 0x12345678)
-    check("INFO and unmapped addresses", model.reg_read(INFO) == 0x1020 and model.reg_read(0x0004) == 0
+    check("INFO with REVISION 1, CLIP and unmapped addresses",
+          model.reg_read(INFO) == 0x11020 and model.reg_read(CLIP) == 0 and model.reg_read(0x0005) == 0
           and model.reg_read(PARAM + 384) == 0 and model.reg_read(0x7000) == 0)
 
     # Keep configuration across a core reset
@@ -112,6 +113,38 @@ def test_registers():
           model.memories[MEM_C2][5] == 0 and model.memories[MEM_S][192] == 0 and model.memories[MEM_S][191] == 2
           and model.reg_read(CTRL) == 0 and model.reg_read(HOP_COUNT) == 0
           and model.reg_read(WEIGHT + 8 * 700 + 3) == 0xA5B6C7D8 and model.reg_read(DESC + 22) == 0x555)
+
+
+# One WIDE window layer that copies sample l % 16 to output l at full gain
+def test_clip():
+    check("clip count of sums at and beyond the INT16 limits",
+          clip_count([32767, -32768, 32768, -32769, 0, 65534, -65536, 1]) == 4)
+    model = TcnModel()
+    model.reg_write(DESC, encode(dict(valid=1, wide=1, window=1))[0])
+    for tap in range(16, 32):
+        for word in range(8):
+            value = sum(127 << (8 * (l % 4)) for l in (tap - 16, tap) if l // 4 == word)
+            model.reg_write(WEIGHT + 8 * tap + word, value)
+    for c in range(0, 32, 2):
+        model.reg_write(PARAM + c // 2, 0x7FFF7FFF)
+    model.reg_write(CTRL, 1)
+
+    # Sums 32767 and -32768 are in range, and every sum beyond them counts
+    counts, frames = [], []
+    for hop in ([32767] * 16, [32767] * 16, [-32768] * 16, [-32768] * 16, [32767, -32768] * 8, [0] * 16):
+        frames.append(model.run_hop(hop))
+        counts.append(model.reg_read(CLIP))
+    check("COUNT after full-scale hops of each sign, a mixed hop and silence", counts == [0, 16, 16, 32, 40, 40],
+          str(counts))
+    check("clipped sums saturate", frames[1] == [32767] * 16 and frames[4] == [-1, -32768] * 8, str(frames[4]))
+    model.reg_write(CLIP, 0xFFFFFFFF)
+    check("write to CLIP has no effect", model.reg_read(CLIP) == 40)
+    model.clipped = 0xFFF8
+    model.run_hop([32767] * 16)
+    model.run_hop([32767] * 16)
+    check("COUNT wraps modulo 65536", model.reg_read(CLIP) == 8, str(model.reg_read(CLIP)))
+    model.core_reset()
+    check("core reset clears COUNT", model.reg_read(CLIP) == 0)
 
 
 def corrupt(model, kind):
@@ -164,6 +197,8 @@ def main():
     test_window()
     print("registers")
     test_registers()
+    print("clip counter")
+    test_clip()
     print("network equivalence")
     test_network(11, 160, args.corrupt)
     test_network(12, 48, args.corrupt)

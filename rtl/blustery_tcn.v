@@ -110,6 +110,8 @@ module blustery_tcn #(
     wire [31:0] weight_write_data;
     wire        weight_done;
     wire [31:0] weight_read_data;
+    wire        clip_even;
+    wire        clip_odd;
 
     tcn_control #(
         .LANES (LANES)
@@ -145,7 +147,9 @@ module blustery_tcn #(
         .weight_word       (weight_word),
         .weight_write_data (weight_write_data),
         .weight_done       (weight_done),
-        .weight_read_data  (weight_read_data)
+        .weight_read_data  (weight_read_data),
+        .clip_even         (clip_even),
+        .clip_odd          (clip_odd)
     );
 
     // Sequencer
@@ -507,7 +511,9 @@ module blustery_tcn #(
         .pcm_out_ready (pcm_out_ready),
         .pcm_out_data  (pcm_out_data),
         .buffer_empty  (buffer_empty),
-        .frame_written (frame_written)
+        .frame_written (frame_written),
+        .clip_even     (clip_even),
+        .clip_odd      (clip_odd)
     );
 
     // Scan chains are stitched by the flow

@@ -46,7 +46,11 @@ module tcn_control #(
     output wire [13:0]  weight_word,
     output wire [31:0]  weight_write_data,
     input  wire         weight_done,
-    input  wire [31:0]  weight_read_data
+    input  wire [31:0]  weight_read_data,
+
+    // saturated output samples
+    input  wire         clip_even,
+    input  wire         clip_odd
 );
 
     // Register state
@@ -54,12 +58,14 @@ module tcn_control #(
     reg         refused_q;
     reg         done_q;
     reg  [31:0] read_data_q;
+    reg  [15:0] clip_count;
 
     // Decode the address
     wire select_ctrl = access_address == 16'h0000;
     wire select_status = access_address == 16'h0001;
     wire select_hop_count = access_address == 16'h0002;
     wire select_info = access_address == 16'h0003;
+    wire select_clip = access_address == 16'h0004;
     wire select_desc = access_address[15:6] == 10'h004;
     wire select_param = (access_address >= 16'h2000) & (access_address <= 16'h217F);
     wire select_weight = (access_address >= 16'h4000) & (access_address <= 16'h6FFF);
@@ -72,12 +78,13 @@ module tcn_control #(
 
     // Read the local registers
     wire [31:0] status_word = {28'd0, running, 1'b0, refused_q, idle};
-    wire [31:0] info_word = {16'd0, 8'd16, LANES[7:0]};
+    wire [31:0] info_word = {8'd0, 8'd1, 8'd16, LANES[7:0]};
     wire [31:0] local_read_data = refuse ? 32'd0 :
                                   select_ctrl ? {31'd0, enable_q} :
                                   select_status ? status_word :
                                   select_hop_count ? hop_count :
                                   select_info ? info_word :
+                                  select_clip ? {16'd0, clip_count} :
                                   select_desc ? desc_read_data : 32'd0;
 
     // Write CTRL and STATUS
@@ -99,6 +106,25 @@ module tcn_control #(
                 refused_q <= 1'b0;
             end
             done_q <= local_access | param_done | weight_done;
+        end
+    end
+
+    // Count saturated output samples. The core reset enables the gate too,
+    // so that the clear is clocked while no sample is written.
+    wire clip_clock;
+
+    tcn_clock_gate u_clip_gate (
+        .clk         (clk),
+        .enable      (clip_even | clip_odd | reset),
+        .test_enable (scan_en),
+        .gated_clk   (clip_clock)
+    );
+
+    always @(posedge clip_clock) begin
+        if (reset) begin
+            clip_count <= 16'd0;
+        end else begin
+            clip_count <= clip_count + {15'd0, clip_even} + {15'd0, clip_odd};
         end
     end
 

@@ -11,7 +11,9 @@ module tcn_overlap_add (
     input wire pcm_out_ready,
     output wire [15:0] pcm_out_data,
     output wire buffer_empty,
-    output wire frame_written
+    output wire frame_written,
+    output wire clip_even,
+    output wire clip_odd
 );
 
     reg [3:0] result_index;
@@ -81,6 +83,10 @@ module tcn_overlap_add (
     assign sum_odd = {result_odd[15], result_odd} + {overlap_odd[15], overlap_odd};
     assign sample_even = (sum_even[16] == sum_even[15]) ? sum_even[15:0] : {sum_even[16], {15{~sum_even[16]}}};
     assign sample_odd = (sum_odd[16] == sum_odd[15]) ? sum_odd[15:0] : {sum_odd[16], {15{~sum_odd[16]}}};
+
+    // Flag the output samples that saturate as their pair is written
+    assign clip_even = write_pair & (sum_even[16] != sum_even[15]);
+    assign clip_odd = write_pair & (sum_odd[16] != sum_odd[15]);
 
     // Write output samples a pair at a time
     wire [255:0] buffer;
