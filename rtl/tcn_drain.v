@@ -155,13 +155,29 @@ module tcn_drain (
         end
     end
 
+    // Hold the residual bytes of the group from its end, since the tap gather
+    // shifts in the next residual layer's taps while this group drains
+    reg  [255:0] residual_hold;
+    wire         residual_clock;
+
+    tcn_clock_gate u_residual_gate (
+        .clk         (clk),
+        .enable      (group_end & group_residual),
+        .test_enable (scan_en),
+        .gated_clk   (residual_clock)
+    );
+
+    always @(posedge residual_clock) begin
+        residual_hold <= residual;
+    end
+
     // Select the parameters and residual bytes of pair k
     wire        drain_valid = active & (cycle < 5'd16);
     wire [1:0]  pair_slot = cycle[1:0];
     wire [63:0] scale_word = pair_slot[1] ? scale_high : scale_low;
     wire [31:0] scale_pair = pair_slot[0] ? scale_word[63:32] : scale_word[31:0];
     wire [9:0]  shift_pair = shifts[10*pair_slot +: 10];
-    wire [15:0] residual_pair = residual[16*cycle[3:0] +: 16];
+    wire [15:0] residual_pair = residual_hold[16*cycle[3:0] +: 16];
 
     assign drain_pair = cycle[3:0];
 

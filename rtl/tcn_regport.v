@@ -101,10 +101,11 @@ module tcn_regport (
         read_data_out <= read_data_hold;
     end
 
-    // Pass the levels between the domains
+    // Pass the levels between the domains. The core reset leaves the request
+    // level and the acknowledge level alone, so that neither is cut short.
     tcn_sync u_request_sync (
         .clk(clk),
-        .reset(reset),
+        .reset(1'b0),
         .d(request_level),
         .q(request_sync)
     );
@@ -123,7 +124,6 @@ module tcn_regport (
     always @(posedge clk) begin
         if (reset) begin
             busy <= 1'b0;
-            core_ack <= 1'b0;
             valid_pulse <= 1'b0;
         end else begin
             valid_pulse <= begin_access;
@@ -132,12 +132,19 @@ module tcn_regport (
             end else if (end_access) begin
                 busy <= 1'b0;
             end
-            // Acknowledge only a request that is still raised, so that a request withdrawn by a register reset leaves no stray acknowledge
-            if (end_access) begin
-                core_ack <= request_sync;
-            end else if (!request_sync) begin
-                core_ack <= 1'b0;
-            end
+        end
+    end
+
+    // Acknowledge only a request that is still raised, so that a request
+    // withdrawn by a register reset leaves no stray acknowledge. An access
+    // that ends at the edge at which the core reset acts is not acknowledged
+    // and is served again after the clear; an acknowledge that has risen
+    // stays high until the request falls, through a core reset as well.
+    always @(posedge clk) begin
+        if (end_access & ~reset) begin
+            core_ack <= request_sync;
+        end else if (!request_sync) begin
+            core_ack <= 1'b0;
         end
     end
 
