@@ -1,5 +1,9 @@
 # Blustery-TCN release 1.1: the clipping counter as an ECO on release 1.0
 
+# Release 1.1 is now a layout run of its own RTL, so the Makefile no longer
+# includes this file. It and the ECO's scripts and patches run at commit
+# f720f1f, where 'make eco-final' applies them to release 1.0's database.
+
 ECO_CONFIG := signoff/blustery_tcn_clip.toml
 ECO_SRC := build/eco/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch

@@ -17,16 +17,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core from the utilization at width to height 4:5
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set x_grid 0.432
-set y_grid 2.16
-set core_width [expr {round(sqrt($core_area * $aspect) / $x_grid) * $x_grid}]
-set core_height [expr {round($core_width / $aspect / $y_grid) * $y_grid}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.1f um2 at %.0f%%" \
-    $cell_area $macro_area $core_area $::env(CORE_UTILIZATION)]
+# The core outline is fixed: 193.104 x 241.920 um, from 56% utilization at
+# width to height 4:5 on the netlist of the RTL freeze
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+puts [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "core %.3f x %.3f um, width to height %.3f, utilization %.2f%%" \
     $core_width $core_height [expr {$core_width / $core_height}] \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

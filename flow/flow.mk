@@ -53,7 +53,7 @@ synth-units:
 floorplan: synth
 	@$(RUN_STAGE) 2_1_floorplan $(FLOW_BUILD)/2_1_floorplan.odb \
 	    $(FLOW_BUILD)/1_synth.odb flow/floorplan.tcl $(STAGE_COMMON) -- \
-	    $(STAGE_ENV) CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) \
+	    $(STAGE_ENV) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
 	    CORE_MARGIN=$(CORE_MARGIN) $(OPENROAD) flow/floorplan.tcl
 	@$(RUN_STAGE) 2_2_macros $(FLOW_BUILD)/2_2_macros.odb \
 	    $(FLOW_BUILD)/2_1_floorplan.odb flow/macros.tcl $(STAGE_COMMON) -- \

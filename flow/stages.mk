@@ -1,9 +1,13 @@
 # Blustery-TCN stage settings
 
-# Floorplan
+# Floorplan: the fixed core outline, 56% utilization at width to height 4:5
+# on the netlist of the RTL freeze
+CORE_WIDTH = 193.104
+CORE_HEIGHT = 241.920
+CORE_MARGIN = 4.32
+# Targets that make check-floorplan holds the placed block to
 CORE_UTILIZATION = 56
 CORE_ASPECT = 0.8
-CORE_MARGIN = 4.32
 
 # Macros
 MACRO_HALO = 2
