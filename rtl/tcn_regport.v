@@ -136,12 +136,12 @@ module tcn_regport (
     end
 
     // Acknowledge only a request that is still raised, so that a request
-    // withdrawn by a register reset leaves no stray acknowledge. An access
-    // that ends at the edge at which the core reset acts is not acknowledged
-    // and is served again after the clear; an acknowledge that has risen
-    // stays high until the request falls, through a core reset as well.
+    // withdrawn by a register reset leaves no stray acknowledge. The core
+    // reset does not touch the acknowledge: an access served before the reset
+    // acts is acknowledged, also at the reset edge, and the level stays high
+    // until the request falls.
     always @(posedge clk) begin
-        if (end_access & ~reset) begin
+        if (end_access) begin
             core_ack <= request_sync;
         end else if (!request_sync) begin
             core_ack <= 1'b0;
