@@ -9,7 +9,7 @@ import random
 import sys
 import time
 
-from tcn_model import CLIP, CTRL, DESC, WINDOW, TcnModel, rhe, sat
+from tcn_model import CLIP, CTRL, DESC, WEIGHT, WINDOW, TcnModel, rhe, sat
 from tcn_network import (Layer, NetworkRun, calibrate, layer_statistics, load_writes, short_network,
                          speech, standard_network)
 
@@ -428,6 +428,102 @@ def spread(seed, last_before=7):
                 pcm_in2=samples[split:], expect2=expect2, clip2=clip2, event=last_before)
 
 
+RESIDUAL_HOPS = 12
+
+
+# Two residual layers back to back on the two window groups, then the WIDE layer
+def residual_pair_network():
+    return [
+        Layer("E0", dict(groups=1, param_mask=1, window=1,
+                         out_mem=2, out_base=0, out_step_words=1), 32, 64),
+        Layer("R1", dict(row_base=2, param_base=2, residual=1,
+                         in_mem=2, in_base=0, out_mem=1, out_base=0), 32, 32),
+        Layer("R2", dict(row_base=3, param_base=3, residual=1,
+                         in_mem=2, in_base=4, out_mem=1, out_base=4), 32, 32),
+        Layer("OUT", dict(row_base=4, param_base=4, wide=1,
+                          in_mem=1, in_base=0, in_step_words=1), 64, 32),
+    ]
+
+
+# Six residual layers in two chains that alternate, so that each drain meets the next layer's fetch
+RESIDUAL_CHAIN = (("R1", 2, 0, 1, 0), ("R2", 2, 4, 1, 4), ("R3", 1, 0, 0, 0), ("R4", 1, 4, 0, 4),
+                  ("R5", 0, 0, 1, 8), ("R6", 0, 4, 1, 12))
+
+
+def residual_chain_network():
+    layers = [Layer("E0", dict(groups=1, param_mask=1, window=1,
+                               out_mem=2, out_base=0, out_step_words=1), 32, 64)]
+    for index, (name, in_mem, in_base, out_mem, out_base) in enumerate(RESIDUAL_CHAIN):
+        layers.append(Layer(name, dict(row_base=2 + index, param_base=2 + index, residual=1, relu=index & 1,
+                                       in_mem=in_mem, in_base=in_base, out_mem=out_mem, out_base=out_base),
+                            32, 32))
+    layers.append(Layer("OUT", dict(row_base=8, param_base=8, wide=1,
+                                    in_mem=1, in_base=8, in_step_words=1), 64, 32))
+    return layers
+
+
+# OUT of hop n from the tensors, each residual layer reading the output two layers back
+# With shifted set, every residual layer but the last adds the next one's input, the fault to catch.
+def residual_out(run_direct, n, shifted=False):
+    e0 = run_direct.apply("E0", run_direct.frame(n))
+    names = [name for name in run_direct.layer if name.startswith("R")]
+    chain = [e0[:32], e0[32:]]
+    for index, name in enumerate(names):
+        newest = chain[index + 1] if shifted and index + 1 < len(names) else chain[index]
+        chain.append(run_direct.apply(name, chain[index], newest))
+    return run_direct.apply("OUT", chain[-2] + chain[-1])
+
+
+# Load and run one network after a core reset, leaving out the weight words that an earlier load already holds
+def residual_phase(name, layers, samples, rng, held=()):
+    calibrate(layers, samples)
+    report(name, layers, samples)
+    kept = set((a, d) for a, d in held if a >= WEIGHT)
+    writes = [w for w in load_writes(layers, rng) if w not in kept]
+    model = TcnModel()
+    apply(model, held)
+    model.core_reset()
+    apply(model, writes)
+    model.reg_write(CTRL, 1)
+    expect, clip = run(model, samples)
+
+    # Check against the tensor-level computation
+    run_direct = NetworkRun(layers, samples)
+    frames = run_direct.outputs(len(samples) // 16, lambda n: residual_out(run_direct, n))
+    if sum(frames, []) != expect or run_direct.counts != clip:
+        raise SystemExit(f"{name}: descriptor model and network computation differ")
+
+    # Check that every sample of the first frame changes when x[c] comes from the next layer's input
+    shifted = run_direct.outputs(1, lambda n: residual_out(run_direct, n, True))[0]
+    same = sum(1 for a, b in zip(shifted, expect) if a == b)
+    print(f"  {name}: {same} of 16 samples of hop 0 unchanged with x[c] from the next layer")
+    if same:
+        raise SystemExit(f"{name}: a residual add from the next layer's input leaves hop 0 partly unchanged")
+    return writes, expect, clip
+
+
+# The pair after a core reset, then the chain after another reset and a new load
+def residual(seed):
+    rng = random.Random(seed)
+    split = 16 * RESIDUAL_HOPS
+
+    # Drop the silence that opens the speech, so that the first frame already shows a wrong residual
+    samples = speech(random.Random(seed + 100), 2 * RESIDUAL_HOPS + 4)
+    start = 16 * (next(i for i, x in enumerate(samples) if x) // 16)
+    samples = samples[start:start + 2 * split]
+    pair, chain = residual_pair_network(), residual_chain_network()
+    for layer in pair + chain:
+        layer.randomize(rng)
+
+    # Share the weights of the window layer and of R1 and R2, whose rows are the same in both networks
+    for old, new in zip(pair[:3], chain[:3]):
+        new.weights = old.weights
+    writes, expect, clip = residual_phase("residual pair", pair, samples[:split], rng)
+    writes2, expect2, clip2 = residual_phase("residual chain", chain, samples[split:], rng, writes)
+    return dict(load=writes, pcm_in=samples[:split], expect=expect, clip=clip,
+                load2=writes2, pcm_in2=samples[split:], expect2=expect2, clip2=clip2, event=RESIDUAL_HOPS - 1)
+
+
 # Window layer that is also the WIDE layer, the shortest hop that gives a frame
 CLIP_HOPS = 48
 CLIP_WRAP = 1 << 16
@@ -562,7 +658,7 @@ def clip(seed):
 
 
 CASES = (("workload", workload, 1), ("short", short, 2), ("reload", reload, 3), ("reset", reset, 5),
-         ("arith", arith, 7), ("spread", spread, 11), ("clip", clip, 13))
+         ("arith", arith, 7), ("spread", spread, 11), ("clip", clip, 13), ("residual", residual, 17))
 
 
 def write_lines(path, lines):

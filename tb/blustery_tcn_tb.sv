@@ -10,6 +10,9 @@ module blustery_tcn_tb;
   localparam int FULL_HOP_LATENCY = 2 + 1536 * 32 / LANES + 5 + 4 + 2;
   localparam int FULL_HOP_CYCLES = FULL_HOP_LATENCY + 6;
   localparam int CLEAR_CYCLES = 256;
+  // An access that the core serves before the edge at which a core reset acts completes as without reset
+  localparam int KEPT_FROM_OFFSET = 1;
+  localparam int NO_OFFSET = -1000;
   // INFO with REVISION 1 in bits 23:16
   localparam int INFO_VALUE = 32'h0001_1000 | LANES;
   localparam int IN_MAX = 131072;
@@ -204,6 +207,9 @@ module blustery_tcn_tb;
   logic [31:0] acc_expect [0:ACCESS_MAX-1];
   logic [31:0] acc_rdata [0:ACCESS_MAX-1];
   longint      acc_ack_cyc [0:ACCESS_MAX-1];
+  longint      acc_ack_reg [0:ACCESS_MAX-1];
+  longint      acc_end_cyc [0:ACCESS_MAX-1];
+  longint      acc_raise_cyc [0:ACCESS_MAX-1];
   int     acc_tail;
   int     acc_head;
   int     acc_done;
@@ -223,6 +229,16 @@ module blustery_tcn_tb;
   int     cur_clip_hops;
   longint cur_clip_low;
   bit     cur_clip_known;
+
+  // reg_clk alignment and pcm_in_ready watch of the reset sweep
+  real    reg_align_ns;
+  event   reg_aligned;
+  longint align_cyc;
+  longint ready_mark;
+  longint ready_reset_edge;
+  longint ready_before;
+  longint ready_after;
+  int     sweep_flip;
 
   // Shadows of the configuration
   logic [31:0] desc_val [0:63];
@@ -407,7 +423,21 @@ module blustery_tcn_tb;
     reg_clk = 0;
     wait (clocks_on);
     #(reg_phase);
-    forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+    forever begin
+      #(reg_period / 2.0);
+      reg_clk = ~reg_clk;
+
+      // Stretch a low phase when asked, so that the next rising edge comes reg_align_ns after a clk edge
+      if (!reg_clk && reg_align_ns > 0.0) begin
+        #(reg_period / 2.0);
+        @(posedge clk);
+        #(reg_align_ns);
+        reg_align_ns = 0.0;
+        align_cyc = core_cyc;
+        reg_clk = 1;
+        -> reg_aligned;
+      end
+    end
   end
 
   // Sample the reset ports at the rising edges
@@ -425,6 +455,17 @@ module blustery_tcn_tb;
     reg_hist2 = reg_hist1;
     reg_hist1 = reg_hist0;
     reg_hist0 = reg_rst_n;
+  end
+
+  // Note the first cycles with pcm_in_ready high before and after the reset edge of a sweep access
+  always @(negedge clk) begin
+    if (pcm_in_ready && core_cyc > ready_mark) begin
+      if (core_cyc < ready_reset_edge) begin
+        if (ready_before < 0)
+          ready_before = core_cyc;
+      end else if (ready_after < 0)
+        ready_after = core_cyc;
+    end
   end
 
   // Restart the stream records when a core reset acts
@@ -451,7 +492,9 @@ module blustery_tcn_tb;
       clip_segment();
     end else
       clip_known = 0;
-    enable_off = 1;
+
+    // Leave ENABLE unknown while a CTRL write of 1 is in flight, since it may be served after the clear
+    enable_off = !(reg_state == 1 && acc_write[cur] && acc_addr[cur] == 16'h0000 && acc_wdata[cur][0]);
     enable_off_from = core_cyc;
     enable_known_on = 0;
     core_resets++;
@@ -674,6 +717,7 @@ module blustery_tcn_tb;
     cur_enable_on = enable_known_on;
     cur_raise_cyc = core_cyc;
     cur_raise_reg = reg_cyc;
+    acc_raise_cyc[cur] = core_cyc;
     cur_reg_resets = reg_resets;
     cur_last_done = last_done_cyc;
     cur_clip_hops = hops_done;
@@ -702,6 +746,7 @@ module blustery_tcn_tb;
     data = reg_rdata;
     acc_rdata[cur] = data;
     acc_ack_cyc[cur] = core_cyc;
+    acc_ack_reg[cur] = reg_cyc;
     unchanged = core_resets == cur_resets;
     if (acc_write[cur]) begin
       if (acc_addr[cur] == 16'h0000) begin
@@ -775,6 +820,7 @@ module blustery_tcn_tb;
         if (ack_timed() && reg_ack != (reg_cyc < cur_drop_reg + 2))
           fail($sformatf("reg_ack %b %0d edges after reg_req was sampled low", reg_ack, reg_cyc - cur_drop_reg - 1));
         if (!reg_ack) begin
+          acc_end_cyc[cur] = core_cyc;
           acc_done++;
           -> access_finished;
           reg_state = 0;
@@ -1057,7 +1103,10 @@ module blustery_tcn_tb;
         reg_period = 5.3;
         reg_phase = 0.71;
       end
-      "core_reset": reg_phase = 2.11;
+      "core_reset": begin
+        reg_phase = 2.11;
+        watchdog_ns = 800000.0;
+      end
       "reg_reset": reg_phase = 3.07;
       "load_reset": begin
         reg_period = 5.9;
@@ -1192,6 +1241,44 @@ module blustery_tcn_tb;
     expect_clip_total(hops, hops + 1);
     if (latency_hops != hops)
       fail($sformatf("latency measured on %0d of %0d hops", latency_hops, hops));
+    run_residual(hops + 1);
+  endtask
+
+  // Residual layers back to back, each after a core reset and a full load
+  task automatic run_residual(input int reads_before);
+    int hops;
+    int hops2;
+    read_case("residual");
+    hops = pcm_count / 16;
+    hops2 = pcm2_count / 16;
+    if (hops2 < 1 || load2_lines < 1)
+      fail("residual case has no second table");
+
+    // Two residual layers on the two window groups
+    core_reset_pulse(5);
+    load_table(1);
+    note("streaming two residual layers back to back from hop 0");
+    stream(0, pcm_count, 0, expect_count);
+    reg_wr(16'h0000, 32'h1);
+    fork
+      wait_hops(0, hops, 20000.0);
+      follow_clip(hops);
+    join
+    reg_expect(16'h0002, hops);
+    expect_clip_total(hops, reads_before + hops + 1);
+
+    // Six residual layers in two chains that alternate
+    core_reset_pulse(5);
+    load_table(2);
+    note("streaming six residual layers in two alternating chains from hop 0");
+    stream(pcm_count, pcm_count + pcm2_count, expect_count, expect2_count);
+    reg_wr(16'h0000, 32'h1);
+    fork
+      wait_hops(0, hops2, 20000.0);
+      follow_clip(hops2);
+    join
+    reg_expect(16'h0002, hops2);
+    expect_clip_total(hops2, reads_before + hops + hops2 + 2);
   endtask
 
   // Random gaps on both streams, with register reads alongside
@@ -1374,6 +1461,229 @@ module blustery_tcn_tb;
     join
     reg_expect(16'h0002, hops2);
     expect_clip_total(hops2, hops + hops2 + 3);
+
+    // Core resets at every clk cycle of a CTRL write and of a CLIP read
+    reg_wr(16'h0000, 32'h0);
+    wait_idle(8);
+    read_case("clip");
+    load_table(1);
+    note("clip table loaded for the reset sweep");
+    sweep_segment();
+    core_reset_pulse(5);
+    reg_expect(16'h0001, 32'h1);
+
+    // Ratio 5 in two phases, then other ratios, since the serve edge falls P - 4 to P - 3 ns before a reg_clk edge
+    reset_sweep(5.0, 0.15);
+    reset_sweep(5.0, 0.85);
+    reset_sweep(5.3, 0.25);
+    reset_sweep(5.3, 0.65);
+    reset_sweep(4.7, 0.35);
+    reset_sweep(4.7, 0.75);
+    reset_sweep(3.3, 0.45);
+    reset_sweep(7.4, 0.55);
+    reg_period = 5.0;
+    ack_timing = clk_period == 1.0;
+    reg_expect(16'h0001, 32'h1);
+    if (sweep_flip != KEPT_FROM_OFFSET)
+      fail($sformatf("accesses complete unchanged only when the core reset acts %0d or more edges after the serve edge, expected %0d: an access served before the reset acts is served again after the clear",
+                     sweep_flip, KEPT_FROM_OFFSET));
+  endtask
+
+  // Restart the stream at hop 0 of the case after the next core reset, with no sample offered yet
+  task automatic sweep_segment();
+    seg_next_in_start = 0;
+    seg_next_in_end = 0;
+    seg_next_exp_start = 0;
+    seg_next_exp_len = 32;
+    seg_next_set = 1;
+  endtask
+
+  // Raise one access right after a rising edge of reg_clk placed phase ns behind a clk edge
+  // With reset_edge above zero, the core reset acts at clk edge reset_edge after that clk edge.
+  task automatic aligned_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                input real phase, input int reset_edge,
+                                output int index, output longint c0, output longint r0);
+    reg_align_ns = phase;
+    @(reg_aligned);
+
+    // Read the counters once the aligned edge has been counted
+    #(0.01);
+    c0 = align_cyc;
+    r0 = reg_cyc;
+    ready_mark = c0;
+    ready_reset_edge = reset_edge > 0 ? c0 + reset_edge : 64'h7FFF_FFFF_FFFF;
+    ready_before = -1;
+    ready_after = -1;
+    index = acc_tail & (ACCESS_MAX - 1);
+    post(write, address, data, 0, 0);
+    fork
+      drain();
+      begin
+        if (reset_edge > 0) begin
+          // Assert rst_n so that it is first sampled low two edges before the reset acts
+          if (core_cyc > c0 + reset_edge - 3)
+            fail($sformatf("reset edge %0d of the sweep already passed", reset_edge));
+          while (core_cyc < c0 + reset_edge - 3)
+            @(negedge clk);
+          #(0.2 * clk_period);
+          rst_n = 0;
+          repeat (5) @(negedge clk);
+          #(0.2 * clk_period);
+          rst_n = 1;
+        end
+      end
+    join
+  endtask
+
+  // Run hops 0 and 1 of the clip case, so that COUNT is not zero
+  task automatic sweep_count();
+    in_end = 32;
+    reg_wr(16'h0000, 32'h1);
+    for (int i = 0; i < 20000 && !(hops_done >= 2 && taken >= 32); i++)
+      @(negedge clk);
+    if (!(hops_done >= 2 && taken >= 32)) begin
+      fail("hops 0 and 1 of the clip case did not finish");
+      finish_run();
+    end
+  endtask
+
+  // Find the reset offset from which an access completes unchanged, and check that it holds for every later one
+  function automatic int flip_offset(input bit kept [0:63], input int first, input int last);
+    int flip;
+    flip = last + 1;
+    for (int d = first; d <= last && flip > last; d++)
+      if (kept[d - first])
+        flip = d;
+    for (int d = first; d <= last; d++)
+      if (kept[d - first] != (d >= flip))
+        return NO_OFFSET;
+    return flip;
+  endfunction
+
+  // Sweep the core reset over a CTRL write and a CLIP read at one reg_clk period and phase
+  task automatic reset_sweep(input real period, input real phase);
+    int index;
+    longint c0;
+    longint r0;
+    int serve;
+    int write_ack;
+    int read_ack;
+    int first;
+    int last;
+    int flip_write;
+    int flip_read;
+    real lead;
+    bit kept [0:63];
+    logic [31:0] value;
+    logic [15:0] count;
+    string place;
+    reg_period = period;
+    ack_timing = period == 5.0 && clk_period == 1.0;
+    place = $sformatf("reg_clk %0.1f ns rising %0.2f ns after clk", period, phase);
+    reg_expect(16'h0001, 32'h1);
+
+    // Find the serve edge of a CTRL write of 1 with no reset
+    // ENABLE acts from the cycle after the edge that serves the write, so with no hop running pcm_in_ready is
+    // first high in the cycle that follows the serve edge.
+    aligned_access(1, 16'h0000, 32'h1, phase, 0, index, c0, r0);
+    if (ready_before < 0) begin
+      fail($sformatf("%s: no pcm_in_ready after the CTRL write", place));
+      finish_run();
+    end
+    serve = int'(ready_before - c0);
+    write_ack = int'(acc_ack_reg[index] - r0);
+    first = int'(acc_raise_cyc[index] - c0) + 3 - serve;
+    last = int'(acc_end_cyc[index] - c0) + 2 - serve;
+    if (last - first >= 64) begin
+      fail($sformatf("%s: access of %0d cycles too long for the sweep", place, last - first));
+      finish_run();
+    end
+    reg_wr(16'h0000, 32'h0);
+
+    // Reset the core at every cycle of the write, from the first edge after reg_req rises to the fall of reg_ack
+    /* verilator unroll_disable */
+    for (int d = first; d <= last; d++) begin
+      sweep_segment();
+      aligned_access(1, 16'h0000, 32'h1, phase, serve + d, index, c0, r0);
+      reg_rd(16'h0000, value);
+      kept[d - first] = acc_ack_reg[index] - r0 == write_ack;
+      if (kept[d - first]) begin
+        if (value[0])
+          fail($sformatf("%s, reset at serve edge %0d: CTRL write acknowledged as without reset, then served again after the clear",
+                         place, d));
+        if (ready_after >= 0)
+          fail($sformatf("%s, reset at serve edge %0d: CTRL write completed before the reset, but pcm_in_ready rose after it",
+                         place, d));
+        if (ready_before >= 0 && ready_before != c0 + serve)
+          fail($sformatf("%s, reset at serve edge %0d: pcm_in_ready rose %0d cycles from the serve edge",
+                         place, d, ready_before - c0 - serve));
+        enable_off = 1;
+        enable_off_from = core_cyc;
+      end else if (acc_ack_cyc[index] >= core_release_cyc + CLEAR_CYCLES) begin
+        if (!value[0])
+          fail($sformatf("%s, reset at serve edge %0d: CTRL write acknowledged after the clear, but ENABLE 0",
+                         place, d));
+        if (ready_after < core_release_cyc + CLEAR_CYCLES)
+          fail($sformatf("%s, reset at serve edge %0d: CTRL write acknowledged after the clear, but pcm_in_ready not after it",
+                         place, d));
+        reg_wr(16'h0000, 32'h0);
+      end else
+        fail($sformatf("%s, reset at serve edge %0d: CTRL write acknowledged at reg_clk edge %0d, neither at %0d as without reset nor after the clear (%0d cycles after release)",
+                       place, d, acc_ack_reg[index] - r0, write_ack, acc_ack_cyc[index] - core_release_cyc));
+    end
+    flip_write = flip_offset(kept, first, last);
+    lead = phase - serve * clk_period;
+    while (lead <= 0.0)
+      lead += period;
+    note($sformatf("%s: CTRL write served at clk edge %0d, %0.2f ns before a reg_clk edge, acknowledged at reg_clk edge %0d; resets at serve edge %0d to %0d, unchanged from %0d",
+                   place, serve, lead, write_ack, first, last, flip_write));
+
+    // Read CLIP with no reset after two clipping hops
+    sweep_count();
+    count = 16'(clip_at(2));
+    if (count == 0)
+      fail("clip case gives COUNT 0 after hop 1");
+    aligned_access(0, 16'h0004, 0, phase, 0, index, c0, r0);
+    read_ack = int'(acc_ack_reg[index] - r0);
+    if (acc_rdata[index] != 32'(count))
+      fail($sformatf("%s: CLIP read %0d, expected %0d", place, acc_rdata[index], count));
+
+    // Reset the core at every cycle of the read, with the same geometry as the write
+    /* verilator unroll_disable */
+    for (int d = first; d <= last; d++) begin
+      if (d > first)
+        sweep_count();
+      sweep_segment();
+      aligned_access(0, 16'h0004, 0, phase, serve + d, index, c0, r0);
+      value = acc_rdata[index];
+      kept[d - first] = acc_ack_reg[index] - r0 == read_ack;
+      if (kept[d - first]) begin
+        if (value != 32'(count))
+          fail($sformatf("%s, reset at serve edge %0d: CLIP read acknowledged as without reset returned %0d, expected %0d",
+                         place, d, value, count));
+      end else if (acc_ack_cyc[index] >= core_release_cyc + CLEAR_CYCLES) begin
+        if (value != 0)
+          fail($sformatf("%s, reset at serve edge %0d: CLIP read acknowledged after the clear returned %0d, expected 0",
+                         place, d, value));
+      end else
+        fail($sformatf("%s, reset at serve edge %0d: CLIP read acknowledged at reg_clk edge %0d with %0d, neither at %0d as without reset nor after the clear (%0d cycles after release)",
+                       place, d, acc_ack_reg[index] - r0, value, read_ack, acc_ack_cyc[index] - core_release_cyc));
+    end
+    flip_read = flip_offset(kept, first, last);
+    note($sformatf("%s: CLIP read of %0d acknowledged at reg_clk edge %0d; resets at serve edge %0d to %0d, unchanged from %0d",
+                   place, count, read_ack, first, last, flip_read));
+
+    // The outcome may depend only on where the reset acts against the serve edge
+    if (flip_write == NO_OFFSET || flip_read == NO_OFFSET)
+      fail($sformatf("%s: outcome not decided by one reset offset (write %0d, read %0d)", place, flip_write, flip_read));
+    else if (flip_write != flip_read)
+      fail($sformatf("%s: CTRL write completes unchanged from reset offset %0d, CLIP read from %0d",
+                     place, flip_write, flip_read));
+    else if (sweep_flip == NO_OFFSET)
+      sweep_flip = flip_write;
+    else if (flip_write != sweep_flip)
+      fail($sformatf("%s: accesses complete unchanged from reset offset %0d, at the first phase from %0d",
+                     place, flip_write, sweep_flip));
   endtask
 
   // Layers spread over the table, a reset in scan capture, then phase two with no reload
@@ -2230,6 +2540,13 @@ module blustery_tcn_tb;
     cur_clip_hops = 0;
     cur_clip_low = 0;
     cur_clip_known = 1;
+    reg_align_ns = 0.0;
+    align_cyc = 0;
+    ready_mark = 0;
+    ready_reset_edge = 0;
+    ready_before = -1;
+    ready_after = -1;
+    sweep_flip = NO_OFFSET;
     clip_known = 0;
     clip_flush_high = 0;
     clip_flush_known = 0;
