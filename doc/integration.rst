@@ -392,16 +392,24 @@ must meet that budget.
        sequencer clears C0, C1, C2 and the skip words of S in 256 cycles
      - from the third rising edge after the port is sampled high
    * - Cleared
-     - ``CTRL`` (so ``ENABLE`` is 0), ``STATUS``, ``HOP_COUNT``, window,
-       overlap and output buffers, caches, pipeline
+     - ``CTRL`` (so ``ENABLE`` is 0), ``STATUS``, ``HOP_COUNT``,
+       ``CLIP.COUNT``, window, overlap and output buffers, caches, pipeline
      - the register handshake
    * - Kept
      - weights, parameters, descriptors
      - everything else
    * - Access in flight
-     - served again after the clear
+     - Completes as if there were no reset when the core served it at an
+       earlier ``clk`` edge than the one at which the reset takes effect, with
+       the read data of that serve, and a write to a register that the reset
+       clears is then cleared. Any other access waits and is served once after
+       the clear.
      - served whole or not at all, and served again if ``reg_req`` is still
        high
+
+An access is in flight from the edge that first samples ``reg_req`` high until
+``reg_ack`` rises. If you need a register such as ``CTRL`` set after a core
+reset, write it again after the clear.
 
 From the edge at which a reset takes effect, no port accepts a transfer while
 the logic behind it is in reset.
@@ -423,11 +431,11 @@ the logic behind it is in reset.
      - 0 after the reset
      - unaffected
    * - ``reg_ack``
-     - a waiting access is acknowledged only after the clear
+     - not forced low, and rises when the access in flight completes
      - low
    * - ``reg_rdata``
-     - holds its last value
-     - holds its last value
+     - changes only at the edge at which ``reg_ack`` rises
+     - may change, and is valid only while ``reg_ack`` is high
    * - ``pcm_in_valid``, ``pcm_out_ready``
      - ignored, since no transfer completes
      - unaffected

@@ -42,8 +42,9 @@ scan_out           out    24               scan chain outputs
 Every data input is registered by the first flop behind it, and every output
 comes from a flop, through only its reset gate. ``pcm_out_data`` holds the last
 sample offered while ``pcm_out_valid`` is low, and is zero after a core reset.
-``reg_rdata`` changes only at the edge at which ``reg_ack`` rises. In functional use, tie
-``scan_mode``, ``scan_en`` and ``scan_in`` low.
+``reg_rdata`` changes only at the edge at which ``reg_ack`` rises, and during a
+register-port reset, when it may take the result of the access in flight. In
+functional use, tie ``scan_mode``, ``scan_en`` and ``scan_in`` low.
 
 PCM streams
 -----------
@@ -60,7 +61,9 @@ the same way. Samples may arrive at one a cycle.
 - for the first 15 samples of a hop, the running hop, if any, has passed the
   window layer's last read of the older window half, which is its MAC cycle
   ``32 * G + 16`` with ``G`` the ``GROUPS`` field of entry 0 (cycle 48 of the
-  standard network with 32 lanes, and twice that with 16 lanes)
+  standard network with 32 lanes, and twice that with 16 lanes), so the first
+  of them can be taken ``2 + (32 * G + 16) * 32 / LANES`` cycles after the edge
+  that takes the sixteenth sample (98 for the standard network with 16 lanes)
 - for the sixteenth sample, no hop is running and the output buffer is empty
 
 Accepting the sixteenth sample starts the hop. ``hop_start`` is high for the one
@@ -99,7 +102,11 @@ Only one access is in flight, so two accesses never meet in the block. With
 edge that first samples ``reg_req`` high, because the request and the
 acknowledge each cross two synchronizer flops, and falls one edge after the edge
 that samples ``reg_req`` low. ``reg_clk`` must be at least three times slower
-than ``clk``.
+than ``clk``. At any allowed ratio ``reg_ack`` rises at least four ``reg_clk``
+edges and at most four ``reg_clk`` cycles plus ten ``clk`` cycles after the edge
+that first samples ``reg_req`` high, outside a cache clear. A request held
+across a register-port reset counts from the first edge after ``reg_rst_n`` is
+sampled high.
 
 Register map
 ~~~~~~~~~~~~
@@ -113,7 +120,8 @@ Address          Name         Access  Contents
 0x0000           CTRL         RW      bit 0 ENABLE, 0 after a core reset
 0x0001           STATUS       RO/W1C  bit 0 IDLE, bit 1 REFUSED (write 1 to
                                       clear), bit 3 RUNNING
-0x0002           HOP_COUNT    RO      hops started since the core reset
+0x0002           HOP_COUNT    RO      bits 31:0, hops started since the core
+                                      reset, wrapping to 0
 0x0003           INFO         RO      bits 7:0 LANES, bits 15:8 descriptor entries,
                                       bits 23:16 REVISION (0 in release 1.0, 1 in
                                       release 1.1)
@@ -129,8 +137,10 @@ Address          Name         Access  Contents
 
 ``STATUS.IDLE`` is 1 when the engine is stopped (``ENABLE`` is 0 and no hop runs)
 and no cache clear runs. No access is served during the clear, so a read of
-``STATUS`` always finds the clear over. ``RUNNING`` is 1 while a hop runs. ``HOP_COUNT`` is 0
-after a core reset and counts up at each ``hop_start``.
+``STATUS`` always finds the clear over. ``RUNNING`` is 1 while a hop runs. It is
+1 from the edge that takes the sixteenth sample to the edge at which
+``hop_done`` rises. ``HOP_COUNT`` is 0 after a core reset and counts up at each
+``hop_start``.
 
 The descriptor fields are given in :doc:`plan`. Descriptor words can be read at
 any time. Parameters are the scale and shift words of S (S words 0 to 191);
@@ -198,6 +208,9 @@ Meeting requests
      - each write replaces only its own 32 bits, in the order of the accesses
    * - Register access during the cache clear
      - waits until the clear ends
+   * - STATUS or HOP_COUNT read, or configuration access, served at the edge
+       at which a hop starts or ends
+     - judged by the state before that ``clk`` edge
    * - pcm_out sample taken in the cycle a new frame would be written
      - the new frame is never written before the old one has been sent
    * - CLIP read served at the edge at which a sample clips
@@ -217,9 +230,9 @@ Meeting requests
        clear returns 0
    * - ``reg_rst_n`` alone while samples clip
      - ``COUNT`` is kept and counts on
-   * - CLIP access in flight when ``rst_n`` is asserted
-     - served again after the cache clear, and then returns the cleared count
-       or a newer one, never the count from before the reset
+   * - CLIP read in flight when ``rst_n`` is asserted
+     - returns the count from before the reset when the core served it before
+       the reset acts, and otherwise the cleared count or a newer one
    * - CLIP read in flight when ``reg_rst_n`` is asserted
      - served whole or not at all, and a read that the host repeats returns the
        count at the edge at which it is served
@@ -232,23 +245,52 @@ from the second rising edge of its clock after the port is sampled low, and from
 that edge until the third edge after the port is sampled high the domain's ready,
 valid, acknowledge and hop outputs are low. The other domain keeps running.
 
-==================================  ==============================  ==============================
-What                                ``rst_n`` alone                 ``reg_rst_n`` alone
-==================================  ==============================  ==============================
-CTRL, STATUS, HOP_COUNT             cleared                         kept
-Window, overlap and output buffers  cleared (partial frames lost)   kept
-Caches C0, C1, C2, skip words       cleared in 256 cycles           kept
-Weights, parameters, descriptors    kept                            kept
-``CLIP.COUNT`` (release 1.1)        cleared                         kept
-pcm_in_ready, pcm_out_valid, hops   low during reset and clear      unaffected
-reg_ack                             unaffected                      low
-Access in flight                    served again after the clear    served whole or not at all
-==================================  ==============================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - What
+     - ``rst_n`` alone
+     - ``reg_rst_n`` alone
+   * - CTRL, STATUS, HOP_COUNT
+     - cleared
+     - kept
+   * - Window, overlap and output buffers
+     - cleared (partial frames lost)
+     - kept
+   * - Caches C0, C1, C2, skip words
+     - cleared in 256 cycles
+     - kept
+   * - Weights, parameters, descriptors
+     - kept
+     - kept
+   * - ``CLIP.COUNT`` (release 1.1)
+     - cleared
+     - kept
+   * - pcm_in_ready, pcm_out_valid, hops
+     - low during reset and clear
+     - unaffected
+   * - reg_ack
+     - unaffected
+     - low
+   * - Access in flight
+     - Completes as if there were no reset when the core served it at an
+       earlier ``clk`` edge than the one at which the reset acts. ``reg_ack``
+       then rises as usual with the read data of that serve, and a write takes
+       effect before the reset clears what it clears. Any other access waits
+       and is served once after the clear.
+     - served whole or not at all
+
+An access is in flight from the edge that first samples ``reg_req`` high until
+``reg_ack`` rises. Under a core reset its outcome depends only on where the
+reset falls in ``clk`` cycles relative to the edge at which the core serves the
+access, not on the phase of ``reg_clk``.
 
 After a core reset the network restarts from silence: the next hop is hop 0,
-with the weights, descriptors and parameters that were loaded before. Because
-an access in flight is repeated whole, a row or parameter load that a core
-reset interrupts needs no special handling by the host.
+with the weights, descriptors and parameters that were loaded before. Weights,
+parameters and descriptors keep every write, so a load that a core reset
+interrupts needs no special handling by the host. A register that the reset
+clears, such as ``CTRL.ENABLE``, must be written again after the clear.
 
 Scan
 ----

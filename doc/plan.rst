@@ -118,8 +118,9 @@ is
 2. ``v = sat16(v)`` for a ``WIDE`` layer, else ``v = sat8(v)``
 3. ``v = max(v, 0)`` when ``RELU`` is set
 4. ``v = sat8(v + x[c])`` when ``RESIDUAL`` is set, where ``x[c]`` is the
-   activation of tap ``Taps - 32 + c``, which is channel ``c`` of the newest
-   step of the main input
+   activation of tap ``Taps - 32 + c``, the last 32 bytes of the newest step of
+   the main input (channel ``c`` of a 4-word step, byte ``32 + c`` of an 8-word
+   step)
 
 Channel ``c`` of group ``g`` uses parameter channel
 ``32 * PARAM_BASE + 32 * (g & PARAM_MASK) + c``. The two phases of D2 and of D1
@@ -222,6 +223,15 @@ and, with ``SKIP_OUT``, also to S word
 ``192 + SKIP_BASE + 4 * ((n >> PERIOD) mod SKIP_SLOTS) + 4g + w``. A word holds
 eight INT8 channels, channel ``8w`` in bits 7:0. A ``WIDE`` layer writes no
 buffer.
+
+Output ``SLOTS`` is 1, 2, 4, 8, 16 or 32 slots, and output ``STEP_WORDS`` is 0,
+1 or 2. Every word that a layer reads or writes lies in words 0 to 255 of its
+memory, and no output or skip output falls in S words 0 to 191.
+``PARAM_BASE + (g & PARAM_MASK)`` is at most 15. Only entry 0 sets ``WINDOW``,
+and it sets neither ``SKIP_IN`` nor ``RESIDUAL``. A ``WIDE`` layer does not set
+``RESIDUAL``. A layer of more than one group writes no word that it reads.
+Exactly one valid entry sets ``WIDE``. It is the last valid entry, with
+``PERIOD`` 0 and ``GROUPS`` 0, and other tables are not supported.
 
 Standard descriptors
 ~~~~~~~~~~~~~~~~~~~~
@@ -339,8 +349,12 @@ A core reset alone clears the core: the control and status registers, the hop
 counter, the window, overlap and output buffers, and the pipeline. It keeps the
 weights, the descriptor table and the parameters, and the sequencer then clears
 C0, C1, C2 and S words 192 to 255 in 256 cycles, so the network restarts from
-silence. No hop starts and no register access is served until the clear ends. A
-register request that was in flight is then served again.
+silence. No hop starts and no register access is served until the clear ends.
+The core reset does not reach the register port's request synchronizer or its
+acknowledge level, so an access in flight that the core served at an earlier
+edge than the one at which the reset acts completes with the result of that
+serve. A write to a register that the reset clears is then cleared. Any other
+access in flight is served once after the clear.
 
 A register reset alone clears the register-port handshake. A request in flight
 is either served whole by the core or not at all. If the host still holds
