@@ -36,8 +36,9 @@ Plusarg                Meaning
 ``+watchdog_ns=T``     the time after which a run fails
 =====================  ==============================================================
 
-The runs take about 25 seconds together on the RTL, so that gate-level
-simulation and mutant analysis can repeat them.
+The runs are kept short, so that gate-level simulation and mutant analysis
+can repeat them. In the sign-off run of commit 836c236 the twelve runs took
+29.8 s together on the RTL (``rtl_simulation_s``).
 
 Checks in every run
 -------------------
@@ -98,8 +99,7 @@ because a netlist may start from any state.
 Runs
 ----
 
-All runs but ``workload``, ``reload``, ``arith`` and ``spread`` use the short
-network.
+The Case column names the folder of ``tests/cases`` that a run reads.
 Several runs use a ``reg_clk`` period other than 5.0 ns, so that the two
 clocks meet at different phases.
 
@@ -142,14 +142,16 @@ clocks meet at different phases.
      - R6
      - 5.3 ns
    * - ``core_reset``
-     - reset
+     - reset, clip
      - Runs phase one, starts one more hop, and asserts ``rst_n`` for five
        cycles just after an edge that moves a sample on both streams. A
        ``STATUS`` read is raised inside the reset and must be served after the
        clear. ``pcm_in_valid`` stays high across the release. After ``ENABLE``
-       is set again, phase two runs from hop 0 with no reload.
+       is set again, phase two runs from hop 0 with no reload. The run then
+       loads the clip case and takes a core reset at every cycle of a register
+       access (see below).
      - R2, R6, R9
-     - 5.0 ns
+     - 5.0 ns, sweep below
    * - ``reg_reset``
      - short
      - While the stream runs, asserts ``reg_rst_n`` at twelve points of
@@ -194,12 +196,18 @@ clocks meet at different phases.
      - R11
      - 4.7 ns
    * - ``arith``
-     - arith
+     - arith, residual
      - Loads the arithmetic case and streams its 24 hops back to back, with
        the same checks as ``workload`` and no figures. Every shift from 0 to
        31 reaches both requantizers, with saturation, ReLU, residual
        saturation and exact ties among the results, and the window sees
-       samples near its rounding half point. Every hop is bit-exact.
+       samples near its rounding half point. Every hop is bit-exact. The run
+       then goes on with the residual case. After a core reset and its load,
+       two 32-tap ``RESIDUAL`` layers on the two groups of the window layer
+       feed a ``WIDE`` layer for 12 hops. After another core reset and a second
+       load, six ``RESIDUAL`` layers in two alternating chains run for 12 hops,
+       so that each layer's drain meets the next layer's fetch. Every sample
+       is compared with the model.
      - none
      - 5.0 ns
    * - ``spread``
@@ -216,6 +224,60 @@ clocks meet at different phases.
        hop 0 with no reload, bit-exact with the skip words cleared.
      - R2
      - 5.0 ns
+   * - ``clip``
+     - clip
+     - Runs 48 hops one at a time with exact CLIP reads, then 4,229 hops back
+       to back with 9,861 reads across the wrap of ``COUNT`` (65,525 after hop
+       4,249 and 5 after hop 4,250) and four register-port resets. Two core
+       resets follow in mid-frame, with a read raised after or inside each.
+       The first phase then runs again and ends with an exact count.
+     - R12, R13, R14
+     - 5.0 ns
+
+Core reset during a register access
+-----------------------------------
+
+The second part of ``core_reset`` checks the rule of :doc:`interface`
+(Resets) for an access in flight. At each ``reg_clk`` setting below the bench
+first makes a ``CTRL`` write of 1 without a reset. No hop runs, so the edge
+that serves the write is the one before ``pcm_in_ready`` first rises. It also
+reads CLIP without a reset after hops 0 and 1 of the clip case, when ``COUNT``
+is 13. Each access is then repeated with a core reset that acts at one ``clk``
+edge, for every edge from the first after ``reg_req`` rises to the fall of
+``reg_ack``. Every trial must give one of two outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Outcome
+     - ``CTRL`` write of 1
+     - CLIP read
+   * - Completes unchanged
+     - ``reg_ack`` at the same ``reg_clk`` edge as without the reset.
+       ``ENABLE`` reads 0 afterwards, and ``pcm_in_ready`` does not rise from
+       the reset edge on.
+     - ``reg_ack`` at the same ``reg_clk`` edge, with the count 13.
+   * - Served after the clear
+     - ``reg_ack`` after the 256-cycle clear. ``ENABLE`` reads 1, and
+       ``pcm_in_ready`` rises only after the clear.
+     - ``reg_ack`` after the clear, with the count 0.
+
+An access must complete unchanged exactly when the reset acts one or more
+edges after the serve edge (``KEPT_FROM_OFFSET`` = 1 in the bench), for the
+write and the read alike and at every setting. Each trial raises ``reg_req``
+just after a rising edge of ``reg_clk`` that the bench places at a fixed delay
+after a ``clk`` edge, by stretching one low phase.
+
+==================  ================================
+``reg_clk`` period  Rising edge after a ``clk`` edge
+==================  ================================
+5.0 ns              0.15 ns and 0.85 ns
+5.3 ns              0.25 ns and 0.65 ns
+4.7 ns              0.35 ns and 0.75 ns
+3.3 ns              0.45 ns
+7.4 ns              0.55 ns
+==================  ================================
 
 Results
 -------
@@ -238,6 +300,10 @@ In the sign-off run of run 020 all eleven runs pass on the RTL, with the
 figures above, and on the synthesized and the final netlist from every start
 (``gatesim``, 22 of 22 items).
 
+On the RTL of commit 836c236 all twelve runs pass (``signoff run
+signoff/blustery_tcn.toml --only lock,design,bench``, bench 16 of 16 items).
+That run simulated no netlist.
+
 The bench was seen to fail on bad inputs. A copy of the cases with one bit
 changed in a sample of ``expect.hex`` fails ``workload`` and ``backpressure``
 at that sample, and the same change in the ``arith`` case fails ``arith``.
@@ -257,14 +323,50 @@ even requantizer not reset while ``scan_mode`` is high      ``spread``
 
 Every other run passes with ties rounded up.
 
+The residual case and the sweep of ``core_reset`` were seen to fail on the RTL
+of two earlier commits (``signoff run signoff/blustery_tcn.toml --only
+design,bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Commit of the RTL
+     - Failing run
+     - Message
+   * - b8d1dec, the merged release 1.1 sources
+     - ``arith``
+     - ``BENCH FAIL [135465.0 ns] hop 0 sample 0: got 00f3, expected fff6``
+   * - b8d1dec
+     - ``core_reset``
+     - ``BENCH FAIL [156863.2 ns] reg_clk 5.3 ns rising 0.25 ns after clk:
+       accesses complete unchanged from reset offset 3, at the first phase
+       from 2``
+   * - a21b6a0, with the acknowledge gated by the reset at its edge
+     - ``core_reset``
+     - ``accesses complete unchanged only when the core reset acts 2 or more
+       edges after the serve edge, expected 1``
+
+On the RTL of commit b8d1dec the outcome also changed at offsets 3 to 6 at
+4.7, 3.3 and 7.4 ns. The case generator checks in addition that a residual add
+of the next layer's input changes every sample of hop 0 in both networks of
+the residual case.
+
 Mutants
 -------
 
 ``make mutants`` runs the sign-off groups up to ``mutants``. Run 017 caught 27
 of 30 drawn mutants and 18 of 20 in control logic. The same draw on the same
 RTL, with the ``spread`` run and the full-hop check added, caught 29 of 30 and
-19 of 20 in the sign-off run of run 020. The five survivors of run 017 are
-answered below.
+19 of 20 in the sign-off run of run 020.
+
+Before the merge, the mutant analysis of the patched design of release 1.1 at
+commit 5a09b5b caught 48 of 50 drawn mutants, none of them in the new logic,
+and coverage passed. At commit 36b9f53, with the merged RTL, the residual
+case and the sweep, ``make mutants`` caught 29 of 30 drawn mutants and 20 of
+20 in control logic, and coverage reached 99.7% of lines and 98.9% of
+branches. Its one survivor is the last but one below (``drain_read_here``
+stuck at 0 in ``tcn_buffer_ports.v``). The five survivors of run 017 are answered below.
 
 .. list-table::
    :header-rows: 1
@@ -330,10 +432,11 @@ on the RTL and on the synthesized netlist.
 Release 1.1
 -----------
 
-Release 1.1's testbench is release 1.0's with ``eco/tb.patch`` applied, on
-the patched RTL and the patched model's cases (``make eco-src``, then ``make
-eco-bench``). It adds a twelfth run, ``clip``, and CLIP reads to the runs
-below. Every CLIP read is held to the model: its value must lie between
+Release 1.1 adds the CLIP register. Its checks are part of the one bench since
+commit b8d1dec, which merged the release's RTL, model, cases and bench into
+``rtl/``, ``model/``, ``tests/cases`` and ``tb/``, so ``make bench`` and ``make
+mutants`` run them with the rest. Besides the ``clip`` run, the runs below read
+CLIP. Every CLIP read is held to the model: its value must lie between
 COUNT after the hops that had finished when the request was raised and COUNT
 after the hops that had started by its acknowledge, modulo 65,536. A read
 acknowledged before the running hop has offered a sample must give exactly
@@ -344,19 +447,13 @@ Run                CLIP checks
 =================  ===========================================================
 ``workload``,      a read after every ``hop_done`` while the next hop runs,
 ``arith``          and an exact read at the end
-``core_reset``     a read after every hop, and a read raised inside the reset,
-                   which must return 0
+``core_reset``     a read after every hop, a read raised inside the reset,
+                   which must return 0, and the reads of the sweep
 ``reg_reset``      six CLIP reads cut by a register-port reset, and four reads
                    first after it
 ``backpressure``   CLIP in the read loop
 ``registers``      ``INFO.REVISION`` reads 1, a write to CLIP changes nothing,
                    CLIP is not refused while the engine is enabled
-``clip``           48 hops one at a time with exact reads, 4,229 hops back to
-                   back with 9,861 reads across the wrap of COUNT (65,525
-                   after hop 4,249 and 5 after hop 4,250) and four
-                   register-port resets, two core resets in mid-frame with a
-                   read raised after or inside each, then the first phase
-                   again with an exact final count
 =================  ===========================================================
 
 The ``clip`` case is one layer that is both the window layer and the output
@@ -366,25 +463,24 @@ pairs with both samples clipped, each alone and neither, sums of pairs 8 to
 The generator fails unless each kind appears often enough, and checks the
 stream against the tensor-level computation of the network.
 
-The bench was seen to fail on bad inputs: a COUNT file one off at hop 20
-(``BENCH FAIL ... CLIP after hop 20 read 137, expected 136``), and a model
-that counts at most one sample a pair, which the generator's cross-check
-stopped and which made ``arith`` fail once the check was bypassed. Eleven
+Before the merge, these checks were seen to fail on bad inputs: a COUNT file
+one off at hop 20 (``BENCH FAIL ... CLIP after hop 20 read 137, expected
+136``), and a model that counts at most one sample a pair, which the
+generator's cross-check stopped and which made ``arith`` fail once the check
+was bypassed. Eleven
 faults planted in a scratch copy of the patched RTL were each caught: a gate
 not enabled by the reset, at most one count a cycle, pairs 8 to 15 counted,
 the odd flag stuck at 0, no clear on the reset, ``REVISION`` 0, CLIP also at
 0x0005, bit 15 lost, a write that clears COUNT, inverted flags, and CLIP
-refused while a hop runs. ``make eco-mutants`` on the patches of commit
-5a09b5b caught 48 of the 50 drawn mutants, and coverage passed. The two survivors are release 1.0's, in ``tcn_buffer_ports.v``, and
-none of the 50 fell in the new logic.
+refused while a hop runs.
 
 The four-state simulation reads CLIP (and INFO) after the power-up reset and
 after the core reset in mid-traffic, and fails on any unknown bit of
-``reg_rdata`` (R13). With ``OWN_DESIGN=eco/design.json`` it passed on the
-patched RTL and on its synthesized netlist at commit e6ca542. On release 1.0 the address 0x0004 reads 0. It reads CLIP
-only before hops, because its traffic loads one weight row and its samples,
-and so the clip flags, are unknown. A copy of the patched RTL whose counter
-gate is enabled by the flags alone failed it (``FAIL reg_rdata: read of 0004
+``reg_rdata`` (R13). It passed at commit e6ca542 on the patched RTL and its
+synthesized netlist, and has not yet been run on the merged sources. It reads
+CLIP only before hops, because its traffic loads one weight row and its
+samples, and so the clip flags, are unknown. A copy of the patched RTL whose
+counter gate is enabled by the flags alone failed it (``FAIL reg_rdata: read of 0004
 in after core reset returned 0000xxxx``).
 
 What is not covered
@@ -394,20 +490,36 @@ What is not covered
   enable forced on, because no sequence at the ports can tell either from the
   design (see Mutants).
 - No register access is served while the clear runs, so the bench checks
-  only that an access raised in the reset waits for the clear.
+  only that an access raised in the reset or cut by it waits for the clear.
 - The value of ``pcm_out_data`` while ``pcm_out_valid`` is low and of
   ``reg_rdata`` while ``reg_ack`` is low is not checked.
 - ``scan_out`` and the ``shift`` mode are covered by the scan shift simulation,
   not by this bench.
 - The bench is two-state. Unknown values after reset are covered by the
   four-state reset simulation.
-- The acknowledge timing is checked only at a ``reg_clk`` of 5.0 ns.
-- In release 1.1 the ``workload``, ``short``, ``reload``, reset and ``spread``
-  cases never clip, so ``core_reset`` and ``reg_reset`` show only that COUNT
-  reads 0 and keeps 0 there. The reset checks with a nonzero count are in
-  the ``clip`` run. The exact reads during back-to-back hops rest on a pair
-  being offered within two cycles of being written, and ``spread``,
-  ``stall``, ``disable``, ``load_reset`` and ``reload`` make no CLIP read.
+- The bounds of the acknowledge timing (four to six edges) are checked only
+  at a ``reg_clk`` of 5.0 ns. At the other periods of the sweep, only the
+  edge of ``reg_ack`` is compared with that of the same access without a
+  reset.
+- The sweep assumes that a CLIP read is served at the same ``clk`` edge as a
+  ``CTRL`` write raised at the same alignment, and compares only the offsets
+  at which their outcomes change.
+- A CLIP read served twice cannot be told from one served once at the ports.
+  Only the ``CTRL`` write shows a repeat, through ``ENABLE``.
+- The sweep covers ``CTRL`` and CLIP accesses, not weight, parameter or
+  descriptor accesses.
+- The ``reg_clk`` settings of the sweep never put a ``reg_clk`` edge exactly
+  on a ``clk`` edge, so coincident edges are not tried.
+- The residual case is built to show the fault of a residual add from the
+  next layer's input. Other wrong residual inputs show only through the
+  bit-exact compare.
+- The ``workload``, ``short``, ``reload``, ``reset``, ``residual`` and
+  ``spread`` cases never clip, so ``reg_reset`` and the first part of
+  ``core_reset`` show only that COUNT reads 0 and keeps 0 there. The reset
+  checks with a nonzero count are in the ``clip`` run and the sweep.
+- The exact CLIP reads during back-to-back hops rest on a pair being offered
+  within two cycles of being written. ``spread``, ``stall``, ``disable``,
+  ``load_reset`` and ``reload`` make no CLIP read.
 - The bench's ``LANES`` constant must equal the design's. A build with the
   other lane count fails the ``INFO`` check.
 - An ``ENABLE`` clear on the very edge that takes a sixteenth sample depends on
