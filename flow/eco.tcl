@@ -144,10 +144,67 @@ if {$root_change != 0} {
 puts "figure 6_2_eco leaf_buffers_moved $far_leaves"
 puts "figure 6_2_eco reg_clk_root_buffers [expr {$root_stages - $root_change}]"
 
+# Split a net of many loads on a path below the margin into groups by place,
+# each behind a buffer at its centre. One buffer's wire to 140 descriptor
+# flops gave slews of 360 ps at its far pins (run 027), which sizing cannot
+# mend. The buffers go in by name, since insert_buffer crashes without one.
+proc split_wide_nets {margin min_loads group_loads} {
+    set nets [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin \
+            -group_path_count 1000 -endpoint_path_count 1] {
+        foreach path_pin [[$path_end path] pins] {
+            if {[get_property $path_pin direction] ne "output"} continue
+            set net [get_nets -of_objects $path_pin]
+            set loads [get_pins -of_objects $net -filter "direction==input"]
+            if {[llength $loads] >= $min_loads} {
+                dict set nets [get_full_name $net] $loads
+            }
+        }
+    }
+    set count 0
+    dict for {name loads} $nets {
+        set groups [list [lmap pin $loads {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        }]]
+
+        # Halve each group across its longer side until every group is small
+        set small {}
+        while {[llength $groups] > 0} {
+            set group [lindex $groups 0]
+            set groups [lrange $groups 1 end]
+            if {[llength $group] <= $group_loads} {
+                lappend small $group
+                continue
+            }
+            set xs [lmap load $group {lindex $load 1}]
+            set ys [lmap load $group {lindex $load 2}]
+            set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $group]
+            set half [expr {[llength $sorted] / 2}]
+            lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+        }
+
+        # Drive each group from a buffer at its centre
+        foreach group $small {
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+            insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [lmap load $group {lindex $load 0}] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name split_buffer_$count -net_name split_net_$count
+            incr count
+        }
+        puts "split $name: [llength $loads] loads behind [llength $small] buffers"
+    }
+    puts "figure 6_2_eco split_buffers $count"
+}
+
 # Repair in place, with a margin against the sign-off extraction's small
 # differences, and with every unchanged cell locked while the new and resized
 # ones are legalized around them, with the moved clock buffers
 global_route -start_incremental
+split_wide_nets $::env(ECO_MARGIN) 64 32
 if {$slew > 0 || $capacitance > 0} {
     repair_design
 }
