@@ -81,7 +81,7 @@ puts [format "reg_clk root chain: %d of %d buffers to take out (a negative numbe
     $root_change $root_stages $best]
 
 # Find the leaf buffers of the tree that sit far from their registers
-set far_leaves [centre_leaf_buffers $::env(LEAF_REACH) 0]
+set far_leaves [centre_leaf_buffers $::env(ECO_LEAF_REACH) 0]
 puts "leaf buffers far from their registers: $far_leaves"
 
 # Find the clk port registers more than 40 ps from the clock's mean arrival,
@@ -136,7 +136,7 @@ lassign [layout_snapshot] cells_before nets_before
 if {$port_outliers > 0} {
     balance_port_registers clk $port_reach
 }
-centre_leaf_buffers $::env(LEAF_REACH)
+centre_leaf_buffers $::env(ECO_LEAF_REACH)
 if {$root_change != 0} {
     remove_root_delay reg_clk
     build_root_delay reg_clk [expr {$root_stages - $root_change}]

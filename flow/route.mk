@@ -8,6 +8,9 @@ SRAM_CLOCK_REACH ?= 250
 ECO_SETUP_REACH ?= 50
 ECO_MARGIN ?= 5
 LEAF_REACH ?= 60
+# The timing ECO moves a leaf buffer farther than this from the centre of its
+# registers, since a 36 um leaf wire gave 64.6 ps of clock slew at TT (run 027)
+ECO_LEAF_REACH ?= 30
 ROUTE_REPAIR_MOVES ?= 400
 M2_ADJUSTMENT ?= 0.25
 ROUTE_ITERATIONS ?= 64
@@ -80,7 +83,7 @@ final: route
 	@STAGE_TIMEOUT=7200 $(RUN_STAGE) 6_2_eco $(FLOW_BUILD)/6_2_eco.odb \
 	    $(FLOW_BUILD)/6_1_fill.odb flow/eco.tcl flow/port_clock.tcl flow/shift_window.tcl \
 	    flow/window_parasitics.tcl flow/net_names.tcl $(ROUTE_COMMON) -- \
-	    $(ROUTE_ENV) $(OPENROAD) flow/eco.tcl
+	    $(ROUTE_ENV) ECO_LEAF_REACH=$(ECO_LEAF_REACH) $(OPENROAD) flow/eco.tcl
 	@# 377 s
 	@STAGE_TIMEOUT=3600 $(RUN_STAGE) 6_3_vt_swap $(FLOW_BUILD)/6_3_vt_swap.odb \
 	    $(FLOW_BUILD)/6_2_eco.odb flow/vt_swap.tcl $(ROUTE_COMMON) -- \
