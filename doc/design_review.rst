@@ -9,8 +9,8 @@ covers it. A run named there is listed in :doc:`verification` with its result.
 
 Findings R12 to R15 come from the same kind of review of release 1.1, the
 output clipping counter, worked through ordinary operation, limits and resets,
-and budgets. Their runs are those of the release 1.1 testbench, which
-``eco/tb.patch`` makes from the release 1.0 one, and of the release 1.1 ECO.
+and budgets. Their runs are those of the testbench and of the release 1.1
+layout run.
 
 Findings
 --------
@@ -158,8 +158,8 @@ Findings
        flags.
      - ``core_reset``: a core reset in mid-traffic with ``COUNT`` above 0, and
        a CLIP read in the first cycle after the clear ends, which returns 0.
-       The project's four-state reset simulation, run on the patched netlist,
-       with ``COUNT`` known after reset.
+       The project's four-state reset simulation, with ``COUNT`` known after
+       reset.
    * - R14
      - Software reads CLIP (0), two samples clip, and then its clearing write
        is served about 40 cycles later and erases them. A clearing write
@@ -176,16 +176,11 @@ Findings
        before wire, which gives about 70 ps of clock slew at TT against the
        60 ps limit. The ECO's design repair does not touch clock nets.
      - medium
-     - A larger gate cell, or two gates of eight flops, chosen in the ECO and
-       checked at TT.
-     - The ECO's sign-off run (clock slew at TT) and its record in
-       ``runs/``. The gate is an ICGx3 (``eco/clip_patch.v``), hung on the
-       ``clk_regs`` leaf nearest its placed spot. On the global-route
-       estimate of the placement that run 024 used, the slew at TT is 52.8
-       ps on that leaf and 56.1 ps on the gated net (``runs/024``). Not yet
-       judged at sign-off: the ECO of run 024 left 145 detailed-route
-       violations, run 025's trial of a wider route had not ended, and run
-       026's route left 64, so no sign-off run has timed it.
+     - The clock tree builder buffers the gated net like every other gate's,
+       and the sign-off run judges its slew at TT.
+     - The sign-off run of run 027 (clock slew at TT): the worst clock pin
+       of the block is ``u_control.clip_count[0]``, at 52.5 ps, and no pin
+       is over 60 ps.
 
 Figures confirmed
 -----------------

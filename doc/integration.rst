@@ -10,17 +10,13 @@ registers are specified in :doc:`interface`, and the arithmetic, schedule and
 floorplan in :doc:`plan`.
 
 The figures on this page come from run 020 (``runs/020_signoff_pass.rst``),
-the layout that the views describe, unless another run is named. The block is
-signed off. Run 020 is ``make signoff`` from an empty build folder with the
-scan chains ordered by clock gate. Its sign-off run gave SIGNOFF PASS, with 28
-checks passed and ``frozen``, ``antenna``, ``rebuilt``, ``levels``,
-``faults`` and ``record`` not applicable, and its latency and hop figures
-(3,085 and 3,091 cycles) meet the 3,472 cycles that the limits hold. The own
-checks of run 020 passed (scan shift, four-state reset, Vt and leakage, clock
-report). The sign-off command ran on the build of run 020 in a call of its own
-with ``--record``, because ``make signoff`` had passed it ``--record`` and
-``--release`` together, which it refuses. ``make handoff`` then gathered the
-hand-off folder from that build.
+the layout of release 1.0, unless another run is named. Release 1.1 (run 027,
+``runs/027_release_1_1_layout.rst``) is laid out anew from its own RTL in the
+same outline, with the same pin script, macro placement, supply grid and
+clocking, so its pins, pin order, macros and grid follow the same rules. Its
+clock latencies, port timings, scan chain lists and power differ in detail,
+and the tables below have not yet been refreshed from its hand-off folder.
+Take those figures from release 1.1's own views.
 
 Hand-off views
 --------------
@@ -668,21 +664,13 @@ What in the views is an estimate
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with one more register, CLIP at 0x0004, which
-counts the output samples that the overlap-add saturated (see
-:doc:`interface`). It is not signed off yet: in run 024 its ECO's detailed
-route left 145 violations (``runs/024_eco_route_overlaps.rst``), run 025's
-trial of a wider route had not ended (``runs/025_slow_host_eco_route_trial.rst``),
-and run 026's left 64 (``runs/026_slow_host_both_levels.rst``), so no release 1.1
-views exist, and the views to integrate are release 1.0's. Read ``INFO.REVISION`` first: it is 1 in release 1.1 and
-0 in release 1.0, where 0x0004 reads zero. Take the difference of two CLIP
-reads modulo 65,536 to get the samples clipped between them.
-
-The block's outline, pins, pin order, macros, supply grid and clocks are
-those of release 1.0, and every release 1.0 cell keeps its place, so a
-floorplan made for release 1.0 takes release 1.1 unchanged. The ECO adds
-cells in free sites and reroutes the nets that it changed. ``make eco-handoff`` gathers release 1.1's
-views in ``build/handoff_1_1/``, with the same files and names as release
-1.0's folder. Its Vt and leakage report covers the final database alone.
-Release 1.1 has no Vt swap after timing closure, so its final database is
-both the one that sign-off closed and the one that holds the Vt mix.
+Release 1.1 adds one register, CLIP at 0x0004, which counts the output
+samples that the overlap-add saturated (see :doc:`interface`). Read
+``INFO.REVISION`` first: it is 1 in release 1.1 and 0 in release 1.0, where
+0x0004 reads zero. Take the difference of two CLIP reads modulo 65,536 to get
+the samples clipped between them. Release 1.1 also changes two behaviours of
+release 1.0: a ``RESIDUAL`` layer takes its own taps as residual input in
+every table, and an access in flight under a core reset has the one outcome
+that :doc:`interface` gives under "Resets". ``make handoff`` gathers release
+1.1's views in ``build/handoff/``, with the same files and names as release
+1.0's folder.

@@ -6,8 +6,11 @@ samples to the playback mixer, and marks each hop to the audio DSP. A host loads
 the weights, descriptors and parameters through a four-phase register port on its
 own clock. This document gives everything that is seen at the ports and in the
 registers. The arithmetic and the schedule are in :doc:`plan`. Release 1.1 adds
-one register, CLIP, which counts the output samples that clipped, and is
-otherwise the same as release 1.0.
+one register, CLIP, which counts the output samples that clipped. It also
+mends two faults of release 1.0: a ``RESIDUAL`` layer followed by another could
+add that layer's taps as its residual input, and an access in flight under a
+core reset could complete or be served again depending on the phase of
+``reg_clk``.
 
 Ports
 -----

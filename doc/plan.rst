@@ -8,9 +8,8 @@ array of 16 lanes (``LANES``, 16 or 32) at 1.0 GHz, and idles for most of each
 specification of the block: the network and its schedule, the exact arithmetic,
 the memories and their access schedule, the registers, the resets, the pipeline
 and the floorplan. What you see at the ports is given in :doc:`interface`.
-Release 1.1 adds a counter of clipped output samples, which is made as an ECO
-on the routed block of release 1.0 and described under the registers and the
-release 1.1 ECO below.
+Release 1.1 adds a counter of clipped output samples, described under the
+registers, and is laid out from its own RTL in the floorplan of release 1.0.
 
 Network
 -------
@@ -425,21 +424,15 @@ changes nothing.
 
 ``u_clip_gate`` drives 16 flops. One ICGx1 would see about 7.6 fF of clock
 pins before wire and give about 70 ps of clock slew at TT, above the 60 ps
-limit (R15 in :doc:`design_review`), so the ECO gives the gate a larger ICG cell or splits it into two gates
-of eight flops. The 16 flops are scan flops in 16 different ``clk`` chains, so
-the 24 chains stay within one flop of each other and still begin and end on
-``clk`` registers.
+limit (R15 in :doc:`design_review`). The clock tree builder treats the gated
+net like every other gate's and buffers it where the load needs it, and the
+sign-off run judges its slew at TT. The 16 flops are scan flops stitched into
+the ``clk`` chains like the other registers.
 
 The added decode and mux input lie on the register read path into
 ``u_control.read_data_q``, the worst setup path of release 1.0 (+3.6 ps at SS
-in run 020), and cost it about 50 ps by the design review's estimate. The ECO
-recovers this by Vt and sizing. SLVT cells were 7.4% of the block in run 020,
-against the limit of 32%.
-
-The change adds about 150 to 250 cells, about 0.3 to 0.5% of the 52,725 cells
-placed in run 020. These are the 16 flops and their gate, an adder of 0 to 2
-on 16 bits, the address decode and 16 inputs of the read mux, and the two
-flags. Hold buffers on the new scan hops come on top.
+in run 020), and cost it about 50 ps by the design review's estimate. The
+flow's timing repair recovers it by sizing and Vt.
 
 Pipeline
 --------
@@ -464,6 +457,15 @@ its parameters, the two halves of the 32 x 16 multiply, and rounding with
 saturation, ReLU and residual add. A buffer word is written after its last two
 channels, and the overlap-add registers each output sample one cycle after it
 leaves the requantizer.
+
+The tap gather shifts the newest 32 taps of a ``RESIDUAL`` layer into a
+256-bit register. The next layer's taps can shift into it while the group
+still drains, so the drain copies it into a 256-bit residual hold at the
+group's end and reads the residual bytes from there. The other values that the
+drain reads after a group's last tap are safe: the group fields are latched
+with that tap and change only with the next group's last tap, which never comes
+while the drain is busy (an assertion of the drain), no layer writes the
+parameters, and the shadow is loaded only when the drain is idle.
 
 Latency of a full hop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -521,6 +523,7 @@ Window                                   two hops of 16 samples, two bytes each
 Overlap and output buffers               16 + 16 samples of 16 bits
 Descriptor table                         16 entries of 82 bits, no reset
 Write staging                            256 + 64 bits, no reset
+Residual hold of the drain               256 bits with their own clock gate
 Clipping counter (release 1.1)           16 bits with their own clock gate
 =======================================  ====================================
 
@@ -596,126 +599,20 @@ untimed. The flow's timing sessions after placement therefore read run-time
 copies of the register libraries whose clock-gate arcs carry no ``when``
 condition, and time the same paths that sign-off does.
 
-Release 1.1 ECO
----------------
+Release 1.1 layout
+------------------
 
-Release 1.1 is made as an ECO on the final database of release 1.0 (run 020),
-so that the signed-off layout keeps its cells where they are. This ECO is a
-step of its own after the release 1.0 flow, apart from the flow's timing ECO
-stage. ``rtl/``, the flow and the release 1.0 configuration
-``signoff/blustery_tcn.toml`` stay unchanged, so make still rebuilds and signs
-off release 1.0. The changes to the RTL, the model and the testbench are patches
-in ``eco/`` (``rtl.patch``, ``model.patch`` and ``tb.patch``), which
-``make eco-src`` applies to a copy of the sources in ``build/eco/src``.
+Release 1.1 is laid out from its own RTL by the same flow as release 1.0, in
+the same core outline of 193.104 x 241.920 um, which the floorplan stage takes
+as given rather than from the utilization. Its 272 more flops (the counter and
+the residual hold) raise the utilization at the floorplan from 55.83% to
+56.01% in run 027.
 
-The ECO's added logic is written as one module, ``eco/clip_patch.v``, whose
-inputs are nets of the release 1.0 database: the QN outputs of the registers
-that the flags and the decode read, the old D nets of ``read_data_q[16:0]``,
-the core reset, a ``clk`` leaf and the scan enable. Yosys maps it to cells as
-release 1.0's synthesis does (``flow/clip_patch.ys.tcl``). Each read data bit
-ends in an OR2 of the SLVT flavour, since these D pins are the block's worst
-setup endpoints. The counter's gate is an ICGx3, which drives the 16 flops
-within the 60 ps clock slew at TT (R15). The stages in ``flow/eco.mk`` then
-work on the release 1.0 final database, in ``build/eco/flow``:
-
-1. ``7_1_clip_cells`` (``flow/clip_cells.tcl``) adds the cells. Each register
-   output that the patch reads is taken through a buffer placed beside its
-   flop, or beside the flop's strongest buffer when the flop is within 30 ps
-   of failing, so that the existing net gains one pin and no wire. The core
-   reset comes from the net of its buffer tree nearest ``u_control`` among
-   those whose driver has 20 ps of setup slack, since the tree's first nets
-   lie on the reset's critical paths. The new cells are placed at the mean of
-   what they join, then moved to the nearest 5 um square within 40 um that
-   stays at most 60% full (``ECO_FILL``) and that does not lie in a channel
-   narrower than 25 um between two SRAM halos (``ECO_CHANNEL``), since the
-   SRAM data nets fill those channels' wiring (run 024). Cells that start in
-   one square search from the square that took the one before, so that the
-   16 counter flops stay together. They are legalized into free sites with
-   four free sites on each side (``ECO_PAD_SITES``) and every release 1.0
-   cell locked. The counter's gate is then hung on the ``clk_regs`` leaf
-   with the sink nearest its placed spot.
-   Each counter flop goes into its own chain, at the hop that adds the least
-   wire, with a buffer at each end of the long scan wire. Every chain that is
-   one flop short gets one, and one of the longest chains gets the last, so
-   that the 24 chains stay within one flop. Hops short of the 10 ps hold
-   margin at FF get buffers at their ends: a hop into a counter flop gets its
-   buffer at the far end, beside the net's driver, so that the buffers do
-   not crowd the counter. Each new cell then moves, within five rows and
-   6 um (``ECO_SPOT_ROWS``, ``ECO_SPOT_UM``), to the free spot whose
-   footprint with its padding crosses the fewest M2 wires of release 1.0
-   nets that keep their routes, a net of more than 20 pins counting ten
-   times (``place_off_m2`` in ``flow/eco_wires.tcl``): such a wire lies on
-   the tracks of the new cell's pin access and must be routed again. On the
-   stand-in placement of run 026 (the detail-routed release 1.0 database)
-   this took the release 1.0 nets with M2 wires over the new cells from 311
-   to 205 (525 in run 025 before the move, with the unweighted count), with
-   release 1.0's timing unchanged and hold at FF from +9.8 to +7.8 ps on the
-   global-route estimate. The changed nets are then routed globally, and
-   the stage reports every endpoint that the change made worse, on the same
-   global-route estimate as release 1.0.
-2. ``7_2_clip_vt`` (``flow/clip_repair.tcl``) swaps cells on the worst path of
-   each such endpoint to a faster Vt until it is back at its release 1.0
-   slack or 5 ps. A swap keeps the footprint, so nothing moves and no route
-   changes.
-3. ``7_3_clip_route`` (``flow/clip_route.tcl``) first destroys the wires of
-   every release 1.0 net with a wire on M2, the layer of the cells' pin
-   access, over a new cell or its four free sites on each side, since the
-   incremental router keeps the wires of a net that has them, and a wire
-   left on a new cell's pin track blocks that pin (runs 023 and 024). M1 to
-   M3 would free about twice as many nets (run 025). It routes them with the
-   nets without wires, in rounds of ``ECO_ROUTE_ITERATIONS`` (8) iterations.
-   When the router stops on pins without an access point (``DRT-1231``), it
-   destroys the wires of every net that the error names and starts the
-   round again. Before the route it also frees the nets of the two release
-   1.0 pins that the router has found without an access point in every ECO
-   route so far (``u_overlap_add.overlap[3][10]``/SI and
-   ``overlap[7][19]``/SE), which saves that restart. While violations are
-   left, it moves every new cell within 0.5 um of a violation
-   (``ECO_NUDGE_REACH``) to its best other free spot within two rows and
-   3 um (``place_off_m2`` with ``must_move``), destroys the wires of that
-   cell's nets and of the nets that the violations name, routes them on new
-   global routes, and routes again, for at most four rounds; the third or
-   fourth round ends the rerouting when it gains nothing. It then fills the
-   rows again. In run 026 the route left 64 violations after its first
-   round, and rerouting only the 45 nets that they name gave the same 64
-   back twice; eight lay between two pins of one new cell. Moving the 21 new
-   cells near them (20 moved, 9 of them by one site) and rerouting their nets
-   with the named ones routed clean in one call, a trial on run 026's
-   routed database (``runs/026``). At commit 8f9ee5b the stage routed
-   clean in its first round (run 026, at 14 threads), so the moves have not
-   yet run in the flow. The earlier choice, every release 1.0 net within a window around
-   each violation, was past the goal of rerouted nets each time (893 nets
-   in run 025, 575 in run 026).
-   ``make eco-overlaps`` (``flow/clip_overlaps.tcl``), the design rule check
-   of the placed database that named the nets for run 024's route, stays as
-   a diagnosis and no longer runs in the flow.
-4. ``7_4_clip_vt`` repeats the Vt repair on an extraction of the routed wires
-   for every endpoint below 5 ps at SS, and takes back any swap that leaves a
-   hold path through the cell within 10 ps at FF. It repairs no hold miss:
-   in run 026 the routed ECO missed hold by 0.2 ps at FF on two write data
-   pins of SRAM C0 (+1.3 ps in release 1.0), which a hold repair in the ECO
-   must still mend.
-5. The final stage, GDS and the views are those of release 1.0, on the ECO's
-   build folder.
-
-The ECO is signed off with ``signoff/blustery_tcn_clip.toml`` at level
-``blustery_tcn-clip``. It includes the same locked limits as release 1.0, and
-its synthesized netlist is that of the patched RTL, so the equivalence check
-proves the ECO netlist against the new RTL. Its ``[frozen]`` table starts from
-the release 1.0 final database and keeps the pins, the pin order, the outline
-and the placement of every release 1.0 cell. The logic is not frozen, since
-the ECO changes the next-state function of ``read_data_q``; the equivalence
-check covers it instead.
-
-The ECO has its own goals, set before its first run:
-
-=================  =============  ================================================
-Figure             Goal           Reason
-=================  =============  ================================================
-``cells_added``    at most 500    about 250 cells of new logic, plus hold buffers
-                                  on the new scan hops
-``cells_moved``    0              setup is repaired on release 1.0 cells by Vt
-                                  swap only, which keeps every footprint
-``nets_rerouted``  at most 1,500  the new and changed nets, plus the neighbours
-                                  that the router moves to fit them
-=================  =============  ================================================
+Release 1.1 was first built as an ECO on release 1.0's routed database, with
+the RTL, model and bench changes as patches in ``eco/`` and the stages in
+``flow/eco.mk``. Release 1.1 also mends the drain's residual input and the
+register acknowledge under a core reset, which changes release 1.0's logic in
+two units, so it is laid out anew and the ECO is no longer part of the build
+or of CI. Its files stay in
+the tree and run at commit f720f1f, and its runs are recorded in runs 022 to
+026.

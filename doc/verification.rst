@@ -476,8 +476,8 @@ refused while a hop runs.
 
 The four-state simulation reads CLIP (and INFO) after the power-up reset and
 after the core reset in mid-traffic, and fails on any unknown bit of
-``reg_rdata`` (R13). It passed at commit e6ca542 on the patched RTL and its
-synthesized netlist, and has not yet been run on the merged sources. It reads
+``reg_rdata`` (R13). It passed on the RTL and the synthesized netlist of run
+027 (commit 631c8eb). It reads
 CLIP only before hops, because its traffic loads one weight row and its
 samples, and so the clip flags, are unknown. A copy of the patched RTL whose
 counter gate is enabled by the flags alone failed it (``FAIL reg_rdata: read of 0004

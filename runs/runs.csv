@@ -26,3 +26,4 @@ run,date,commit,stage reached,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,note
 024,2026-12-22,b6393d6,release 1.0 signed off; release 1.1 ECO in detailed route (145 violations),3.63,0.0,1.3,0,,7598.3,"make signoff of both levels from an empty build folder on a new machine: release 1.0 in 1 h 40 min (detailed route 55 min, peak 32.4 GB), SIGNOFF PASS 28 passed with run 020's 16 recorded figures exactly, own checks and hand-off pass; ECO after rerouting the 33 release 1.0 nets over the new cells and keeping new cells out of the SRAM channel: 402 cells added, 0 moved, route left 145 violations in two rounds (run 023: 240); figures of release 1.0"
 025,2026-12-22,5bb05a4 / 65d7a2c,release 1.0 through fill; release 1.1 ECO route trial (81 violations after round 1),-4.2,-9.8,10.1,0,,,"figures of release 1.0 at global route; release 1.0 from an empty build folder on a host about three times slower in detailed routing (2 h 56 min; iterations 43.6, 56.6, 42.1, 22.8, 5.3 min with run 024's counts 19,317 to 0), stopped by hand after fill; the ECO route of 65d7a2c tried on the detail-routed release 1.0 database at 14 threads: 401 cells added, 0 moved, 525 release 1.0 nets with M2 wires over the new cells freed (1,083 for M1 to M3), DRT-1231 on overlap[3][10]/SI restarted round 1, which then left 81 violations (run 024: 145); round 2 freed 893 more nets within 0.5 um of them, past the goal of 1,500 rerouted nets, and had not ended at the session's close; no sign-off"
 026,2026-12-23,db1ed32 / 8f9ee5b,"release 1.0 signed off; release 1.1 ECO routed clean at 8f9ee5b, partial sign-off fails hold and parasitics",3.63,0.0,1.3,0,,7598.3,"make final views then make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record on run 025's build folder, slow host: release 1.0 flow 4 h 41 min from empty in all (timing ECO 46 min), SIGNOFF PASS 28 passed with runs/signoff.csv unchanged, own checks and hand-off pass; ECO with new cells moved off release 1.0 M2 wires: 402 cells added, 0 moved, 205 release 1.0 nets freed before the route (run 025: 525), round 1 left 64 violations after a DRT-1231 restart, rounds 2 and 3 gave the same 64 back; at 8f9ee5b (new cells moved at violations after a round, access pin nets freed first) make eco-final FLOW_THREADS=14 routed clean in round 1 (2,457 to 0, 30 min), final setup +5.4 ps SS, hold -0.2 ps FF on two SRAM C0 write data pins; signoff --only frozen,parasitics,slack: frozen pass, hold -0.17 ps FF, 51 nets of the new clip_read_bit[k].merge cells without parasitics (netlist and SPEF names differ); figures of release 1.0"
+027,2026-12-23,631c8eb,"release 1.1 laid out from its own RTL and signed off",6.17,0.0,0.6,0,0,7738.5,"make final views then make signoff FLOW_THREADS=10 SIGNOFF_FLAGS=--record from an empty build folder on a 15-core AMD EPYC host: CLIP merged into rtl/, residual hold in the drain and the register acknowledge kept a level through a core reset; fixed core outline (56.01% at the floorplan); flow 1 h 50 min (detailed route 55 min, 0 violations); timing ECO now splits nets of 64 or more loads on failing paths (-62.6 ps SS before, two nets, 12 buffers) and moves leaf buffers over 30 um from their registers (clock slew 64.6 ps at TT before); SIGNOFF PASS 28 passed in 22 min, setup +6.2 ps SS, hold +0.6 ps FF, clock slew 52.5 ps TT; own checks pass"
