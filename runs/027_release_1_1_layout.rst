@@ -112,7 +112,13 @@ hold +0.6 ps at FF (``u_buffer_ports.g_memory[1].data_q[37]`` to SRAM C1's
 ``u_control.clip_count[0]``. The recorded figures replace run 020's in
 ``runs/signoff.csv``. The own checks passed: scan shift through 24 chains of
 330 or 331 flops, the four-state reset on the RTL and the synthesized
-netlist, Vt shares and leakage, and the clock report. @HANDOFF@
+netlist, Vt shares and leakage, and the clock report. ``make handoff`` gathered the 12 files of the hand-off folder, and its
+checksum check passed.
+
+The worst paths of the final database, with the global route congestion,
+are in ``runs/027/setup_func_SS.txt``, ``hold_func_FF.txt``,
+``hold_shift_FF.txt`` and ``congestion_global_route.txt``, written by ``make
+worst-paths RUN=027``.
 
 Before and after
 ----------------
