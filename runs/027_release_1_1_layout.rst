@@ -113,7 +113,9 @@ hold +0.6 ps at FF (``u_buffer_ports.g_memory[1].data_q[37]`` to SRAM C1's
 ``runs/signoff.csv``. The own checks passed: scan shift through 24 chains of
 330 or 331 flops, the four-state reset on the RTL and the synthesized
 netlist, Vt shares and leakage, and the clock report. ``make handoff`` gathered the 12 files of the hand-off folder, and its
-checksum check passed.
+checksum check passed. ``make release`` on the same build then gave ``SIGNOFF
+PASS blustery_tcn: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`` with the release bars, in 26 min beside the hand-off.
 
 The worst paths of the final database, with the global route congestion,
 are in ``runs/027/setup_func_SS.txt``, ``hold_func_FF.txt``,
