@@ -149,6 +149,11 @@ Open or weak:
 
 - The margins are thin: functional setup +6.2 ps at SS (the sequencer's
   activation into the MAC products) and hold +0.6 ps at FF (write data into SRAM C1), runs/027.
+- The per-layout tables of doc/integration.rst (port timings from the
+  Liberty, clock latencies, scan chain lists, power) are still run 020's,
+  and say so. Release 1.1's hand-off folder holds its own views, which
+  those tables have not yet been refreshed from. `make scan-hops` was not
+  run on run 027.
 - The timing ECO splits wide nets on failing paths after routing (two nets,
   12 buffers in run 027). The cause, a decode net of 140 loads on the
   register read path, is better met at placement by a fanout limit; that
